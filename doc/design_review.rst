@@ -1,0 +1,105 @@
+Hawkmoth-TICAL design review
+============================
+
+The architecture plan was checked before design work by working concrete cases through it. Rows R1 to R9 are the
+faults found in the first plan, and rows C1 to C3 those found in the revised plan. Each row gives the failing case,
+its severity, the change made and the run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Covered by
+   * - R1
+     - The offset sum was taken from the raw sample at S2, which does not move with the offset coefficient. A
+       sub-ADC with a +1.5 LSB offset at ``COEF_W`` 6 sees the same sign every pass and walks to the negative rail,
+       leaving a 14.5 LSB error.
+     - high
+     - The offset sum takes the corrected sample at S4.
+     - ``+test=offset_loop``
+   * - R2
+     - Counts and coefficients shared row 4i+3 of an SRAM without a write mask. The clear after a lock return
+       either zeroed the coefficients or kept power-up contents, the pass's write-back overwrote arriving counts,
+       and a 200 ns clear let seven sums arrive at a four-entry FIFO.
+     - high
+     - Coefficients live only in the partition and the top sends steps. Only the accumulator writes rows, and a
+       restart mask makes the next arrival write instead of add, so no clearing pass exists.
+     - ``+test=lock_return``, also on the netlist from random SRAM contents
+   * - R3
+     - Removing a rounded mean neither zeroed it nor stayed in range. 17 of 32 skews stepping down left a
+       committed sum of +15, and a skew at +31 became +32 and wrapped to -32.
+     - high
+     - Floor of the mean from every skew and one more LSB from the remainder in rotating order, with two guard
+       bits, saturation and the ``skew_sat`` status bit.
+     - ``+test=skew_mean``, asserting a zero sum after every commit and with a skew at its limit
+   * - R4
+     - A lane reset during a step sequence (sets 0 to 8 in the shadow bank, 9 to 11 in the FIFO) let the
+       controller resume at set 12 and commit a mix of reset and new values.
+     - high
+     - A commit is taken only when all 32 sets were written since the last commit or reset. The top abandons the
+       sequence when ``lock_cal`` falls, and the lane discards entries and reloads its shadow set while its lock
+       state is low.
+     - ``+test=reset_steps``, with each lane reset at each point of a sequence
+   * - R5
+     - The corrected-word output spent the partition's clock insertion. At SS, 350 ps of insertion, 97 ps of
+       clock-to-output and 47 ps of output buffer reach 511 ps against the 470 ps left by the 500 ps budget, before
+       any top wire.
+     - high
+     - The partition aims at 250 ps of insertion, uses low-threshold cells for S5 and its output buffers, and
+       takes its 0.81 ns output budget from the top's.
+     - first clock-tree run of ``tical_lane`` (insertion at S5) and flat timing over both levels (``corr_data``
+       at SS), not yet run
+   * - R6
+     - With one frame per update the commit reached the lane about 280 words after the pass started, so sub-ADCs
+       0 to 7 closed frames under the old coefficients, were stepped twice and then cycled.
+     - medium
+     - A frame holding a commit, a ``DEC_LAG`` write or an inactive cycle, or starting within 32 words after
+       one, is void and dropped by the top.
+     - ``+test=update_fast``, comparing every step with the model
+   * - R7
+     - The 8-bit half-LSB output could not hold the correction range. A +5.3 % gain saturated every code from 61
+       up, and a +16 LSB offset every code from 48 up.
+     - medium
+     - Ranges narrowed to ±6.25 % gain, ±8 LSB offset and ±6.25 % of the sample period for skew, so samples
+       within ±48 LSB never saturate.
+     - ``+test=range_limits``, with every coefficient at its limit and samples at 48 LSB and full scale
+   * - R8
+     - A reset of one side of a crossing could read a stale entry. ``cal_rst_n`` cleared the step FIFO's write
+       pointer while slot 0 held the previous commit, and the rx side read it and applied it again.
+     - medium
+     - Both sides hold while either is in reset, pointers clear only when both are held, and a side leaves reset
+       only after the echo of its own reset has ended. The minimum reset length includes that round trip.
+     - ``+test=reset_alone`` and ``+test=reset_min``
+   * - R9
+     - The sum FIFO could fill during the 160-cycle clear after a lock return, with no defined outcome.
+     - medium
+     - The clearing pass is gone (R2), the accumulator pops every entry within 24 cal_clk cycles, and an
+       assertion checks that the sum FIFO is never full in func mode.
+     - ``+test=lock_return`` with the assertion on
+   * - C1
+     - Commits void the frames that the next update needs. With ``UPDATE_FRAMES`` at 1 or 2, some sub-ADCs never
+       collect a valid frame between commits, and the lane stops updating for good.
+     - high
+     - A pass starts only when every sub-ADC has accumulated ``UPDATE_FRAMES`` valid frames since its restart.
+       The epoch bit and the passed mask drop frames taken under old coefficients.
+     - ``+test=update_fast``
+   * - C2
+     - The top's IR-drop budget left out the partitions' current, which all flows through the top grid.
+     - medium
+     - The top's IR analysis loads each ``tical_lane`` at its M6 pins with the partition power measured in the
+       sustained workload, and the top grid is sized for it. The 1.0 % and 2.0 % split stands.
+     - the top's IR run, not yet built
+   * - C3
+     - The ring had no defined outcome for an access to a busy node or to a domain in reset.
+     - medium
+     - A 12-byte packet with seven wait slots, a read-data byte and a status byte. Busy, reset, no-such-register
+       and timeout return an error status. The first three change nothing. A timeout cannot occur at the
+       specified clocks, and its access stays outstanding until the target clock runs or its domain is reset.
+     - ``+test=ring_access``
+
+The 595 ps cal_clk insertion across the die was not checked, for want of wire parasitics in the views read. The
+first clock-tree run at the top covers it.

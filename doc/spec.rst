@@ -1,0 +1,682 @@
+Hawkmoth-TICAL specification
+============================
+
+Hawkmoth-TICAL calibrates the offset, gain and sampling skew of the 32 time-interleaved sub-ADCs in each of the
+eight lanes of a 64 GT/s PAM4 ADC receiver, in the background, while data flows. Each lane corrects one word of 32
+samples per rx_clk cycle with one three-tap FIR per sub-ADC, which gives 32 GS/s per lane and 256 GS/s per block at
+the 1.0 GHz word clock. Each lane also correlates the decisions and error signs that the equalizer returns with its
+own samples and slopes. The top accumulates these statistics in one SRAM per lane and sends coefficient steps back,
+holding the mean of each lane's 32 skew corrections at exactly zero because common phase belongs to the CDR. The
+block is built in ASAP7 in two levels. Ports, registers and entry formats are given in the Interface specification.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Level
+     - Module
+     - Instances
+     - Units
+   * - Partition
+     - ``tical_lane``
+     - ``u_lane_0`` to ``u_lane_7``
+     - ``tical_fir`` (one per sub-ADC), ``tical_coef_bank``, ``tical_dec_unpack``, ``tical_slope_history``,
+       ``tical_corr`` (one per sub-ADC), ``tical_frame_ctl``, two ``tical_async_fifo`` crossings,
+       ``tical_lane_regs``, ``tical_ring_node``
+   * - Top
+     - ``tical_top``
+     - 1
+     - eight ``tical_lane_ctl`` with their ``tical_sram_128x64``, ``tical_top_regs``, ``tical_ring_node``,
+       synchronizers and clock muxes
+
+The partition is hardened once and placed eight times in R0, so one abstract serves every lane. SRAMs, clock gates,
+clock muxes and synchronizers are instantiated only through the wrappers ``tical_sram_128x64``,
+``tical_clock_gate``, ``tical_clock_mux``, ``tical_sync`` and ``tical_reset_sync``. The package ``tical_pkg``
+holds the shared constants: ``N_SUB`` (32), ``COEF_W``, the frame sum widths, the entry widths and
+``DEC_LAG_OFFSET``.
+
+Samples and coefficients
+------------------------
+
+An input sample x is a 7-bit two's complement code (-64 to 63). A corrected sample y is 8-bit two's complement in
+half-LSB units (-128 to 127), so an uncorrected sample leaves as 2x. Sub-ADC i occupies ``adc_data[7i+6:7i]`` and
+``corr_data[8i+7:8i]``.
+
+Each sub-ADC has three coefficients of C = ``COEF_W`` bits (6 in ``tical_pkg``, accepted 5 to 8), each two's
+complement from -2^(C-1) to 2^(C-1)-1. C sets the resolution and never the range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 20 20
+
+   * - Coefficient
+     - Symbol
+     - Value
+     - Full range
+     - LSB at C = 6
+   * - gain
+     - cg
+     - g = cg / 2^(C+3)
+     - ±6.25 %
+     - 0.195 %
+   * - offset
+     - co
+     - o = co · 2^(4-C) LSB
+     - ±8 LSB
+     - 0.25 LSB
+   * - skew
+     - cs
+     - s = cs / 2^(C+3) of the 31.25 ps sample period
+     - ±6.25 % (±1.95 ps)
+     - 61 fs
+
+Correction
+----------
+
+The FIR of sub-ADC i computes, in half-LSB units::
+
+    y_i = sat8(round(2 · ((1 + g_i) · x_i + o_i + s_i · (x_(i+1) - x_(i-1)) / 2)))
+
+Its exact integer form, with dx = x_(i+1) - x_(i-1) (-127 to 127, 8 bits), is::
+
+    T = x · 2^(C+4) + 2 · cg · x + co · 2^8 + cs · dx
+    y = sat8((T + 2^(C+2)) >>> (C+3))
+
+The shift is arithmetic, so the rounding is half up, toward plus infinity, and sat8 clamps to -128..127. T and
+the rounding constant fit in C + 12 bits. Any arrangement that gives the same y for every input is allowed, for
+example adding the unit-gain term 2x after taking the floor of the other terms.
+
+The neighbour x_(i-1) of sub-ADC 0 is sub-ADC 31 of the previous word, and x_(i+1) of sub-ADC 31 is sub-ADC 0 of
+the next word. A word is corrected with the active coefficient bank as it stands in the cycle in which the word is
+in S2.
+
+With every coefficient at a limit and any neighbours, a sample within ±48 LSB corrects to at most 62.95 LSB before
+rounding (\|y\| ≤ 126), so such samples never saturate. Larger samples can saturate, and the receiver's gain control
+is expected to keep samples inside ±48 LSB.
+
+Pipeline and latency
+--------------------
+
+Word n is the word that S1 holds in rx_clk cycle n, that is, the value of ``adc_data`` captured by the rising edge
+that begins cycle n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Stage
+     - Holds word n in
+     - Register
+     - Work before it
+   * - S1
+     - cycle n
+     - input word, flops at the south edge
+     - port buffer
+   * - S2
+     - cycle n+1
+     - aligned word and sub-ADC 31 of the previous word
+     - none, so that S1 holds the next word
+   * - S3
+     - cycle n+2
+     - partial products, two rows per multiplier
+     - slope, Booth recoding, two multipliers per sub-ADC
+   * - S4
+     - cycle n+3
+     - corrected samples
+     - four-operand add, round, saturate
+   * - S5
+     - cycle n+4
+     - corrected word, flops at the north edge, driving ``corr_data``
+     - none, the word travels 130 um north
+
+The latency counts rx_clk rising edges from the one that captures a word at the ADC pins to the one that launches
+its corrected word, both included, and is 5. The requirement allows 6, and the sixth is held in reserve for timing
+closure.
+
+Cycle 0 is the first cycle in which the lane's synchronized rx_clk reset is released. Every register still holds
+its reset value during cycle 0, so the first word captured after a reset is word 1, and ``corr_data`` is 0 until
+word 1 reaches it in cycle 5.
+
+Decisions
+---------
+
+The equalizer returns on rx_hclk the decisions and error signs of two consecutive words per rx_hclk cycle. In
+``dec_data`` bits 95 to 0 carry the earlier word and bits 191 to 96 the later one. Sample i of a word uses bits
+3i+1 to 3i for its level code (0 to 3 for -3, -1, +1 and +3) and bit 3i+2 for its error sign (1 when the sample lies
+above its level, sgn(e) = +1, and 0 for sgn(e) = -1).
+
+rx_hclk rising edges coincide with every other rx_clk rising edge. The lane learns their phase by sampling an
+rx_hclk toggle register on rx_clk, so either phase works. The phase is known well within the 32 cycles for which
+the lock state stays low after a reset. A pair captured by the rx_hclk edge that begins cycle k enters the
+statistics as the earlier word in cycle k+2 and as the later word in cycle k+3.
+
+The slope of word n at sub-ADC i is the sign of x_(i+1) - x_(i-1) at S2, with the neighbours of the FIR, kept as
+two bits (non-zero, negative). It is written into the 32-entry ``tical_slope_history``. In cycle t the correlators
+read the slope of word t - 2 - dec_lag - ``DEC_LAG_OFFSET``, where dec_lag is the lane register ``DEC_LAG`` (0 to
+31) and ``DEC_LAG_OFFSET`` is a constant of ``tical_pkg`` (value: see ``tical_pkg``).
+
+Let A be the number of rx_clk periods from the edge that captures word n at ``adc_data`` to the rx_hclk edge that
+captures the decisions of word n as the earlier word. Those decisions enter in cycle n + A + 2, so they meet the
+slope of their own word when::
+
+    dec_lag = A - DEC_LAG_OFFSET
+
+A must lie between ``DEC_LAG_OFFSET`` and ``DEC_LAG_OFFSET`` + 31, and ``DEC_LAG`` must be programmed to the
+equalizer's latency.
+
+Statistics
+----------
+
+In every cycle t in which the lane is active, the correlator of sub-ADC i adds one term to each of four sums. The
+lane is active while its lock state (see Lock) is high, the lane's ``CTRL.enable`` is set and it is out of reset.
+Nothing is added in other cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Sum
+     - Term in cycle t
+     - Width
+     - Range over a frame
+   * - O_i, offset
+     - y_i of word t-3 (the S4 sample)
+     - 18, signed
+     - -131,072 to 130,048
+   * - G_i, gain
+     - sgn(e_i) · d_i of the decision word of cycle t
+     - 13, signed
+     - -3,072 to 3,072
+   * - K_i, skew
+     - sgn(e_i) · sgn(slope_i), where the slope read in cycle t is not zero
+     - 12, signed
+     - -1,024 to 1,024
+   * - N_i, votes
+     - 1 where the slope read in cycle t is not zero
+     - 11, unsigned
+     - 0 to 1,024
+
+A frame holds exactly 1,024 terms, which sets each width. The offset sum reaches 1,024 · (-128) = -2^17, which
+needs 18 bits. The gain sum reaches ±3 · 1,024, which is beyond the ±2,048 of 12 bits. The skew sum reaches +1,024,
+one above the 11-bit maximum, and the vote count reaches 1,024. No sum can overflow within a frame. The offset sum
+takes the corrected sample, so the offset loop sees its own correction.
+
+Lock
+----
+
+The lane keeps its own lock state on rx_clk. A counter advances in every cycle in which ``cdr_lock``, seen through a
+two-stage ``tical_sync``, is high and ``cal_rst_n``, seen through the lane's own ``tical_reset_sync`` on rx_clk, is
+released. Any other cycle clears the counter. The lock state is high while the counter stands at 32, and it is low
+during the lane's reset. A loss of lock that the synchronizer sees, however short, therefore holds the lock state
+low for at least 32 cycles. ``lock_cal`` is the lock state passed through a two-stage ``tical_sync`` on cal_clk and
+held low during ``cal_rst_n``, so every loss of lock and every reset of either side reaches the top. ``STATUS.lock``
+reads the lock state.
+
+Frames
+------
+
+A 10-bit word counter wc is 0 in cycle 0, advances by one in every cycle and wraps at 1,024. Sub-ADC i closes its
+frame in the cycle in which wc = 32i + 31. In that cycle its four sums, as they stood before the cycle's term, are
+pushed into the sum FIFO with its index, a valid bit and an epoch bit, and the sums restart with the cycle's term.
+A frame is therefore 1,024 consecutive cycles, and one entry leaves every 32 cycles, from sub-ADC 0 to 31 in turn.
+Entries are pushed whether the lane is active or not. An entry that meets the sum FIFO's write side held in reset
+is lost.
+
+Three kinds of cycle are void events:
+
+- a commit cycle, the first cycle in which the active bank holds a new commit (the cycle whose S2 word first uses
+  it)
+- the first cycle with a newly written ``DEC_LAG``, whether or not the value changed
+- every cycle in which the lane is not active, and every cycle before cycle 0
+
+A frame is void when a void event falls in one of its 1,024 cycles or in one of the 32 cycles before its first
+cycle, and its entry then carries valid = 0. The first frame of every sub-ADC after a reset is void.
+
+The 32-cycle guard covers the S2 to S4 delay of the offset sum. It covers the return of the decisions as long as A ≤
+32. With a larger A, the first A - 32 cycles of the first valid frame after a commit can hold gain and skew terms of
+words corrected before the commit, each one term of the frame's 1,024.
+
+The lane's epoch bit toggles in every commit cycle. It is 0 after the lane's reset and in every cycle in which the
+lock state is low. An entry carries the epoch of the last cycle of its frame, so a commit applied in the cycle of a
+push leaves the pushed entry with the old epoch, and valid, because the commit lies outside it.
+
+Sum and step entries
+--------------------
+
+A sum entry (``SUM_W`` = 61 bits) carries the four sums of one frame, the sub-ADC index, valid (the frame is not
+void) and the epoch. A step entry (``STEP_W`` = 12 bits) carries a sub-ADC index and a step of -1, 0 or +1 for each
+of its three coefficients, or a commit marker that carries nothing else. The bit positions and step codes are given
+in the Interface specification, section Entry formats.
+
+Coefficient bank
+----------------
+
+``tical_coef_bank`` holds an active and a shadow set of coefficients per sub-ADC, all 0 after the lane's reset,
+and a 32-bit written mask. It pops at most one entry of the step FIFO per rx_clk cycle.
+
+A step entry adds each of its steps to the shadow coefficient, saturating at the range, and sets the written bit of
+its index. A commit entry is taken only when every written bit is set. Otherwise it is ignored and
+``STATUS.commit_rejected`` is set. A commit that is taken proceeds as follows:
+
+1. S is the sum of the 32 shadow skew coefficients, exact in C + 5 bits.
+2. q = floor(S / 32) (S shifted right arithmetically by 5) and r = S mod 32 (the five low bits of S, 0 to 31).
+3. Every shadow skew becomes cs_j - q - [j in R], where R is the r sub-ADCs rot, rot+1, ..., rot+r-1 (mod 32).
+   Each difference needs C + 1 bits, is computed with two guard bits and is then saturated to the range.
+4. rot becomes (rot + r) mod 32. It is 0 after the lane's reset.
+5. At one rx_clk edge, the new sets are written into both the shadow and the active bank, the written mask clears,
+   the epoch toggles, ``COMMITS`` advances and ``STATUS.skew_sat`` is set if any coefficient saturated in step 3
+   and cleared otherwise.
+
+Gain and offset pass from shadow to active unchanged. The 32 active skews then sum to S - 32q - r = 0 at every word,
+unless ``skew_sat`` is set, and the next commit removes what saturation left. For example, when 17 of 32 zero skews
+step down, S = -17, q = -1 and r = 15. Every skew rises by one and the 15 sub-ADCs from rot lose one again, which
+leaves the sum at 0. A commit is applied at most 8 cycles after it is popped, and the bank pops nothing in
+between.
+
+While the lock state is low the bank pops and discards every entry, copies the active set into the shadow set and
+clears the written mask, so a step sequence abandoned by the top is never committed in part. The top stops pushing
+within 6 ns of the lock state falling (one rx_clk period into the synchronizer, three cal_clk periods through it,
+one cal_clk period to react). An entry it pushed before then reaches the bank within a further 15 ns (three rx_clk
+periods for the pointer, four pops, eight cycles of a commit in progress). Both together stay well inside the 32
+cycles for which the lock state is held low.
+
+Lane controller
+---------------
+
+``tical_lane_ctl`` owns its lane's ``tical_sram_128x64``, a single-port 128 x 64 macro without a write mask whose
+read data is valid the cycle after the read. Every row is written by the accumulator alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Row
+     - Content for sub-ADC i
+   * - 4i
+     - offset sum, 64-bit two's complement
+   * - 4i+1
+     - gain sum, 64-bit two's complement
+   * - 4i+2
+     - skew sum, 64-bit two's complement
+   * - 4i+3
+     - frame count F in bits 63 to 40, vote count N in bits 39 to 0, both unsigned
+
+The controller keeps three 32-bit masks (restart, ready and passed), an expected epoch and the position of a
+running pass.
+
+Accumulation
+~~~~~~~~~~~~
+
+An arriving sum entry is accepted only when ``lock_cal`` is high, its valid bit is set, its epoch equals the
+expected epoch and the passed bit of its index is clear. Any other entry is popped and dropped. An accepted entry
+for sub-ADC i is written into its four rows when restart[i] is set (F = 1, N from the entry), which clears
+restart[i]. Otherwise it is added by read, add and write (sums modulo 2^64, F plus one modulo 2^24, N plus the
+entry's count modulo 2^40). After either, ready[i] is set when F ≥ max(``UPDATE_FRAMES``, 1). Every restart bit is
+set after ``cal_rst_n`` and whenever ``lock_cal`` is low, so no clearing pass exists and the SRAM's contents after
+power-up never matter.
+
+In func mode the controller pops every entry within 24 cal_clk cycles of its arrival at the head of the sum FIFO.
+Entries arrive at most once per 32 rx_clk cycles (32 ns). A slot is therefore held for at most 3.75 ns of pointer
+synchronization, 30 ns to the pop and 3 ns for the pop to be seen at the write side, so at most two of the four
+slots are ever in use and the FIFO is never full. An assertion checks this.
+
+Update pass
+~~~~~~~~~~~
+
+A pass starts when the top's ``CTRL.enable`` is set, ``lock_cal`` is high, every ready bit is set and no pass is
+running. It visits sub-ADCs 0 to 31 in order. A visit reads the four rows of its sub-ADC, sets restart[i] and
+passed[i], clears ready[i] and pushes one step entry, waiting for ``coef_ready`` if needed. Each coefficient steps
+by one LSB against the sign of its statistic when the statistic exceeds its deadband, and by 0 otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Coefficient
+     - Statistic
+     - Step when
+     - Register, reset value
+   * - offset
+     - offset sum O (row 4i)
+     - \|O\| > F << DB_OFFSET
+     - ``DB_OFFSET``, 8
+   * - gain
+     - gain sum G (row 4i+1)
+     - \|G\| > F << DB_GAIN
+     - ``DB_GAIN``, 4
+   * - skew
+     - skew sum K (row 4i+2)
+     - \|K\| > N >> DB_SKEW
+     - ``DB_SKEW``, 3
+
+The comparisons are exact at full width. At the reset values the offset moves when its mean sample lies beyond
+0.125 LSB, the gain when its mean correlation passes 1/64 per word and the skew when its votes lean by more than
+one in eight. After the 32nd visit the pass pushes a commit entry, toggles the expected epoch, clears every passed
+bit and advances ``PASSES``.
+
+A pass starts only when every sub-ADC has accumulated ``UPDATE_FRAMES`` valid frames since its restart, so each
+step rests on frames taken under the coefficients of the previous commit. The passed mask drops frames of visited
+sub-ADCs, which were taken under the coefficients that the pass is replacing, and the epoch drops frames that were
+closed before the lane applied the commit. The deadband registers are read at each visit and ``UPDATE_FRAMES`` at
+each accepted entry. Clearing the top's ``CTRL.enable`` stops new passes and lets a running pass finish.
+
+SRAM port
+~~~~~~~~~
+
+The port serves three requesters in fixed priority: the accumulator, the update pass and the debug read. A grant
+covers a whole operation (the accumulator's reads and writes for one entry, a visit's four reads, or one debug read)
+and no other requester's access falls inside it, so a read, add and write is never interleaved with a pass read.
+The acceptance of an entry is decided when its operation is granted, and a visit sets its restart and passed bits
+when it is granted. A visit does not hold the port while it waits for ``coef_ready``. The SRAM's chip enable is held
+low while ``test_mode`` is 1.
+
+Lock loss
+~~~~~~~~~
+
+While ``lock_cal`` is low the controller drops every arrival, abandons a running pass without its commit, sets
+every restart bit, clears every ready and passed bit and sets the expected epoch to 0. An accumulation already
+granted completes, and its rows are then covered by the restart mask. The lane's coefficients are frozen meanwhile,
+because no commit reaches them.
+
+Register ring
+-------------
+
+The ring carries one symbol per ring_clk cycle, 8 data bits and a frame bit. It enters at the top's west edge,
+passes the top node (node 0) and then the nodes of lanes 0 to 7 (nodes 1 to 8), and leaves at the east edge. Every
+node forwards every symbol with exactly one cycle of delay, so the ring adds 9 cycles. Idle symbols carry frame 0
+and data 0.
+
+A packet is 12 symbols, of which only the first carries frame 1. Its header holds a write bit and a 4-bit hop
+count. Every node forwards the hop count less one (mod 16) and claims the packet when the count it receives is 0,
+so the host addresses node h with hop h. A frame bit inside a packet ends it and starts a new one. The host must
+start packets at least 12 ring_clk cycles apart.
+
+When byte 2 reaches the claiming node, the node checks the target domain (rx_clk of its lane for a lane node,
+cal_clk for the top node). If the target's reset, seen through a two-stage ``tical_sync`` on ring_clk, is
+asserted, the status is 0x82. If the node's previous handshake is still open, the status is 0x81. Otherwise the
+node starts a four-phase handshake through ``tical_cfg_handshake`` carrying the write bit, address and write data.
+The target acts on the synchronized rising request in one target-clock cycle. It answers a read from the register
+selected by the address in that cycle, performs a write in that cycle, and returns the read data and an error flag
+(no such register) held with its acknowledge. A target that leaves reset with the request already high does not act
+on it, and the node drops a request whose target enters reset and reports 0x82.
+
+The outcome is fixed when byte 10 passes the node. The node writes the read data into byte 10 for a successful
+read and 0 otherwise, and writes the status into byte 11. With no acknowledge by then the status is 0x84, and the
+request stays raised until it is acknowledged or the target enters reset, so a later packet to the node reports
+0x81 until the handshake closes. At the specified clocks (ring_clk 100 MHz, target at 800 MHz or faster) the
+acknowledge is seen within 4 ring_clk cycles of byte 2 and the handshake is closed within 8, so the read data is
+ready for byte 10 and the node is free for a packet 12 cycles later. A timeout therefore means that the target clock
+is stopped or far below its frequency, and the access is performed if that clock resumes before a reset of its
+domain. Busy, reset and no-such-register outcomes change nothing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 48
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Relation
+   * - ``rx_clk_0`` to ``rx_clk_7`` (``rx_clk`` in the partition)
+     - ``rx_clk_N``
+     - 1.000 ns
+     - lane word clock from its CDR, up to 5,000 ppm down-spread, lanes mutually asynchronous
+   * - ``rx_hclk_0`` to ``rx_hclk_7`` (``rx_hclk``)
+     - ``rx_hclk_N``
+     - 2.000 ns
+     - rx_clk divided by 2 outside, synchronous with its rx_clk, within 25 ps at the pins
+   * - ``cal_clk``
+     - ``cal_clk``
+     - 1.250 ns
+     - core PLL, asynchronous to all
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10.0 ns
+     - asynchronous to all
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10.0 ns
+     - shift mode only
+
+rx_hclk is a clock of its own port, synchronous with its lane's rx_clk, with the 25 ps pin offset applied as source
+latency, so rx_hclk to rx_clk paths are timed in both directions. Every other crossing passes a ``tical_sync``, a
+``tical_reset_sync``, a ``tical_async_fifo`` or a ``tical_cfg_handshake`` and is bounded by a maximum delay of the
+shorter of its two periods, without clock latency. The lane clocks arrive within 350 ps of their top pins with
+rx_clk and rx_hclk sinks within 80 ps of each other. cal_clk arrives within 595 ps, with 100 ps of skew over the
+top's and every partition's sinks together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - a ``tical_clock_mux`` at every domain root (rx_clk, rx_hclk, cal_clk and ring_clk in each partition,
+       cal_clk and ring_clk at the top) selects scan_clk, every ``tical_clock_gate`` is forced on through its
+       test enable, the SRAMs are disabled and the chains shift
+
+Every domain must be reset after shift mode before it is used in func mode.
+
+Resets
+------
+
+Each domain has its own active-low reset pin: ``rx_rst_n_N`` for lane N's rx_clk and rx_hclk logic, ``cal_rst_n``
+and ``ring_rst_n``. A pin is asserted asynchronously and reaches its logic only through a two-stage
+``tical_reset_sync`` per clock, and every flop resets synchronously with its clock running, because ASAP7 scan flops
+have no asynchronous reset. Each side of a crossing holds while its own reset, the other side's reset or the echo of
+its own reset from the other side is asserted, and clears its pointers and storage only once it has seen the other
+side held. No port accepts a transfer while the logic behind it is in reset: S1 and the rx_hclk capture register
+hold their reset values, ``coef_ready`` and ``sum_valid`` are low while their FIFO side is held, and the ring
+answers 0x82.
+
+A reset of lane N's ``rx_rst_n_N`` alone clears that lane's datapath, coefficient banks, rotation, written mask,
+epoch, commit counter, status bits, registers, word counter, sums, slope history and decision phase. Both FIFOs of
+the lane are held and cleared on both sides. The lane's lock state and ``lock_cal`` go low, so the top's controller
+for lane N drops its arrivals, abandons its pass and restarts. Other lanes, the ring and the SRAM contents are not
+affected, and the lane node answers 0x82 for the lane's registers.
+
+A reset of ``cal_rst_n`` alone clears the top's controllers and registers (every restart bit set, expected epoch 0,
+``PASSES`` 0) and the cal_clk side of every lane's FIFOs, whose rx_clk sides are held and cleared with them. Every
+lane sees the reset on rx_clk and holds its lock state low, so it voids its frames, discards step entries, reloads
+its shadow set and clears its epoch. The active coefficients are kept and the datapath keeps correcting with them.
+The SRAM contents are kept, and the top node answers 0x82 for the top's registers.
+
+A reset of ``ring_rst_n`` alone clears every ring node. A packet on the ring is lost, the nodes send idle symbols
+and every open handshake is withdrawn. An access that its target has already performed stays performed, and the
+registers keep their values.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Every reset pin must be held low for at least 16 ring_clk periods (160 ns), with every clock running. A two-stage
+synchronizer passes a level within three periods of its clock (one period to the first sampling edge, one more if
+that edge resolves to the old value, and one for the second stage), and a level held for two periods is always
+captured. A synchronized reset lasts at least L - 2T for a pin low for L. The longest chain below needs 35 ns, so
+the minimum leaves a margin of more than four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Pin
+     - Chain that the reset must clear
+     - Low time L
+   * - ``rx_rst_n``
+     - rx_clk and rx_hclk reset synchronizers (two periods each)
+     - ≥ 4 ns
+   * - ``rx_rst_n``
+     - FIFO exchange: the rx side's synchronized reset must outlast its trip to cal_clk (3 · 1.25 ns) and the echo
+       back (3 · 1.0 ns)
+     - ≥ 6.75 + 2 · 1.0 = 8.75 ns
+   * - ``rx_rst_n``
+     - lane node sees the target in reset on ring_clk (two ring periods)
+     - ≥ 20 + 2 · 1.0 = 22 ns
+   * - ``cal_rst_n``
+     - cal_clk synchronizers and the lanes' rx_clk view (two periods each)
+     - ≥ 2.5 ns
+   * - ``cal_rst_n``
+     - FIFO exchange from the cal_clk side (3 · 1.0 ns there, 3 · 1.25 ns back)
+     - ≥ 6.75 + 2 · 1.25 = 9.25 ns
+   * - ``cal_rst_n``
+     - top node sees the target in reset on ring_clk
+     - ≥ 20 + 2 · 1.25 = 22.5 ns
+   * - ``ring_rst_n``
+     - ring_clk synchronizers (two periods)
+     - ≥ 20 ns
+   * - ``ring_rst_n``
+     - open handshake: the request clears within 40 ns of the pin falling, the target drops its acknowledge within
+       four of its periods (5 ns), and this must precede the earliest release at L + 10 ns so that the first packet
+       after the reset finds the node free
+     - ≥ 35 ns
+
+After ``rx_rst_n`` or ``cal_rst_n`` the lock state needs 32 more cycles before the lane is active, which is not part
+of the reset.
+
+Scan
+----
+
+Every flop is a scan flop, and chains are stitched after synthesis (the RTL ties ``scan_out`` low). Each partition
+has eight chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on its east edge. A chain is kept to one
+clock tree where its length allows, and wherever it changes tree it passes a lockup latch, transparent while the
+launching clock is low. Each partition ends every chain with a lockup latch on its last tree, and the top ends each
+of its segments with one, so every hop between partitions passes a latch. At the top, chain k runs from
+``scan_in[k]`` through the top's segment k and then lanes 0 to 7 to ``scan_out[k]``. No chain ends on a
+synchronizer's first stage. Chain lengths follow from the first synthesis.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is 1:2 (width to height) at 62 % utilization. The plan estimates 5,300 um2 of cells after
+clock tree and repair, which gives a core of 8,550 um2 and about 66 by 132 um. These are the plan's estimates, to be
+replaced by the measured cell area A of the first synthesis, with width sqrt(A / 1.24) and height twice the width.
+The data flow runs south to north in three bands: S1, S2 and the slope logic along the south edge, the 32 FIR
+columns in sub-ADC order in the middle, and S5, the decision capture, correlators, slope history and crossings along
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Pins, west to east or south to north
+   * - south
+     - M5
+     - ``adc_data`` in sub-ADC order, with ``rx_clk``, ``rx_hclk``, ``rx_rst_n`` and ``cdr_lock`` at the centre
+       (228 pins)
+   * - north
+     - M5
+     - at the west end ``cal_clk``, ``cal_rst_n``, ``sum_*``, ``coef_*`` and ``lock_cal``, then for each sub-ADC
+       in order its ``corr_data`` byte and its six ``dec_data`` bits, and at the east end ``ring_clk``,
+       ``ring_rst_n``, ``scan_clk``, ``scan_en`` and ``test_mode`` (533 pins)
+   * - west
+     - M4
+     - ``ring_in_data``, ``ring_in_frame``, ``scan_in``
+   * - east
+     - M4
+     - ``ring_out_data``, ``ring_out_frame``, ``scan_out``
+
+The north edge offers 1,375 M5 tracks at the 48 nm pitch over 66 um, so its 533 pins fit at every other track.
+Ring and scan leave east and enter west, so lane N's outputs face lane N+1's inputs across one channel. The
+partition routes M1 to M6.
+
+Top
+~~~~
+
+The top die is about 600 by 190 um, an estimate that follows the partition's. The eight partitions sit in R0 in a
+row along the south edge at a lane pitch of the partition width plus an 8 um channel (8 · 66 + 7 · 8 = 584 um),
+above a band of rows about 4 um deep for the south port buffers. No channel is wider than 10 um. The strip along the
+north edge holds, in each lane's column, the lane's SRAM (16.72 by 21.6 um) in R0 with its M4 pins on its west edge
+facing its lane controller, and a band of rows for the north port buffers. Each lane's 448 corrected-word and
+decision bits run straight north through its own column on M5 and M7, over the SRAM, which blocks only M1 to M4. The
+top ring node and the cal_clk, ring_clk and scan_clk roots sit at the strip's west end. The top routes M1 to M7.
+
+Power grid
+----------
+
+The partition grid uses M1 and M2 rails with straps on M5 and M6 and brings its power pins out on M6. The top grid
+adds M7 straps over the whole die, joins every partition at its M6 pins and reaches each SRAM's M4 rails through
+straps in the strip. The SRAMs are counted at 3 mW each.
+
+The static IR-drop limit of 3 % per rail is shared between the levels because their drops are in series. A
+partition may drop 1.0 % from its M6 pins, held ideal, to any cell. The top may drop 2.0 % from its supply pins to
+every partition's M6 pins and every SRAM's rails, with each partition loaded at its M6 pins by its power in the
+sustained workload. A cell in a partition therefore sees at most 3.0 %. At the 0.7 V nominal supply the shares are
+7 mV and 14 mV.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers of each port path. At the top the partition is a
+macro whose timing arcs include its own clock insertion, so the top counts from the partition's clock pins, while
+the partition counts from its own registers, one insertion I later. The partition aims at I = 250 ps of lane-clock
+insertion at every sink at SS, within the 350 ps limit. The top allots itself 40 ps from a south port to a partition
+pin and 60 ps from a partition's north pin across the strip to a north port. Setup uncertainty is 3 % of the period
+(30 ps on rx_clk).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 17 50
+
+   * - Partition port
+     - Clock
+     - Budget (min, max)
+     - Derivation
+   * - ``adc_data``
+     - rx_clk
+     - input 0.05, 0.19 ns
+     - 400 ps at the top plus 40 ps of top path less I. The minimum takes no top path and the 350 ps insertion
+       limit.
+   * - ``dec_data``
+     - rx_hclk
+     - input 0.55, 0.71 ns
+     - 900 ps at the top plus 60 ps less I, and for the minimum 900 less 350 ps
+   * - ``corr_data``
+     - rx_clk
+     - output 0.0, 0.81 ns
+     - the top leaves 1,000 - 30 - 500 = 470 ps from the partition's clock pin to its port. Less 60 ps of strip
+       and I, 160 ps remain for the S5 clock-to-output and the output buffer, so the partition's output delay is
+       970 - 160 = 810 ps.
+   * - ``ring_*``
+     - ring_clk
+     - input 0.0, 5.0 ns, output 0.0, 5.0 ns
+     - a hop between neighbours needs the two budgets to sum to the period less uncertainty (9.7 ns) plus the
+       channel wire and the ring_clk skew between the partitions, which leaves those 300 ps. Lane 7's output
+       meets the top's 4.5 ns at the east port while its ring_clk insertion and the east wire stay under 500 ps.
+   * - ``scan_in``, ``scan_out``
+     - scan_clk
+     - input 0.0, 6.0 ns, output 0.0, 4.0 ns
+     - the lockup latch launches half a period late, so ``scan_out`` arrives by an estimated 5.2 ns (allowed
+       5.7 ns) and the receiving partition keeps 3.7 ns, with 300 ps for wire and skew
+   * - ``sum_*``, ``coef_*``, ``lock_cal``
+     - cal_clk
+     - input 0.0, 0.65 ns, output 0.0, 0.65 ns
+     - the partition keeps 1,212.5 - 650 = 562 ps of the cycle after uncertainty, and the top's side keeps
+       650 ps less the 100 ps cal_clk skew
+
+Finding R5 of the design review sets the corrected-word figures. At 250 ps insertion an RVT scan flop's 97 ps and an
+output buffer's 47 ps take 144 of the 160 ps, so the S5 flops and the output buffers use low-threshold cells to keep
+a margin against insertion above its target. The top's own ports keep the requirement's budgets: ``adc_data`` input
+400 ps, ``corr_data`` output 500 ps, ``dec_data`` input 900 ps and ring 4.5 ns each way. Its scan ports take 4.0 ns
+in and 3.5 ns out, since lane 7's latched output reaches the east edge an estimated 5.5 ns after the clock edge.
+Asynchronous inputs (resets and ``cdr_lock``) are bounded by one period of the fastest clock that samples them. The
+first clock-tree run reports the insertion at the S5 flops, and flat timing over both levels reports the
+``corr_data`` paths at SS.
