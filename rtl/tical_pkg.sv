@@ -21,6 +21,6 @@ package tical_pkg;
   localparam int STEP_W = 12;
 
   // rx_clk periods between the decision capture and the correlator's use, see the specification
-  localparam int DEC_LAG_OFFSET = 0;
+  localparam int DEC_LAG_OFFSET = 1;
 
 endpackage
