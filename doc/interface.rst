@@ -474,6 +474,12 @@ Lane registers (nodes 1 to 8, rx_clk of the lane)
      - 0x00
      - bits 9 to 2 of the word counter wc
 
+COEF_O, COEF_G and COEF_S read a copy of the selected coefficient that is refreshed in every cycle, so a read
+returns the coefficient as it stood in the cycle before, and a new COEF_SEL applies from the second cycle after its
+write. The copy of a shadow coefficient pauses while the bank reads a step entry or sums the skews of a commit, for
+at most 33 cycles, and the shadow set does not change during a pause. Packets are too far apart for a host to see
+either delay.
+
 Top registers (node 0, cal_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -668,8 +674,8 @@ Concurrent requests
      - Cycles with enable low are void events. Nothing else changes.
    * - Lock loss or a lane reset during a step sequence
      - The top abandons the pass at once and pushes no commit. Entries already in flight reach the lane while its
-       lock state is still low and are discarded, and the shadow set is reloaded from the active set. The next
-       pass starts from sub-ADC 0 on fresh statistics.
+       lock state is still low and are discarded, a commit that the lane is still applying is abandoned, and the
+       shadow set is reloaded from the active set. The next pass starts from sub-ADC 0 on fresh statistics.
    * - ``cal_rst_n`` during a step sequence
      - The top's pass is cleared, both FIFOs are cleared, and the lane discards entries and reloads its shadow set
        as for a lock loss.

@@ -121,12 +121,12 @@ that begins cycle n.
      - none, so that S1 holds the next word
    * - S3
      - cycle n+2
-     - partial products, two rows per multiplier
-     - slope, Booth recoding, two multipliers per sub-ADC
+     - sum and carry rows of T
+     - slope, Booth recoding, carry-save tree of every term of T
    * - S4
      - cycle n+3
      - corrected samples
-     - four-operand add, round, saturate
+     - carry-propagate add, round, saturate
    * - S5
      - cycle n+4
      - corrected word, flops at the north edge, driving ``corr_data``
@@ -136,9 +136,10 @@ The latency counts rx_clk rising edges from the one that captures a word at the 
 its corrected word, both included, and is 5. The requirement allows 6, and the sixth is held in reserve for timing
 closure.
 
-Cycle 0 is the first cycle in which the lane's synchronized rx_clk reset is released. Every register still holds
-its reset value during cycle 0, so the first word captured after a reset is word 1, and ``corr_data`` is 0 until
-word 1 reaches it in cycle 5.
+Cycle 0 is the first cycle in which the lane's synchronized rx_clk reset is released. S1 still holds its reset
+value of 0 during cycle 0, so the first word captured after a reset is word 1. The later stages have no reset of
+their own and are flushed with zeros from S1 during the reset, so ``corr_data`` is 0 until word 1 reaches it in
+cycle 5.
 
 Decisions
 ---------
@@ -150,22 +151,28 @@ above its level, sgn(e) = +1, and 0 for sgn(e) = -1).
 
 rx_hclk rising edges coincide with every other rx_clk rising edge. The lane learns their phase by sampling an
 rx_hclk toggle register on rx_clk, so either phase works. The phase is known well within the 32 cycles for which
-the lock state stays low after a reset. A pair captured by the rx_hclk edge that begins cycle k enters the
-statistics as the earlier word in cycle k+2 and as the later word in cycle k+3.
+the lock state stays low after a reset. The rx_hclk capture register is copied into an rx_clk register one edge
+later, the earlier word first. A pair captured by the rx_hclk edge that begins cycle k therefore enters the
+statistics as the earlier word in cycle k+1 and as the later word in cycle k+2.
 
 The slope of word n at sub-ADC i is the sign of x_(i+1) - x_(i-1) at S2, with the neighbours of the FIR, kept as
-two bits (non-zero, negative). It is written into the 32-entry ``tical_slope_history``. In cycle t the correlators
-read the slope of word t - 2 - dec_lag - ``DEC_LAG_OFFSET``, where dec_lag is the lane register ``DEC_LAG`` (0 to
-31) and ``DEC_LAG_OFFSET`` is a constant of ``tical_pkg`` (value: see ``tical_pkg``).
+two bits (non-zero, negative). It is shifted into the 32-entry ``tical_slope_history`` at the edge that ends S2,
+so the newest entry in cycle t holds word t - 2 and the oldest holds word t - 33. In cycle t the correlators read
+the slope of word::
+
+    t - 1 - dec_lag - DEC_LAG_OFFSET
+
+where dec_lag is the value of the lane register ``DEC_LAG`` in cycle t (0 to 31) and ``DEC_LAG_OFFSET`` is 1, a
+constant of ``tical_pkg``. The entry read is number dec_lag + ``DEC_LAG_OFFSET`` - 1, counting the newest as 0.
 
 Let A be the number of rx_clk periods from the edge that captures word n at ``adc_data`` to the rx_hclk edge that
-captures the decisions of word n as the earlier word. Those decisions enter in cycle n + A + 2, so they meet the
-slope of their own word when::
+captures the decisions of word n as the earlier word. That edge begins cycle n + A, and the decisions enter in
+cycle n + A + 1, so they meet the slope of their own word when::
 
     dec_lag = A - DEC_LAG_OFFSET
 
-A must lie between ``DEC_LAG_OFFSET`` and ``DEC_LAG_OFFSET`` + 31, and ``DEC_LAG`` must be programmed to the
-equalizer's latency.
+``DEC_LAG_OFFSET`` is the smallest A that the pipeline supports, because the slope of word n reaches the history
+only in cycle n + 2. A must therefore lie between 1 and 32.
 
 Statistics
 ----------
@@ -191,7 +198,8 @@ Nothing is added in other cycles.
      - 13, signed
      - -3,072 to 3,072
    * - K_i, skew
-     - sgn(e_i) · sgn(slope_i), where the slope read in cycle t is not zero
+     - sgn(e_i) · sgn(slope_i), +1 when the error sign and the slope agree, where the slope read in cycle t is
+       not zero
      - 12, signed
      - -1,024 to 1,024
    * - N_i, votes
@@ -209,11 +217,16 @@ Lock
 
 The lane keeps its own lock state on rx_clk. A counter advances in every cycle in which ``cdr_lock``, seen through a
 two-stage ``tical_sync``, is high and ``cal_rst_n``, seen through the lane's own ``tical_reset_sync`` on rx_clk, is
-released. Any other cycle clears the counter. The lock state is high while the counter stands at 32, and it is low
-during the lane's reset. A loss of lock that the synchronizer sees, however short, therefore holds the lock state
-low for at least 32 cycles. ``lock_cal`` is the lock state passed through a two-stage ``tical_sync`` on cal_clk and
-held low during ``cal_rst_n``, so every loss of lock and every reset of either side reaches the top. ``STATUS.lock``
-reads the lock state.
+released, and it stops at 32. Any other cycle clears the counter, and so does the lane's reset. The lock state is
+high in the cycles in which the counter stands at 32. A loss of lock that the synchronizer sees, however short,
+therefore holds the lock state low for at least 32 cycles, and so does every ``cal_rst_n``. ``lock_cal`` is the
+lock state passed through a two-stage ``tical_sync`` on cal_clk and held low during ``cal_rst_n``. At 800 MHz
+that synchronizer cannot miss a low state of 32 ns, so every loss of lock and every reset of either side reaches
+the top. ``STATUS.lock`` reads the lock state.
+
+The lock state exists to keep the lane and the top in step. Without it a ``cal_rst_n`` alone, or a glitch of
+``cdr_lock`` too short for ``lock_cal`` to show, could leave the lane's epoch different from the top's expected
+epoch, and every later entry would then be dropped.
 
 Frames
 ------
@@ -229,19 +242,21 @@ Three kinds of cycle are void events:
 
 - a commit cycle, the first cycle in which the active bank holds a new commit (the cycle whose S2 word first uses
   it)
-- the first cycle with a newly written ``DEC_LAG``, whether or not the value changed
+- the first cycle with a newly written ``DEC_LAG``, which is the cycle after the write, whether or not the value
+  changed
 - every cycle in which the lane is not active, and every cycle before cycle 0
 
 A frame is void when a void event falls in one of its 1,024 cycles or in one of the 32 cycles before its first
 cycle, and its entry then carries valid = 0. The first frame of every sub-ADC after a reset is void.
 
-The 32-cycle guard covers the S2 to S4 delay of the offset sum. It covers the return of the decisions as long as A ≤
-32. With a larger A, the first A - 32 cycles of the first valid frame after a commit can hold gain and skew terms of
-words corrected before the commit, each one term of the frame's 1,024.
+The 32-cycle guard covers the S2 to S4 delay of the offset sum and the return of the decisions. The last word
+corrected before a commit is word m - 2 for a commit cycle m, and with A ≤ 32 its decisions enter by cycle m + 31.
+A valid frame starts in cycle m + 33 or later.
 
 The lane's epoch bit toggles in every commit cycle. It is 0 after the lane's reset and in every cycle in which the
-lock state is low. An entry carries the epoch of the last cycle of its frame, so a commit applied in the cycle of a
-push leaves the pushed entry with the old epoch, and valid, because the commit lies outside it.
+lock state is low. An entry carries the epoch of the last cycle of its frame, which is the cycle before its push.
+A commit cycle that is also a push cycle therefore leaves the pushed entry with the old epoch, and valid, because
+the commit lies outside it.
 
 Sum and step entries
 --------------------
@@ -255,7 +270,8 @@ Coefficient bank
 ----------------
 
 ``tical_coef_bank`` holds an active and a shadow set of coefficients per sub-ADC, all 0 after the lane's reset,
-and a 32-bit written mask. It pops at most one entry of the step FIFO per rx_clk cycle.
+and a 32-bit written mask. It pops at most one entry of the step FIFO per rx_clk cycle. While the lock state is
+high it handles one entry at a time, and a step entry occupies it for three cycles.
 
 A step entry adds each of its steps to the shadow coefficient, saturating at the range, and sets the written bit of
 its index. A commit entry is taken only when every written bit is set. Otherwise it is ignored and
@@ -273,15 +289,20 @@ its index. A commit entry is taken only when every written bit is set. Otherwise
 Gain and offset pass from shadow to active unchanged. The 32 active skews then sum to S - 32q - r = 0 at every word,
 unless ``skew_sat`` is set, and the next commit removes what saturation left. For example, when 17 of 32 zero skews
 step down, S = -17, q = -1 and r = 15. Every skew rises by one and the 15 sub-ADCs from rot lose one again, which
-leaves the sum at 0. A commit is applied at most 8 cycles after it is popped, and the bank pops nothing in
-between.
+leaves the sum at 0.
+
+The sum S is built serially, one shadow skew per cycle. A commit entry popped in cycle p that is taken makes cycle
+p + 37 its commit cycle, and the bank pops nothing in between. A rejected commit occupies the bank for two cycles.
+Nothing outside the bank depends on this latency, since the top learns of a commit only through the epoch of later
+entries.
 
 While the lock state is low the bank pops and discards every entry, copies the active set into the shadow set and
-clears the written mask, so a step sequence abandoned by the top is never committed in part. The top stops pushing
-within 6 ns of the lock state falling (one rx_clk period into the synchronizer, three cal_clk periods through it,
-one cal_clk period to react). An entry it pushed before then reaches the bank within a further 15 ns (three rx_clk
-periods for the pointer, four pops, eight cycles of a commit in progress). Both together stay well inside the 32
-cycles for which the lock state is held low.
+clears the written mask, so a step sequence abandoned by the top is never committed in part. A commit in progress
+when the lock state falls is abandoned, and no bank changes. The top stops pushing within 6 ns of the lock state
+falling (one rx_clk period into the synchronizer, three cal_clk periods through it, one cal_clk period to react).
+An entry it pushed before then reaches the bank and is discarded within a further 7 ns (three rx_clk periods for
+the pointer and one pop for each of the four slots). Both together stay well inside the 32 cycles for which the
+lock state is held low.
 
 Lane controller
 ---------------
@@ -477,18 +498,19 @@ Resets
 
 Each domain has its own active-low reset pin: ``rx_rst_n_N`` for lane N's rx_clk and rx_hclk logic, ``cal_rst_n``
 and ``ring_rst_n``. A pin is asserted asynchronously and reaches its logic only through a two-stage
-``tical_reset_sync`` per clock, and every flop resets synchronously with its clock running, because ASAP7 scan flops
-have no asynchronous reset. Each side of a crossing holds while its own reset, the other side's reset or the echo of
-its own reset from the other side is asserted, and clears its pointers and storage only once it has seen the other
-side held. No port accepts a transfer while the logic behind it is in reset: S1 and the rx_hclk capture register
-hold their reset values, ``coef_ready`` and ``sum_valid`` are low while their FIFO side is held, and the ring
-answers 0x82.
+``tical_reset_sync`` per clock, and every flop with a reset resets synchronously with its clock running, because
+ASAP7 scan flops have no asynchronous reset. Each side of a crossing holds while its own reset, the other side's
+reset or the echo of its own reset from the other side is asserted, and clears its pointers and storage only once it
+has seen the other side held. No port accepts a transfer while the logic behind it is in reset: S1 and the rx_hclk
+capture register hold their reset values, ``coef_ready`` and ``sum_valid`` are low while their FIFO side is held,
+and the ring answers 0x82.
 
-A reset of lane N's ``rx_rst_n_N`` alone clears that lane's datapath, coefficient banks, rotation, written mask,
-epoch, commit counter, status bits, registers, word counter, sums, slope history and decision phase. Both FIFOs of
-the lane are held and cleared on both sides. The lane's lock state and ``lock_cal`` go low, so the top's controller
-for lane N drops its arrivals, abandons its pass and restarts. Other lanes, the ring and the SRAM contents are not
-affected, and the lane node answers 0x82 for the lane's registers.
+A reset of lane N's ``rx_rst_n_N`` alone clears that lane's S1 and rx_hclk capture registers, coefficient banks,
+rotation, written mask, epoch, commit counter, status bits, registers, word counter, sums, lock counter and decision
+phase. The rest of the datapath and the slope history are flushed with the zeros of S1 while the reset lasts.
+Both FIFOs of the lane are held and cleared on both sides. The lane's lock state and ``lock_cal`` go low, so the
+top's controller for lane N drops its arrivals, abandons its pass and restarts. Other lanes, the ring and the SRAM
+contents are not affected, and the lane node answers 0x82 for the lane's registers.
 
 A reset of ``cal_rst_n`` alone clears the top's controllers and registers (every restart bit set, expected epoch 0,
 ``PASSES`` 0) and the cal_clk side of every lane's FIFOs, whose rx_clk sides are held and cleared with them. Every

@@ -3,6 +3,7 @@ module tical_coef_bank
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           locked,
   input  logic                           step_valid,
   output logic                           step_ready,
   input  logic [STEP_W-1:0]              step_data,
@@ -58,11 +59,13 @@ module tical_coef_bank
   logic                 apply_stage;
   logic [N_SUB-1:0]     written;
 
-  assign step_ready = !(entry_valid || step_stage || summing || adding || quotient_stage || apply_stage);
+  // While unlocked every entry is popped and dropped.
+  assign step_ready = !locked
+                   || !(entry_valid || step_stage || summing || adding || quotient_stage || apply_stage);
   assign {entry_commit, entry_skew_step, entry_gain_step, entry_offset_step, entry_index} = entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !locked) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= step_valid && step_ready;
@@ -75,14 +78,14 @@ module tical_coef_bank
     end
   end
 
-  // A commit runs only once every shadow set was stepped since the last one.
+  // A commit runs only once every shadow set was stepped since the last one. Losing lock abandons it.
   logic       commit_start;
   logic [4:0] sum_index;
 
   assign commit_start = entry_valid && entry_commit && (&written);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !locked) begin
       commit_rejected <= 1'b0;
       step_stage <= 1'b0;
       summing <= 1'b0;
@@ -153,7 +156,7 @@ module tical_coef_bank
   logic signed [TOTAL_W-1:0] skew_total;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !locked) begin
       adding <= 1'b0;
       adding_first <= 1'b0;
     end else begin
@@ -208,6 +211,12 @@ module tical_coef_bank
         gain_active[j] <= '0;
         skew_active[j] <= '0;
       end
+    end else if (!locked) begin
+      for (int j = 0; j < N_SUB; j++) begin
+        offset_shadow[j] <= offset_active[j];
+        gain_shadow[j] <= gain_active[j];
+        skew_shadow[j] <= skew_active[j];
+      end
     end else if (apply_stage) begin
       for (int j = 0; j < N_SUB; j++) begin
         skew_shadow[j] <= skew_centred[j];
@@ -229,6 +238,8 @@ module tical_coef_bank
       rotation <= '0;
       skew_saturated <= 1'b0;
       commit_count <= '0;
+    end else if (!locked) begin
+      written <= '0;
     end else if (apply_stage) begin
       written <= '0;
       rotation <= rotation + remainder;
@@ -239,7 +250,7 @@ module tical_coef_bank
     end
   end
 
-  assign commit_applied = apply_stage;
+  assign commit_applied = apply_stage && locked;
 
   // register view
   always_ff @(posedge clk) begin

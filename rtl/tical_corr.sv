@@ -2,6 +2,7 @@ module tical_corr
   import tical_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    active,
   input  logic                    close,
   input  logic signed [OUT_W-1:0] sample,
@@ -35,12 +36,16 @@ module tical_corr
   // Only agreeing votes are counted, and the skew sum is rebuilt as 2 * agree - count at the close.
   assign skew_agrees = error_positive ^ slope_negative;
 
-  // restart on close
+  // restart on close and in reset
+  logic restart;
+
+  assign restart = close || !rst_n;
+
   always_comb begin
-    offset_next = close ? '0 : offset_sum;
-    gain_next = close ? '0 : gain_sum;
-    agree_next = close ? '0 : agree_count;
-    count_next = close ? '0 : vote_count;
+    offset_next = restart ? '0 : offset_sum;
+    gain_next = restart ? '0 : gain_sum;
+    agree_next = restart ? '0 : agree_count;
+    count_next = restart ? '0 : vote_count;
     if (active) begin
       offset_next = offset_next + O_W'(sample);
       gain_next = gain_next + G_W'(gain_step);
@@ -51,7 +56,7 @@ module tical_corr
     end
   end
 
-  // Sums have no reset because the first frame after reset is void.
+  // The reset shares the restart mux, since active is low during reset.
   always_ff @(posedge clk) begin
     offset_sum <= offset_next;
     gain_sum <= gain_next;

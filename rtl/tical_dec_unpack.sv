@@ -14,7 +14,11 @@ module tical_dec_unpack
   logic               half_toggle;
 
   always_ff @(posedge half_clk) begin
-    captured <= dec_data;
+    if (!half_rst_n) begin
+      captured <= '0;
+    end else begin
+      captured <= dec_data;
+    end
   end
 
   always_ff @(posedge half_clk) begin

@@ -58,11 +58,19 @@ module tical_frame_ctl
   end
 
   // statistics run while locked and enabled
+  assign active = locked && enable;
+
+  // A commit and a DEC_LAG write count in the first cycle that uses the new bank or the new tap.
+  logic commit_event;
+  logic dec_lag_event;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
+      commit_event <= 1'b0;
+      dec_lag_event <= 1'b0;
     end else begin
-      active <= locked && enable;
+      commit_event <= commit_applied;
+      dec_lag_event <= dec_lag_write;
     end
   end
 
@@ -72,7 +80,7 @@ module tical_frame_ctl
   logic       recent_event;
   logic [N_SUB-1:0] void_frame;
 
-  assign void_event = commit_applied || dec_lag_write || !active;
+  assign void_event = commit_event || dec_lag_event || !active;
   assign recent_event = !quiet[5];
 
   always_ff @(posedge clk) begin
@@ -100,15 +108,13 @@ module tical_frame_ctl
     end
   end
 
-  // commit parity
+  // The parity flop settles at the end of each cycle, so an entry takes the epoch of its frame's last cycle.
   logic epoch;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !locked) begin
       epoch <= 1'b0;
-    end else if (!locked) begin
-      epoch <= 1'b0;
-    end else if (commit_applied) begin
+    end else if (commit_event) begin
       epoch <= ~epoch;
     end
   end

@@ -99,15 +99,38 @@ module tical_lane
     .rst_n(ring_reset_n)
   );
 
-  // lock, low while the lane is in reset
-  logic locked;
+  // the cal_clk reset as seen on rx_clk
+  logic cal_rx_reset_n;
+
+  tical_reset_sync u_cal_rx_reset_sync (
+    .clk(rx_clock),
+    .rst_n_pin(cal_rst_n),
+    .rst_n(cal_rx_reset_n)
+  );
+
+  // lock state
+  logic       cdr_locked;
+  logic [5:0] lock_count;
+  logic       locked;
 
   tical_sync u_lock_sync (
     .clk(rx_clock),
     .rst_n(rx_reset_n),
     .d(cdr_lock),
-    .q(locked)
+    .q(cdr_locked)
   );
+
+  // Any loss of lock and any cal_clk reset hold the state low for at least 32 cycles, long enough for
+  // lock_cal to show it and for the step entries in flight to be discarded.
+  always_ff @(posedge rx_clock) begin
+    if (!rx_reset_n || !cal_rx_reset_n || !cdr_locked) begin
+      lock_count <= '0;
+    end else if (!lock_count[5]) begin
+      lock_count <= lock_count + 6'd1;
+    end
+  end
+
+  assign locked = lock_count[5];
 
   tical_sync u_lock_cal_sync (
     .clk(cal_clock),
@@ -157,6 +180,7 @@ module tical_lane
   tical_coef_bank u_coef_bank (
     .clk(rx_clock),
     .rst_n(rx_reset_n),
+    .locked(locked),
     .step_valid(step_valid),
     .step_ready(step_ready),
     .step_data(step_data),
@@ -183,7 +207,11 @@ module tical_lane
 
   // input word
   always_ff @(posedge rx_clock) begin
-    samples_s1 <= adc_data;
+    if (!rx_reset_n) begin
+      samples_s1 <= '0;
+    end else begin
+      samples_s1 <= adc_data;
+    end
   end
 
   // Sub-ADC 31 of the previous word is the left neighbour of sub-ADC 0.
@@ -231,8 +259,8 @@ module tical_lane
   logic [7:0] tgt_rdata;
   logic       tgt_error;
   logic       enable;
-  logic [4:0] dec_lag;
   logic       dec_lag_write;
+  logic [4:0] dec_lag_next;
   logic [7:0] frame_position;
 
   tical_ring_node u_ring_node (
@@ -262,8 +290,8 @@ module tical_lane
     .tgt_rdata(tgt_rdata),
     .tgt_error(tgt_error),
     .enable(enable),
-    .dec_lag(dec_lag),
     .dec_lag_write(dec_lag_write),
+    .dec_lag_next(dec_lag_next),
     .view_shadow(view_shadow),
     .view_index(view_index),
     .locked(locked),
@@ -293,7 +321,7 @@ module tical_lane
     .clk(rx_clock),
     .rst_n(rx_reset_n),
     .slope_in(slopes),
-    .dec_lag(dec_lag),
+    .dec_lag_next(dec_lag_next),
     .slope_out(matched_slopes)
   );
 
@@ -308,6 +336,7 @@ module tical_lane
   for (genvar i = 0; i < N_SUB; i++) begin : corr
     tical_corr u_corr (
       .clk(rx_clock),
+      .rst_n(rx_reset_n),
       .active(active),
       .close(close[i]),
       .sample(samples_s4[i]),

@@ -12,8 +12,8 @@ module tical_lane_regs
   output logic [7:0]               tgt_rdata,
   output logic                     tgt_error,
   output logic                     enable,
-  output logic [4:0]               dec_lag,
   output logic                     dec_lag_write,
+  output logic [4:0]               dec_lag_next,
   output logic                     view_shadow,
   output logic [4:0]               view_index,
   input  logic                     locked,
@@ -36,6 +36,7 @@ module tical_lane_regs
   localparam logic [7:0] ADDR_COEF_S = 8'h07;
   localparam logic [7:0] ADDR_WORD_CNT = 8'h08;
 
+  logic [4:0] dec_lag;
   logic rejected_sticky;
   logic writable;
   logic known;
@@ -75,6 +76,9 @@ module tical_lane_regs
   assign write_strobe = tgt_valid && tgt_write && writable;
   assign status_read = tgt_valid && !tgt_write && tgt_addr == ADDR_STATUS;
   assign dec_lag_write = write_strobe && tgt_addr == ADDR_DEC_LAG;
+
+  // The slope tap is registered, so it is fed the value that DEC_LAG takes at the end of the cycle.
+  assign dec_lag_next = dec_lag_write ? tgt_wdata[4:0] : dec_lag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,7 +4,7 @@ module tical_slope_history
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [2*N_SUB-1:0]   slope_in,
-  input  logic [4:0]           dec_lag,
+  input  logic [4:0]           dec_lag_next,
   output logic [2*N_SUB-1:0]   slope_out
 );
 
@@ -26,11 +26,11 @@ module tical_slope_history
   logic [4:0]       tap;
   logic [DEPTH-1:0] tap_select;
 
-  assign tap = dec_lag + 5'(DEC_LAG_OFFSET - 1);
+  assign tap = dec_lag_next + 5'(DEC_LAG_OFFSET - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tap_select <= '0;
+      tap_select <= DEPTH'(1) << 5'(DEC_LAG_OFFSET - 1);
     end else begin
       tap_select <= DEPTH'(1) << tap;
     end
