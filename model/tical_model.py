@@ -372,8 +372,8 @@ class LaneModel:
         # pins sampled at the edge that ends this cycle
         self.words[now + 1] = list(adc_word)
         if dec_pair is not None:
-            self.decisions[now + 3] = split_decisions(dec_pair & ((1 << 96) - 1))
-            self.decisions[now + 4] = split_decisions(dec_pair >> 96)
+            self.decisions[now + 2] = split_decisions(dec_pair & ((1 << 96) - 1))
+            self.decisions[now + 3] = split_decisions(dec_pair >> 96)
 
         # coefficient bank ahead of S2
         commit = False
@@ -393,7 +393,7 @@ class LaneModel:
 
         # statistics
         sample = self.corrected.get(now - 3, self.zero)
-        slope = self.slopes.get(now - 2 - self.dec_lag - self.offset, self.zero)
+        slope = self.slopes.get(now - 1 - self.dec_lag - self.offset, self.zero)
         decision = self.decisions.pop(now, self.idle_decisions)
         terms = [contribution(sample[i], level, sign, slope[i]) for i, (level, sign) in enumerate(decision)]
         entry = self.frames.cycle(terms, locked and enabled, commit, self.dec_lag_written, self.bank.epoch)
