@@ -1,0 +1,50 @@
+export DESIGN_NAME = tical_lane
+export PLATFORM = asap7
+
+flow_dir := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
+repo_dir := $(realpath $(flow_dir)/../..)
+lane_rtl := tical_pkg tical_sync tical_reset_sync tical_clock_mux tical_clock_gate tical_async_fifo \
+	tical_cfg_handshake tical_ring_node tical_fir tical_coef_bank tical_dec_unpack tical_slope_history \
+	tical_corr tical_frame_ctl tical_lane_regs tical_lane
+
+# synthesis at the slow corner, low threshold first
+export VERILOG_FILES ?= $(foreach unit,$(lane_rtl),$(repo_dir)/rtl/$(unit).sv)
+export SDC_FILE = $(repo_dir)/constraints/tical_lane.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# both corners in every repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The flow times func and shift at once with test_mode and scan_en free. test_mode selects every clock
+# ahead of its reference pin, where the stock metrics report never ends.
+export MERGED_MODES = 1
+export SKIP_REPORT_METRICS = 1
+
+# floorplan, 1:2 at 62 % of the synthesized area with scan and clock tree
+export DIE_AREA = 0 0 86.400 172.800
+export CORE_AREA = 1.080 1.080 85.320 171.720
+export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+# Port buffers take the lowest threshold, since corr_data keeps only 160 ps after the S5 clock edge.
+# Coefficient bank cells that the placer leaves in a channel can lie a whole band from a free site.
+export PLACE_DENSITY = 0.70
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# views, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,0 +1,2 @@
+# port and repair buffers added since the grid was built
+global_connect

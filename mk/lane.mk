@@ -1,0 +1,58 @@
+lane_build := build/tical_lane
+lane_config := $(CURDIR)/flow/tical_lane/config.mk
+lane_python ?= $(firstword $(PYTHON_EXE) $(wildcard /opt/eda/bin/python3) python3)
+lane_odb = $(lastword $(sort $(wildcard $(lane_build)/results/[1-6]_[a-z]*.odb)))
+
+# Flops must not map to DFFHQx4, which has no scan twin. The platform overwrites DONT_USE_CELLS
+# unless it comes from the command line.
+lane_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+lane_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(lane_config) \
+	WORK_HOME=$(CURDIR)/$(lane_build) \
+	RESULTS_DIR=$(CURDIR)/$(lane_build)/results \
+	LOG_DIR=$(CURDIR)/$(lane_build)/logs \
+	REPORTS_DIR=$(CURDIR)/$(lane_build)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(lane_build)/objects \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(lane_dont_use)'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan lane-check-floorplan-bad
+
+lane-synth:
+	$(lane_flow) synth
+
+lane-floorplan: lane-synth
+	$(lane_flow) floorplan
+
+lane-place: lane-floorplan
+	$(lane_flow) place
+	$(lane_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+	$(lane_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/place_image.tcl RUN_LOG_NAME_STEM=3_7_place_image
+	$(lane_python) flow/tical_lane/place_image.py $(lane_build)/objects/3_place_cells.txt $(lane_build)/lane_place.png
+
+# one session a corner, so that no corner's clock-to-output leaks into another's view
+lane-views:
+	mkdir -p $(lane_build)/views
+	for corner in slow typical fast; do \
+	  $(lane_flow) run CORNERS=$$corner VIEW_ODB=$(CURDIR)/$(lane_odb) VIEW_DIR=$(CURDIR)/$(lane_build)/views \
+	    RUN_SCRIPT=$(CURDIR)/flow/tical_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+lane_check_floorplan = openroad -python -no_init -exit scripts/check_floorplan.py \
+	--odb $(lane_build)/results/3_place.odb --config flow/tical_lane/config.mk
+
+lane-check-floorplan:
+	$(lane_check_floorplan) --targets flow/tical_lane/floorplan.targets
+
+# each wrong input must end in the checker's own FAIL, not in a crash
+lane-check-floorplan-bad:
+	for targets in tests/cases/lane_floorplan_bad.targets tests/cases/lane_floorplan_unparsed.targets; do \
+	  if $(lane_check_floorplan) --targets $$targets > $(lane_build)/check_floorplan_bad.log 2>&1; then \
+	    echo "$$targets passed"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL$$' $(lane_build)/check_floorplan_bad.log || { cat $(lane_build)/check_floorplan_bad.log; exit 1; }; \
+	  echo "$$targets fails as it must"; \
+	done
