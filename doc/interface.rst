@@ -663,8 +663,10 @@ Concurrent requests
    * - A ring access during ``ring_rst_n``
      - The packet is lost and the ring sends idle symbols. An access already performed by its target stays.
    * - A ring access in the first cycle after ``ring_rst_n`` ends
-     - Served normally. Byte 2 reaches the first node two cycles after byte 0, by which time the node has sampled
-       its target's reset and acknowledge.
+     - The reset ends for the ring when each node's two-stage ``tical_reset_sync`` releases, which is the third
+       ring_clk rising edge after the pin rises. A packet whose byte 0 reaches a node before that edge is lost,
+       as during the reset, and a packet whose byte 0 is sent in the first cycle after it is served normally.
+       The host must therefore wait three ring_clk cycles after releasing ``ring_rst_n``.
    * - A ring access in the first cycle after a target domain's reset ends
      - Status 0x82 until the node sees the release, within three ring_clk cycles of the target's own release, and
        served normally from then on.

@@ -45,7 +45,7 @@ An input sample x is a 7-bit two's complement code (-64 to 63). A corrected samp
 half-LSB units (-128 to 127), so an uncorrected sample leaves as 2x. Sub-ADC i occupies ``adc_data[7i+6:7i]`` and
 ``corr_data[8i+7:8i]``.
 
-Each sub-ADC has three coefficients of C = ``COEF_W`` bits (6 in ``tical_pkg``, accepted 5 to 8), each two's
+Each sub-ADC has three coefficients of C = ``COEF_W`` bits (5 in ``tical_pkg``, accepted 5 to 8), each two's
 complement from -2^(C-1) to 2^(C-1)-1. C sets the resolution and never the range.
 
 .. list-table::
@@ -56,22 +56,22 @@ complement from -2^(C-1) to 2^(C-1)-1. C sets the resolution and never the range
      - Symbol
      - Value
      - Full range
-     - LSB at C = 6
+     - LSB at C = 5
    * - gain
      - cg
      - g = cg / 2^(C+3)
      - ±6.25 %
-     - 0.195 %
+     - 0.39 %
    * - offset
      - co
      - o = co · 2^(4-C) LSB
      - ±8 LSB
-     - 0.25 LSB
+     - 0.5 LSB
    * - skew
      - cs
      - s = cs / 2^(C+3) of the 31.25 ps sample period
      - ±6.25 % (±1.95 ps)
-     - 61 fs
+     - 122 fs
 
 Correction
 ----------

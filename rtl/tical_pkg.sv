@@ -7,7 +7,7 @@ package tical_pkg;
   localparam int OUT_W = 8;
 
   // coefficient resolution, accepted 5 to 8; the range never changes
-  localparam int COEF_W = 6;
+  localparam int COEF_W = 5;
 
   // frame sums
   localparam int FRAME_WORDS = 1024;

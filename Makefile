@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 8
+
+-include mk/lane.mk
+-include mk/top.mk
+
+.PHONY: help test ci-sim ci-lane ci-top test-model test-bench lane-early top-early signoff-lock
+
+help:
+	@echo "make test        the checks that CI runs"
+	@echo "make lane-place  the lane partition through global placement"
+	@echo "make top-place   the top through global placement"
+
+# reference model
+test-model:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# bench and sources, both levels
+test-bench:
+	signoff run signoff/tical_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top_bench
+	signoff run signoff/tical_lane.toml --only lock,design,bench -j 6 --out build/signoff/ci_lane_bench
+
+signoff-lock:
+	signoff lock
+
+# early sign-off of each level: constraints in every mode and corner, and the lane's taps
+lane-early:
+	signoff run signoff/tical_lane.toml --early build/tical_lane/results/3_place.odb --out build/signoff/ci_lane_early
+
+top-early:
+	signoff run signoff/tical_top.toml --early build/tical_top/results/1_synth.v --out build/signoff/ci_top_early
+
+# continuous integration: simulation beside the lane's placement, then the top on the lane's views
+ci-sim: test-model test-bench
+
+ci-lane: lane-place lane-check-floorplan lane-check-floorplan-bad lane-early
+
+ci-top: ci-lane
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-early
+
+test:
+	signoff lock
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-sim ci-top

@@ -1,0 +1,42 @@
+top_build := build/tical_top
+top_config := $(CURDIR)/flow/tical_top/config.mk
+
+# The partition's abstract and Liberty come from its own build. Another set of views (an early
+# abstract of the same outline and pins) can stand in by LANE_VIEWS=folder on the command line.
+LANE_VIEWS ?= $(CURDIR)/build/tical_lane/views
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform resets this list.
+top_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+top_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(top_config) \
+	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	WORK_HOME=$(CURDIR)/$(top_build) \
+	RESULTS_DIR=$(CURDIR)/$(top_build)/results \
+	LOG_DIR=$(CURDIR)/$(top_build)/logs \
+	REPORTS_DIR=$(CURDIR)/$(top_build)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(top_build)/objects \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(top_dont_use)'
+
+TOP_THREADS ?= 4
+
+.PHONY: top-synth top-floorplan top-place top-image
+
+top-synth:
+	$(top_flow) synth
+	cp $(top_build)/results/1_2_yosys.v $(top_build)/results/1_synth.v
+
+top-floorplan: top-synth
+	$(top_flow) floorplan
+
+top-place: top-floorplan
+	$(top_flow) place
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_top/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
+	$(MAKE) --no-print-directory top-image
+
+top-image:
+	QT_QPA_PLATFORM=offscreen $(top_flow) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/flow/tical_top/place_image.tcl RUN_LOG_NAME_STEM=3_7_place_image

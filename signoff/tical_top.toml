@@ -1,0 +1,35 @@
+include = "signoff/tical_top.limits.toml"
+design = "designs/tical_top.json"
+
+[files]
+synth = "build/tical_top/results/1_synth.v"
+odb = "build/tical_top/results/6_final.odb"
+gds = "build/tical_top/results/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tical_top.sdc", "constraints/tical_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tical_top.sdc", "constraints/tical_top_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# hardened lane partition
+[[macro]]
+name = "tical_lane"
+lef = "build/tical_lane/views/tical_lane.lef"
+gds = "build/tical_lane/results/6_final.gds"
+lib = { slow = "build/tical_lane/views/tical_lane_slow.lib", typical = "build/tical_lane/views/tical_lane_typical.lib", fast = "build/tical_lane/views/tical_lane_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and chains are stitched at placement; the RTL ties scan_out low"
