@@ -32,9 +32,15 @@ top-early:
 	signoff run signoff/tical_top.toml --early build/tical_top/results/1_synth.v --out build/signoff/ci_top_early
 
 # continuous integration: simulation beside the lane's placement, then the top on the lane's views
-ci-sim: test-model test-bench
+ci-sim:
+	$(MAKE) --no-print-directory test-model
+	$(MAKE) --no-print-directory test-bench
 
-ci-lane: lane-place lane-check-floorplan lane-check-floorplan-bad lane-early
+ci-lane:
+	$(MAKE) --no-print-directory lane-place
+	$(MAKE) --no-print-directory lane-check-floorplan
+	$(MAKE) --no-print-directory lane-check-floorplan-bad
+	$(MAKE) --no-print-directory lane-early
 
 ci-top: ci-lane
 	$(MAKE) --no-print-directory lane-views
