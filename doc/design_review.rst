@@ -66,7 +66,9 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - medium
      - Ranges narrowed to ±6.25 % gain, ±8 LSB offset and ±6.25 % of the sample period for skew, so samples
        within ±48 LSB never saturate.
-     - ``+test=range_limits``, with every coefficient at its limit and samples at 48 LSB and full scale
+     - ``+test=range_limits``, with samples at 48 LSB and full scale after hard update passes. The run reaches 4,
+       4 and 5 codes of the 15 and 16 at the limits, not the limits themselves, which need about 40 us of
+       passes at ``COEF_W`` 5. Only ``+test=skew_mean`` drives a coefficient to its limit.
    * - R8
      - A reset of one side of a crossing could read a stale entry. ``cal_rst_n`` cleared the step FIFO's write
        pointer while slot 0 held the previous commit, and the rx side read it and applied it again.

@@ -586,9 +586,12 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is 1:2 (width to height) at 62 % utilization. The plan estimates 5,300 um2 of cells after
-clock tree and repair, which gives a core of 8,550 um2 and about 66 by 132 um. These are the plan's estimates, to be
-replaced by the measured cell area A of the first synthesis, with width sqrt(A / 1.24) and height twice the width.
+The partition outline is 1:2 (width to height) at 62 % utilization. The plan's estimate of 5,300 um2 of cells (66
+by 132 um) is replaced by the first synthesis at ``COEF_W`` 5, which measured 8,012 um2. With 558 um2 for the scan
+flops that replace plain flops after synthesis and 3 % for the clock tree, the cells take 8,830 um2, so the core
+needs 14,240 um2 at 62 %. The die is 86.4 by 172.8 um, and its core, inset 1.08 um on every side, is 84.24 by
+170.64 um (14,375 um2). Placement then measured 58.8 %, which the clock tree and hold buffers are expected to
+raise to about 62 % (lane run 10 of the run records).
 The data flow runs south to north in three bands: S1, S2 and the slope logic along the south edge, the 32 FIR
 columns in sub-ADC order in the middle, and S5, the decision capture, correlators, slope history and crossings along
 the north edge.
@@ -616,16 +619,16 @@ the north edge.
      - M4
      - ``ring_out_data``, ``ring_out_frame``, ``scan_out``
 
-The north edge offers 1,375 M5 tracks at the 48 nm pitch over 66 um, so its 533 pins fit at every other track.
+The north edge offers 1,800 M5 tracks at the 48 nm pitch over 86.4 um, so its 533 pins fit at every third track.
 Ring and scan leave east and enter west, so lane N's outputs face lane N+1's inputs across one channel. The
 partition routes M1 to M6.
 
 Top
 ~~~~
 
-The top die is about 600 by 190 um, an estimate that follows the partition's. The eight partitions sit in R0 in a
-row along the south edge at a lane pitch of the partition width plus an 8 um channel (8 · 66 + 7 · 8 = 584 um),
-above a band of rows about 4 um deep for the south port buffers. No channel is wider than 10 um. The strip along the
+The top die is 763.344 by 230.04 um, derived from the partition's outline. The eight partitions sit in R0 in a
+row along the south edge at a lane pitch of 94.416 um, the partition width plus an 8.016 um channel
+(8 · 86.4 + 7 · 8.016 = 747.3 um), above a band of rows about 4 um deep for the south port buffers. No channel is wider than 10 um. The strip along the
 north edge holds, in each lane's column, the lane's SRAM (16.72 by 21.6 um) in R0 with its M4 pins on its west edge
 facing its lane controller, and a band of rows for the north port buffers. Each lane's 448 corrected-word and
 decision bits run straight north through its own column on M5 and M7, over the SRAM, which blocks only M1 to M4. The

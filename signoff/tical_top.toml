@@ -15,6 +15,24 @@ sdc = ["constraints/tical_top.sdc", "constraints/tical_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tical_top.sdc", "constraints/tical_top_shift.sdc"]
 
+# port drivers and loads, and the scan budget; the locked entries give the functional budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [5.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# in shift mode every data pin is timed on scan_clk at the scan budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # memories
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,0 +1,117 @@
+Run table
+=========
+
+Every figure below is at placement with ideal clocks. Setup is timed at SS (0.63 V, 100 C) with 5 % derate and
+3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en`` free). No run has
+reached the clock tree, global routing of the final database or detailed routing, so the overflow and DRC columns
+are empty. Records of the runs that decided something are in ``lane_place.rst``, ``top_place.rst``, ``size.rst``
+and ``bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 14 14 12 12 10 8
+
+   * - Run
+     - Stage
+     - Die (um)
+     - rx_clk WNS / TNS (ps)
+     - cal_clk WNS / TNS (ps)
+     - Hold WNS at FF (ps)
+     - Cell area (um2)
+     - Overflow
+     - DRC
+   * - lane 1
+     - placement
+     - 95.9 x 191.8
+     - -5.4 / -10.3
+     - +205.9 / 0
+     - not read
+     - 8,812
+     - not run
+     - not run
+   * - lane 2 to 6
+     - detailed placement failed
+     - 95.9 x 191.8
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - not run
+   * - lane 7
+     - placement
+     - 95.9 x 191.8
+     - -73.6 / -15,454
+     - +196.9 / 0
+     - -28.8 (rx_hclk)
+     - 8,810
+     - not run
+     - not run
+   * - lane 8
+     - placement
+     - 95.9 x 191.8
+     - +37.3 / 0
+     - +186.0 / 0
+     - not read
+     - 8,733
+     - not run
+     - not run
+   * - lane 9
+     - placement
+     - 89.4 x 178.8
+     - +71.9 / 0
+     - +196.3 / 0
+     - not read
+     - 8,453
+     - not run
+     - not run
+   * - lane 10
+     - placement
+     - 86.4 x 172.8
+     - +70.6 / 0
+     - +212.4 / 0
+     - -28.8 (rx_hclk), -3.4 (rx_clk)
+     - 8,455
+     - not run
+     - not run
+   * - top 1
+     - placement
+     - 600.9 x 189.3
+     - +74.7 / 0
+     - -11.1 / -55.3
+     - not read
+     - 4,565
+     - not run
+     - not run
+   * - top 2
+     - placement
+     - 600.9 x 189.3
+     - +69.1 / 0
+     - +16.8 / 0
+     - not read
+     - 4,614
+     - none
+     - not run
+   * - top 3
+     - placement
+     - 763.3 x 230.0
+     - +66.9 / 0
+     - -48.9 / -1,272
+     - not read
+     - 4,759
+     - not run
+     - not run
+   * - top 4
+     - placement
+     - 763.3 x 230.0
+     - -5,004 / -1,117,638 (lane views before the lane's clock tree)
+     - -15.3 / -44.4
+     - not read
+     - 4,809
+     - not run
+     - not run
+
+Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
+scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2
+was taken through global routing once, with no overflow. Cell area excludes macros, taps and fill. The top's area
+is its own cells only.

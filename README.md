@@ -8,14 +8,35 @@ those statistics in one 128x64 SRAM per lane and sends coefficient steps back, h
 correction at exactly zero. The design is described in `doc/spec.rst` (Hawkmoth-TICAL specification) and its ports
 and registers in `doc/interface.rst` (Hawkmoth-TICAL interface specification).
 
-![placed lane partition](runs/tical_lane_place.png)
+![the lane partition placed](runs/tical_lane_place.png)
+
+The top is placed too (`runs/tical_top_place.png`).
 
 The design is **not signed off**. It stands at the trial netlist: full RTL, the bench, constraints for both modes,
 and both levels placed on their floorplans. Clock trees, routing, GDS and the whole sign-off run are the next work.
 
 ## Targets and measured results
 
-RESULTS_TABLE
+Every figure names the record under `runs/` that made it. Placement figures use ideal clocks, setup at SS
+(0.63 V, 100 C) with 5 % derate and 3 % uncertainty.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| throughput | 256 GS/s | 256.0 GS/s | bench workload (`runs/bench.rst`) |
+| ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload |
+| bench runs | all pass | 12 of 12 | `runs/bench.rst` |
+| lane rx_clk at placement | WNS no worse than -50 ps | +70.6 ps | lane run 10 (`runs/lane_place.rst`) |
+| lane cal_clk at placement | WNS no worse than -62 ps | +212.4 ps | lane run 10 |
+| top cal_clk at placement | WNS no worse than -62 ps | -15.3 ps | top run 4 (`runs/top_place.rst`) |
+| top rx_clk at placement | WNS no worse than -50 ps | -5,004 ps, unmet (lane views from before the lane's clock tree) | top run 4 |
+| partition outline | 1:2 | 86.4 x 172.8 um | lane run 10 |
+| partition utilization | 62 % | 58.8 % at placement, sized to 62 % with scan and tree | lane run 10 |
+| channels | at most 10 um | 8.016 um | top run 4 |
+| lane cells | 26,000 planned | 63,768 at synthesis, unmet (`runs/size.rst`) | lane run 10 |
+| top cells | 14,000 planned | 37,126 at synthesis, 43,636 placed, unmet | top run 4 |
+| SLVT share | at most 25 % | 29 % of lane cells, unmet | lane run 10 |
+| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | lane: lock, placement, sdc, constrained, exceptions pass | lane run 10 |
+| hold at SS, TT and FF; skew; insertion; IR drop; hold buffers; DRC; LVS | as the specification | not run: no clock tree or routing yet | |
 
 ## Building and testing
 
