@@ -25,6 +25,7 @@ TOP_THREADS ?= 4
 
 .PHONY: top-synth top-floorplan top-place top-image
 
+# the netlist is copied to the name that sign-off reads
 top-synth:
 	$(top_flow) synth
 	cp $(top_build)/results/1_2_yosys.v $(top_build)/results/1_synth.v

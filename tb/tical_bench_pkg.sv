@@ -773,10 +773,11 @@ package tical_bench_pkg;
     endfunction
 
     function void note_commit(lane_world world, longint trigger, longint word);
-      if (word != last_commit_word)
+      if (word != last_commit_word) begin
         commits_seen++;
+        skew_checks++;
+      end
       last_commit_word = word;
-      skew_checks++;
       if (!world.bank.skew_sat && world.bank.skew_sum() != 0)
         fail($sformatf("model skew sum %0d after commit", world.bank.skew_sum()));
       if (word - trigger < pass_duration_low)

@@ -30,7 +30,6 @@ module tical_ring_host #(
   int next_id;
   int errors;
   int packets_sent;
-  bit quiet_check;
   longint disturbed_from;
   longint disturbed_until;
 
@@ -52,7 +51,6 @@ module tical_ring_host #(
     next_id = 0;
     errors = 0;
     packets_sent = 0;
-    quiet_check = 1'b1;
     disturbed_from = -1;
     disturbed_until = -1;
     send_index = -1;
@@ -63,7 +61,7 @@ module tical_ring_host #(
   end
 
   function automatic bit quiet();
-    return quiet_check && (disturbed_from < 0 || cycle > disturbed_until + NODES + PACKET_BYTES);
+    return disturbed_from < 0 || cycle > disturbed_until + NODES + PACKET_BYTES;
   endfunction
 
   // the ring's reset starts and ends

@@ -94,11 +94,6 @@ module tical_tb;
   int errors;
   longint checks;
 
-  // top registers as written
-  bit top_update_enable;
-  int top_update_frames;
-  int top_shift [3];
-
   tical_top dut (
     .rx_clk_0(rx_clk[0]),
     .rx_hclk_0(rx_hclk[0]),
@@ -204,9 +199,6 @@ module tical_tb;
     scan_clock_on = 1'b0;
     errors = 0;
     checks = 0;
-    top_update_enable = 1'b0;
-    top_update_frames = 1;
-    top_shift = '{8, 4, 3};
     agents_ready = 1'b1;
   end
 
@@ -407,12 +399,6 @@ module tical_tb;
     logic [7:0] status;
     ring.access(1'b0, lane + 1, address, 8'd0, rdata, status);
     expect_equal(status, STATUS_OK, $sformatf("status of lane %0d read 0x%02h", lane, address));
-  endtask
-
-  task automatic restore_top();
-    top_update_enable = 1'b0;
-    top_update_frames = 1;
-    top_shift = '{8, 4, 3};
   endtask
 
   // window of lane cycles in which a write sent at ring cycle start acts
@@ -659,9 +645,6 @@ module tical_tb;
     logic [7:0] status;
     logic [7:0] values [5] = '{8'(frames), 8'(offset_shift), 8'(gain_shift), 8'(skew_shift), {7'd0, enable}};
     logic [7:0] addresses [5] = '{TOP_UPDATE_FRAMES, TOP_DB_OFFSET, TOP_DB_GAIN, TOP_DB_SKEW, TOP_CTRL};
-    top_update_frames = frames;
-    top_shift = '{offset_shift, gain_shift, skew_shift};
-    top_update_enable = enable;
     for (int k = 0; k < 8; k++)
       agents[k].top_registers(enable, frames, offset_shift, gain_shift, skew_shift);
     for (int j = 0; j < 5; j++)
@@ -699,7 +682,6 @@ module tical_tb;
 
   task automatic cal_reset(real length_ns);
     cal_reset_request = 1'b0;
-    restore_top();
     wait_ns(length_ns);
     cal_reset_request = 1'b1;
     @(negedge cal_clk);
@@ -774,6 +756,8 @@ module tical_tb;
       start_samples[k] = agents[k].samples_out;
     end
     wait_commits(8'hff, 2, 9000.0, "workload");
+    // Samples are counted per rx_clk cycle of their own lane and taken at the nominal period, because the
+    // down-spread lanes run slower than 1 GHz by design.
     throughput = 0.0;
     for (int k = 0; k < 8; k++)
       throughput += real'(agents[k].samples_out - start_samples[k])
@@ -1040,10 +1024,13 @@ module tical_tb;
     wait_commits(8'h1 << lane, 4, 14000.0, "passes toward the limits");
     agents[lane].data_kind = DATA_EXTREME;
     agents[lane].extreme_value = 48;
+    agents[lane].saturated = 0;
+    agents[lane].saturated_in_range = 0;
     wait_ns(600.0);
     if (agents[lane].saturated_in_range > 0)
       fail($sformatf("%0d samples within 48 LSB saturated", agents[lane].saturated_in_range));
     agents[lane].extreme_value = 64;
+    agents[lane].saturated = 0;
     wait_ns(600.0);
     if (agents[lane].saturated == 0)
       fail("no sample saturated at full scale");
@@ -1069,12 +1056,13 @@ module tical_tb;
     // each lane reset
     for (int k = 0; k < 8; k++) begin
       rx_reset_request[k] = 1'b0;
-      wait_ns(60.0);
-      access(1'b0, k + 1, LANE_CTRL, 8'd0, rdata, status);
-      expect_equal(status, STATUS_RESET, $sformatf("lane %0d access in reset", k));
-      wait_ns(RESET_MIN_NS);
+      wait_ns(20.0);
+      ids[0] = ring.post(1'b0, k + 1, LANE_CTRL, 8'd0, 0);
+      wait_ns(RESET_MIN_NS - 20.0);
       @(negedge ring_clk);
       rx_reset_request[k] = 1'b1;
+      ring.result(ids[0], rdata, status, start);
+      expect_equal(status, STATUS_RESET, $sformatf("lane %0d access in reset", k));
       value = 8'(5 + k);
       access(1'b1, k + 1, LANE_DEC_LAG, value, rdata, status);
       if (status != STATUS_RESET)
@@ -1095,7 +1083,6 @@ module tical_tb;
     // the top alone: lanes keep their coefficients
     wait_ns(400.0);
     cal_reset_request = 1'b0;
-    restore_top();
     wait_ns(60.0);
     access(1'b0, 0, TOP_CTRL, 8'd0, rdata, status);
     expect_equal(status, STATUS_RESET, "top access in reset");
@@ -1170,8 +1157,8 @@ module tical_tb;
       wait_position(0, 31, 31);
       repeat (step * 3) @(negedge cal_clk);
       cal_reset(RESET_MIN_NS);
-      top_setup(1'b1, 1, 0, 0, 4);
     end
+    top_setup(1'b1, 1, 0, 0, 4);
 
     // the ring's reset in each cycle of a handshake
     for (int step = 0; step < 4; step++) begin
@@ -1211,7 +1198,6 @@ module tical_tb;
     // every reset together
     ring_reset_request = 1'b0;
     cal_reset_request = 1'b0;
-    restore_top();
     for (int k = 0; k < 8; k++)
       rx_reset_request[k] = 1'b0;
     wait_ns(RESET_MIN_NS);
@@ -1422,7 +1408,6 @@ module tical_tb;
     wait_ns(40.0);
     ring_reset_request = 1'b0;
     cal_reset_request = 1'b0;
-    restore_top();
     for (int k = 0; k < 8; k++)
       rx_reset_request[k] = 1'b0;
     wait_ns(40.0);

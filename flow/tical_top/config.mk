@@ -32,7 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/tical_lane_fast.lib $
 
 export SKIP_REPORT_METRICS = 1
 
-# floorplan, recomputed from the partition outline in floorplan.tcl
+# floorplan: floorplan.tcl sets the die from the partition outline, so this area only starts the step
 export DIE_AREA = 0 0 600 190
 export CORE_AREA = 1.080 1.080 598.920 188.920
 export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl

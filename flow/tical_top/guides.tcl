@@ -25,8 +25,8 @@ proc guide {block name type x0 y0 sites rows site_width row_height pattern} {
 guide $block ring_node EXCLUSIVE [$core xMin] $strip 444 88 $site_width $row_height u_ring_node/*
 
 # The top registers broadcast the update and deadband settings to all eight lane controllers and
-# gather their debug rows, so they are kept at the middle of the strip. Left to the placer they sat
-# 250 um from the east end, and that broadcast set the worst cal_clk path.
+# gather their debug rows, so they are kept at the middle of the strip, which halves the longest
+# broadcast. Left to the placer they drift west, and the path to lane 7 sets the worst cal_clk slack.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set x0 [expr {[$core xMin] + (($middle - [$core xMin]) / $site_width - 370) * $site_width}]
 guide $block top_registers INCLUSIVE $x0 $strip 740 88 $site_width $row_height u_top_regs/*

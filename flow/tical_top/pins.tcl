@@ -31,7 +31,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # scan chains enter across from lane 0's scan inputs and leave across from lane 7's scan outputs
-set last_x [expr {$lane_x0 + 7 * $lane_pitch}]
 for {set chain 0} {$chain < 8} {incr chain} {
   lassign [pin_centre $lane_master "scan_in\[$chain\]"] x y
   place_across "scan_in\[$chain\]" M4 0 [expr {$lane_y + $y}]

@@ -19,7 +19,7 @@ foreach clock [get_clocks *] {
   puts $report [format "clock %-10s wns %8s ps  tns %10.1f ps  failing %d" $name $wns $tns [llength $failing]]
 }
 
-# macros: inside the core, on the M4 and M5 track pitch, apart
+# macros: inside the die, on the M4 and M5 track pitch, fixed, apart
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set macros {}
