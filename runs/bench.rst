@@ -75,4 +75,15 @@ Weaknesses
   output, an aborted pass), the scoreboard keeps each possible outcome and lets later outputs decide.
 - The sum FIFO's never-full property is seen only through the frame and vote counts in the SRAM rows and the
   RTL's own assertion. Only 11 of the 32 skews are read back at each commit check. ``scan_out`` is not checked.
-- Mutants and coverage have not yet completed (see ``signoff/pending``).
+- Coverage has not been run yet.
+
+Mutants
+-------
+
+``signoff run signoff/tical_top.toml --only mutants -j 6`` took 1,176 s and caught 25 of the 30 mutants drawn over
+all modules (83.3 %, against 85 %), and enough of the 20 drawn in control logic to pass that item. The five
+survivors are a tap bit of the slope history stuck at 1, the read-side clear of the sum FIFO stuck at 0, one
+frame-close select of a vote count stuck at 0, the skew shadow's lower saturation test stuck at 1, and one
+gain-step bit of one correlator stuck at 1. Each needs a sharper check in the bench, and the item stands in
+``tb/pending``. An earlier attempt of the same check stopped inside signoff with a FileNotFoundError on one of
+its proof logs, and the next attempt ran through.

@@ -35,7 +35,7 @@ Every figure names the record under `runs/` that made it. Placement figures use 
 | lane cells | 26,000 planned | 63,768 at synthesis, unmet (`runs/size.rst`) | lane run 10 |
 | top cells | 14,000 planned | 37,126 at synthesis, 43,636 placed, unmet | top run 4 |
 | SLVT share | at most 25 % | 29 % of lane cells, unmet | lane run 10 |
-| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | lane: lock, placement, sdc, constrained, exceptions pass | lane run 10 |
+| early sign-off (constraints, taps) | SIGNOFF PARTIAL with no failure | lane: lock, placement, sdc, constrained, exceptions pass; top (synthesized netlist): lock, sdc, constrained, exceptions pass | lane run 10, top run 4 |
 | hold at SS, TT and FF; skew; insertion; IR drop; hold buffers; DRC; LVS | as the specification | not run: no clock tree or routing yet | |
 
 ## Building and testing
