@@ -85,5 +85,5 @@ all modules (83.3 %, against 85 %), and enough of the 20 drawn in control logic 
 survivors are a tap bit of the slope history stuck at 1, the read-side clear of the sum FIFO stuck at 0, one
 frame-close select of a vote count stuck at 0, the skew shadow's lower saturation test stuck at 1, and one
 gain-step bit of one correlator stuck at 1. Each needs a sharper check in the bench, and the item stands in
-``tb/pending``. An earlier attempt of the same check stopped inside signoff with a FileNotFoundError on one of
+``signoff/pending``. An earlier attempt of the same check stopped inside signoff with a FileNotFoundError on one of
 its proof logs, and the next attempt ran through.

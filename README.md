@@ -61,7 +61,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
   target file from `tests/cases/`, which must fail,
 - `signoff run --early` on the placed lane and on the top's synthesized netlist.
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure and cause.
+Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Repository
 
