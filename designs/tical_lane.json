@@ -79,7 +79,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scan_modes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,7 +7,7 @@ lane_odb = $(lastword $(sort $(wildcard $(lane_build)/results/[1-6]_[a-z]*.odb))
 # unless it comes from the command line.
 lane_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-lane_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(lane_config) \
 	WORK_HOME=$(CURDIR)/$(lane_build) \
 	RESULTS_DIR=$(CURDIR)/$(lane_build)/results \

@@ -8,7 +8,7 @@ LANE_VIEWS ?= $(CURDIR)/build/tical_lane/views
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform resets this list.
 top_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-top_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(top_config) \
 	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
 	WORK_HOME=$(CURDIR)/$(top_build) \
