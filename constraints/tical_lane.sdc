@@ -32,6 +32,13 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # Sign-off modes hold test_mode instead.
 if {[info exists ::env(MERGED_MODES)]} {
   set_clock_groups -logically_exclusive -group [get_clocks {rx_clk rx_hclk cal_clk ring_clk}] -group [get_clocks scan_clk]
+
+  # A lockup latch joins two domains of one chain and passes data only in shift mode, where scan_clk
+  # times it. Clocked by a functional clock it starts no path.
+  set lockups [get_pins -quiet scan_*_lockup_*/Q]
+  if {[llength $lockups]} {
+    set_false_path -from [get_clocks {rx_clk rx_hclk cal_clk ring_clk}] -through $lockups
+  }
 }
 
 # on-chip variation

@@ -19,7 +19,8 @@ lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(lane_dont_use)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan lane-check-floorplan-bad
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-clock-report lane-views lane-check-floorplan \
+	lane-check-floorplan-bad
 
 lane-synth:
 	$(lane_flow) synth
@@ -32,6 +33,22 @@ lane-place: lane-floorplan
 	$(lane_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
 	$(lane_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/place_image.tcl RUN_LOG_NAME_STEM=3_7_place_image
 	$(lane_python) flow/tical_lane/place_image.py $(lane_build)/objects/3_place_cells.txt $(lane_build)/lane_place.png
+
+# Each later stage restarts from the database that the flow saved before it.
+lane-cts:
+	$(lane_flow) cts
+
+lane-route: lane-cts
+	$(lane_flow) route
+
+lane-final: lane-route
+	$(lane_flow) finish
+
+# insertion by clock and corner at the registers, S5 and the capture flops
+lane_report_odb ?= $(CURDIR)/$(lane_build)/results/4_cts.odb
+lane-clock-report:
+	$(lane_flow) run REPORT_ODB=$(lane_report_odb) RUN_SCRIPT=$(CURDIR)/flow/tical_lane/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(lane_report_odb)))
 
 # one session a corner, so that no corner's clock-to-output leaks into another's view
 lane-views:
@@ -49,7 +66,8 @@ lane-check-floorplan:
 
 # each wrong input must end in the checker's own FAIL, not in a crash
 lane-check-floorplan-bad:
-	for targets in tests/cases/lane_floorplan_bad.targets tests/cases/lane_floorplan_unparsed.targets; do \
+	for targets in tests/cases/lane_floorplan_bad.targets tests/cases/lane_floorplan_unparsed.targets \
+	    tests/cases/lane_floorplan_chains.targets; do \
 	  if $(lane_check_floorplan) --targets $$targets > $(lane_build)/check_floorplan_bad.log 2>&1; then \
 	    echo "$$targets passed"; exit 1; \
 	  fi; \

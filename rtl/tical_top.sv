@@ -109,7 +109,7 @@ module tical_top
   // chains are stitched after synthesis, through the top's own segment ahead of lane 0
   logic [7:0] scan_chain [N_LANE];
 
-  assign scan_out = 8'd0;
+  assign scan_out = scan_chain[N_LANE-1];
 
   // top ring node and its registers
   logic [7:0] ring_data [N_LANE+1];

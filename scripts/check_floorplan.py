@@ -15,6 +15,33 @@ failures = []
 notes = []
 
 
+def chain_step(net, data_pin, output_pin, chain, reached):
+    frontier = [net]
+    for _ in range(6):
+        passing = []
+        for current in frontier:
+            if current is not net and any(bterm.getName() == f"scan_out[{chain}]" for bterm in current.getBTerms()):
+                return None, current
+            for iterm in current.getITerms():
+                inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+                if inst.getName() in reached or not iterm.isInputSignal():
+                    continue
+                master = inst.getMaster().getName()
+                wanted = output_pin if pin == data_pin else "Q" if re.match(r"D[LH]L", master) and pin == "D" else None
+                if wanted is None:
+                    if re.match(r"(BUF|INV|HB)", master):
+                        passing.extend(term.getNet() for term in inst.getITerms()
+                                       if term.isOutputSignal() and term.getNet())
+                    continue
+                output = inst.findITerm(wanted)
+                if output is not None and output.getNet() is not None:
+                    return inst, output.getNet()
+        frontier = passing
+        if not frontier:
+            return None
+    return None
+
+
 def check(rule, problems):
     problems = list(problems)
     print(f"{'FAIL' if problems else 'PASS'} {rule}" + "".join(f"\n    {problem}" for problem in problems[:10]))
@@ -318,23 +345,14 @@ for kind, words in rules:
                 continue
             length = 0
             while not any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
-                step = None
-                for iterm in net.getITerms():
-                    inst, pin = iterm.getInst(), iterm.getMTerm().getName()
-                    passing = re.match(r"(BUF|INV|DLL|DHL)", inst.getMaster().getName()) and iterm.isInputSignal()
-                    if (pin == data_pin or passing) and inst.getName() not in reached:
-                        wanted = output_pin if pin == data_pin else None
-                        outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet() and
-                                   wanted in (None, term.getMTerm().getName())]
-                        if outputs:
-                            reached.add(inst.getName())
-                            length += pin == data_pin
-                            step = outputs[0].getNet()
-                            break
+                step = chain_step(net, data_pin, output_pin, chain, reached)
                 if step is None:
                     problems.append(f"chain {chain} breaks after {length} flops at net {net.getName()}")
                     break
-                net = step
+                inst, net = step
+                if inst is not None:
+                    reached.add(inst.getName())
+                    length += inst.findITerm(data_pin) is not None
         reached = {name for name in reached if block.findInst(name).findITerm(data_pin) is not None}
         missing = len(scan) - len(reached)
         if missing:

@@ -41,10 +41,21 @@ export MAX_ROUTING_LAYER = M6
 # Port buffers take the lowest threshold, since corr_data keeps only 160 ps after the S5 clock edge.
 # Coefficient bank cells that the placer leaves in a channel can lie a whole band from a free site.
 export PLACE_DENSITY = 0.70
+export PRE_RESIZE_TCL = $(flow_dir)/scan.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Port budgets follow the tree, so timing is repaired after the constraints are read again.
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export LANE_SDC = $(repo_dir)/constraints/tical_lane.sdc
+
+# routing
 
 # views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
