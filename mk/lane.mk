@@ -19,7 +19,7 @@ lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(lane_dont_use)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-clock-report lane-views lane-check-floorplan \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
 	lane-check-floorplan-bad
 
 lane-synth:
@@ -43,6 +43,17 @@ lane-route: lane-cts
 
 lane-final: lane-route
 	$(lane_flow) finish
+	$(MAKE) --no-print-directory lane-route-image
+
+lane-route-image:
+	QT_QPA_PLATFORM=offscreen $(lane_flow) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_image.tcl RUN_LOG_NAME_STEM=6_3_route_image
+
+# the placed netlist, for the scan shift in CI
+lane-place-netlist:
+	NETLIST_ODB=$(lane_build)/results/3_place.odb NETLIST_FILE=$(lane_build)/results/3_place.v \
+	  openroad -no_init -exit flow/tical_lane/write_netlist.tcl > $(lane_build)/logs/3_8_netlist.log 2>&1 \
+	  || { cat $(lane_build)/logs/3_8_netlist.log; exit 1; }
 
 # insertion by clock and corner at the registers, S5 and the capture flops
 lane_report_odb ?= $(CURDIR)/$(lane_build)/results/4_cts.odb

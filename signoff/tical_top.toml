@@ -33,6 +33,10 @@ modes = ["shift"]
 input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The SRAM has no power model, so each is counted at the plan's 3 mW.
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+
 # memories
 [[macro]]
 name = "fakeram7_128x64"
