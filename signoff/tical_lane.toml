@@ -113,3 +113,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chains are stitched at placement; the RTL ties scan_out low"
+
+# coverage
+[[coverage.exclude]]
+module = "tical_lane_regs"
+text = ["default: ;"]
+reason = "write_strobe rises only for the three writable addresses, and the write case lists all three, so its default item is never reached"

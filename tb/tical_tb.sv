@@ -590,7 +590,7 @@ module tical_tb;
   endtask
 
   // debug read of selected bytes of one sram row, away from its sub-ADC's own frame close
-  task automatic debug_row(int lane, int row, bit full);
+  task automatic debug_row(int lane, int row, bit full, logic [7:0] byte_mask = 8'h00);
     int ids [$];
     int bytes [$];
     logic [7:0] status;
@@ -609,7 +609,7 @@ module tical_tb;
       @(negedge rx_clk[lane]);
     end
     known = agents[lane].expected_row(row, expected);
-    mask = full ? 8'hff : 8'h8f;
+    mask = byte_mask != 8'h00 ? byte_mask : full ? 8'hff : 8'h8f;
     ids.push_back(ring.post(1'b1, 0, TOP_DBG_ROW, 8'(row), 0));
     ids.push_back(ring.post(1'b0, 0, TOP_DBG_STATUS, 8'd0, 0));
     for (int k = 0; k < 8; k++) begin
@@ -635,6 +635,19 @@ module tical_tb;
                          lane, row, index, row % 4 == 0 ? "offset" : row % 4 == 1 ? "gain" : row % 4 == 2 ? "skew" :
                          "frames and votes", k, value[8 * k +: 8], expected[8 * k +: 8], expected));
     end
+  endtask
+
+  // a row read while the lane controller is between passes; a row that no read could check fails
+  task automatic audit_row(int lane, int row);
+    longint checked = agents[lane].rows_checked;
+    top_write(TOP_DBG_LANE, 8'(lane));
+    for (int attempt = 0; attempt < 3 && agents[lane].rows_checked == checked; attempt++) begin
+      wait_idle_lane(lane, 3000.0);
+      debug_row(lane, row, 1'b0, 8'h83);
+    end
+    if (agents[lane].rows_checked == checked)
+      fail($sformatf("lane %0d sram row %0d: the model's accounts never agreed on it, so it went unchecked", lane,
+                     row));
   endtask
 
   // top registers in one burst
@@ -756,6 +769,13 @@ module tical_tb;
       start_samples[k] = agents[k].samples_out;
     end
     wait_commits(8'hff, 2, 9000.0, "workload");
+
+    // Every lane has just committed, so no pass is due for most of a frame. New passes stop here, and the
+    // rows read at the end gather several frames.
+    for (int k = 0; k < 8; k++)
+      agents[k].top_registers(1'b0, 1, 0, 0, 4);
+    top_write(TOP_CTRL, 8'd0);
+
     // Samples are counted per rx_clk cycle of their own lane and taken at the nominal period, because the
     // down-spread lanes run slower than 1 GHz by design.
     throughput = 0.0;
@@ -776,6 +796,11 @@ module tical_tb;
         check_coefficients(k, i, 1'b0);
     end
     check_status(0, 1'b1);
+
+    // gain and skew sums of single sub-ADCs, bytes 0, 1 and 7, against the model
+    audit_row(7, 4 * 14 + 2);
+    audit_row(7, 4 * 22 + 1);
+    audit_row(2, 4 * 24 + 2);
     $display("FIGURE gsps %0.1f", throughput);
     $display("FIGURE latency_cycles %0d", agents[0].measured_latency());
     finish_test();
@@ -878,52 +903,74 @@ module tical_tb;
     finish_test();
   endtask
 
-  // R3: skews sum to zero after every commit; one skew driven into its limit
+  // R3: skews sum to zero after every commit; one skew driven into its upper limit on lane 1 and one into
+  // its lower limit on lane 4, where the next step must hold it there
   task automatic test_skew_mean();
-    int lane = 1;
-    int total;
+    int lanes [2] = '{1, 4};
+    int pushed [2] = '{7, 22};
+    int sign [2] = '{1, -1};
     int ids [$];
     int index [$];
     logic [7:0] rdata;
     logic [7:0] status;
     longint start;
-    bit saturated;
-    watchdog_ns = 34000.0;
-    impair_all(lane, 1, 2, 0);
-    for (int i = 0; i < 32; i++)
-      agents[lane].impair_skew[i] = 5;
-    agents[lane].impair_skew[7] = -14;
-    power_on(8'h1 << lane, 1, 0, 0, 5);
-    saturated = 1'b0;
-    for (int pass = 0; pass < 14 && !saturated; pass++) begin
-      wait_commits(8'h1 << lane, 1, 4000.0, "skew pass");
-      saturated = agents[lane].worlds[0].bank.skew_sat;
-      $display("pass %0d: skew of sub-ADC 7 is %0d, skew_sat %0d", pass + 1, agents[lane].worlds[0].bank.active[2][7],
-               saturated);
+    bit saturated [2];
+    bit held [2];
+    watchdog_ns = 36000.0;
+    for (int n = 0; n < 2; n++) begin
+      impair_all(lanes[n], 1, 2, 0);
+      for (int i = 0; i < 32; i++)
+        agents[lanes[n]].impair_skew[i] = 5 * sign[n];
+      agents[lanes[n]].impair_skew[pushed[n]] = -14 * sign[n];
+      saturated[n] = 1'b0;
+      held[n] = 1'b0;
     end
-    if (!saturated)
-      fail($sformatf("no commit saturated a skew; sub-ADC 7 reached %0d", agents[lane].worlds[0].bank.active[2][7]));
+    power_on(8'h12, 1, 0, 0, 5);
 
-    // the saturated commit, read back
-    wait_idle_lane(lane, 2000.0);
-    check_status(lane, 1'b1);
-    total = 0;
-    agents[lane].note_read();
-    for (int i = 0; i < 32; i += 3) begin
-      ids.push_back(ring.post(1'b1, lane + 1, LANE_COEF_SEL, 8'(i), 0));
-      ids.push_back(ring.post(1'b0, lane + 1, LANE_COEF_S, 8'd0, 0));
-      index.push_back(i);
-    end
-    for (int j = 0; j < ids.size(); j++) begin
-      ring.result(ids[j], rdata, status, start);
-      if (j % 2 == 1) begin
-        expect_equal(status, STATUS_OK, "status of a skew read");
-        checks++;
-        agents[lane].check_coefficient(index[j / 2], 1'b0, 2, int'($signed(rdata)));
+    // until each pushed skew has taken a step while it sat at its limit
+    for (int pass = 0; pass < 14 && !(saturated[0] && saturated[1] && held[0] && held[1]); pass++) begin
+      for (int n = 0; n < 2; n++)
+        if (agents[lanes[n]].worlds[0].bank.active[2][pushed[n]] == (sign[n] > 0 ? COEF_MAX : COEF_MIN))
+          held[n] = 1'b1;
+      wait_commits(8'h12, 1, 4000.0, "skew pass");
+      for (int n = 0; n < 2; n++) begin
+        saturated[n] |= agents[lanes[n]].worlds[0].bank.skew_sat;
+        $display("pass %0d: skew of lane %0d sub-ADC %0d is %0d, skew_sat %0d", pass + 1, lanes[n], pushed[n],
+                 agents[lanes[n]].worlds[0].bank.active[2][pushed[n]], agents[lanes[n]].worlds[0].bank.skew_sat);
       end
     end
-    $display("%0d commits checked for a zero skew sum, last skew_sat %0d", agents[lane].skew_checks,
-             agents[lane].worlds[0].bank.skew_sat);
+    for (int n = 0; n < 2; n++) begin
+      if (!saturated[n] || !held[n])
+        fail($sformatf("lane %0d: no commit saturated a skew, or sub-ADC %0d took no step at its limit (%0d)",
+                       lanes[n], pushed[n], agents[lanes[n]].worlds[0].bank.active[2][pushed[n]]));
+      else if (agents[lanes[n]].worlds[0].bank.active[2][pushed[n]] != (sign[n] > 0 ? COEF_MAX : COEF_MIN))
+        fail($sformatf("lane %0d sub-ADC %0d left its limit: %0d", lanes[n], pushed[n],
+                       agents[lanes[n]].worlds[0].bank.active[2][pushed[n]]));
+    end
+
+    // the saturated commits, read back, with the pushed sub-ADC among them
+    for (int n = 0; n < 2; n++) begin
+      wait_idle_lane(lanes[n], 2000.0);
+      check_status(lanes[n], 1'b1);
+      ids.delete();
+      index.delete();
+      agents[lanes[n]].note_read();
+      for (int i = 1; i < 32; i += n == 0 ? 3 : 7) begin
+        ids.push_back(ring.post(1'b1, lanes[n] + 1, LANE_COEF_SEL, 8'(i), 0));
+        ids.push_back(ring.post(1'b0, lanes[n] + 1, LANE_COEF_S, 8'd0, 0));
+        index.push_back(i);
+      end
+      for (int j = 0; j < ids.size(); j++) begin
+        ring.result(ids[j], rdata, status, start);
+        if (j % 2 == 1) begin
+          expect_equal(status, STATUS_OK, "status of a skew read");
+          checks++;
+          agents[lanes[n]].check_coefficient(index[j / 2], 1'b0, 2, int'($signed(rdata)));
+        end
+      end
+      $display("lane %0d: %0d commits checked for a zero skew sum, last skew_sat %0d", lanes[n],
+               agents[lanes[n]].skew_checks, agents[lanes[n]].worlds[0].bank.skew_sat);
+    end
     finish_test();
   endtask
 
@@ -1021,7 +1068,18 @@ module tical_tb;
     end
     agents[lane].noise = 2;
     power_on(8'h1 << lane, 1, 0, 0, 5);
-    wait_commits(8'h1 << lane, 4, 14000.0, "passes toward the limits");
+    wait_commits(8'h1 << lane, 1, 6000.0, "first pass toward the limits");
+
+    // The lane clock stops in mid-pass, so the step crossing fills and the pass must wait for coef_ready
+    // without losing an entry.
+    while (agents[lane].idle())
+      @(negedge rx_clk[lane]);
+    wait_ns(60.0);
+    lane_clock_stop[lane] = 1'b1;
+    wait_ns(150.0);
+    lane_clock_stop[lane] = 1'b0;
+    wait_commits(8'h1 << lane, 3, 12000.0, "passes toward the limits");
+
     agents[lane].data_kind = DATA_EXTREME;
     agents[lane].extreme_value = 48;
     agents[lane].saturated = 0;
@@ -1392,6 +1450,14 @@ module tical_tb;
 
   // shift mode in mid-traffic, then every domain reset and back to work
   task automatic test_scan_modes();
+    logic [7:0] rdata;
+    logic [7:0] status;
+    bit write [];
+    int hop [];
+    logic [7:0] address [];
+    logic [7:0] wdata [];
+    logic [7:0] values [];
+    logic [7:0] outcomes [];
     watchdog_ns = 10000.0;
     impair_all(0, 2, 3, 8);
     power_on(8'h01, 1, 0, 0, 4);
@@ -1418,7 +1484,12 @@ module tical_tb;
       agents[k].check_outputs = 1'b1;
       agents[k].check_zero_in_reset = 1'b1;
     end
+
+    // the ring first, with lane 0 still in reset behind it
     ring_reset_request = 1'b1;
+    wait_ring_cycles(3);
+    access(1'b0, 1, LANE_STATUS, 8'd0, rdata, status);
+    expect_equal(status, STATUS_RESET, "lane 0 access while its domain is still in reset");
     cal_reset_request = 1'b1;
     for (int k = 0; k < 8; k++)
       rx_reset_request[k] = 1'b1;
@@ -1427,6 +1498,18 @@ module tical_tb;
     top_setup(1'b1, 1, 0, 0, 4);
     wait_commits(8'h01, 1, 9000.0, "pass after shift mode");
     check_commits(0);
+
+    // word counter, an unlisted address and the shadow bank of lane 0
+    write = '{1'b0, 1'b0};
+    hop = '{1, 1};
+    address = '{LANE_WORD_CNT, 8'h09};
+    wdata = '{8'd0, 8'd0};
+    burst(write, hop, address, wdata, values, outcomes);
+    expect_equal(outcomes[0], STATUS_OK, "status of lane 0 WORD_CNT read");
+    check_word_count(0, starts[0], values[0]);
+    expect_equal(outcomes[1], STATUS_NO_REGISTER, "status of lane 0 read of 0x09");
+    wait_idle_lane(0, 2000.0);
+    check_coefficients(0, 9, 1'b1);
     finish_test();
   endtask
 
