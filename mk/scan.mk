@@ -23,6 +23,12 @@ scan-shift-lane-bad:
 	  ! grep -q '^error:' $$out/scan_shift.log || { echo "$$case did not fail on chain $$chain alone"; exit 1; }; \
 	  echo "$$case fails on chain $$chain as it must"; \
 	done
+	@case=tests/cases/scan_short_lane.txt; out=$(scan_build)/lane_bad_scan_short_lane; \
+	if $(scan_shift) --top tical_lane --cut $$case --out $$out $(LANE_NETLIST); then \
+	  echo "$$case passed"; exit 1; \
+	fi; \
+	grep -q '^error: tical_lane: net .* has 2 drivers' $$out/scan_shift.log || { echo "$$case did not fail on its second driver"; exit 1; }; \
+	echo "$$case fails on its second driver as it must"
 
 scan-shift-top:
 	$(scan_shift) --top tical_top --sram sim/fakeram7_128x64.sv --out $(scan_build)/top --timeout 1200 \

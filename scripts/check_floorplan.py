@@ -344,7 +344,12 @@ for kind, words in rules:
                 problems.append(f"scan_in[{chain}] drives nothing")
                 continue
             length = 0
-            while not any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
+            while True:
+                drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+                if len(drivers) > 1:
+                    problems.append(f"chain {chain} net {net.getName()} has {len(drivers)} drivers")
+                if any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
+                    break
                 step = chain_step(net, data_pin, output_pin, chain, reached)
                 if step is None:
                     problems.append(f"chain {chain} breaks after {length} flops at net {net.getName()}")

@@ -255,7 +255,7 @@ report(f"{args.top}: {flops} flops, {chains} chains")
 # The case file names a chain and a flop position counted from scan_in. The chain is traced
 # through the top module across buffers, inverters and lockup latches, and that flop's SI is tied
 # to a constant or left open in a copy of the netlist.
-def trace_cut(chain, position, value):
+def trace_cut(chain, position, value, short=False):
     loads = {}
     for index, (kind, name, pins, first, last) in enumerate(top.instances):
         for pin, expression in pins.items():
@@ -291,6 +291,13 @@ def trace_cut(chain, position, value):
         kind, name, pins, first, last = top.instances[index]
         if kind.startswith("SDF"):
             count += 1
+            if count == position and short:
+                net = pins.get("SI", "")
+                top.assigns.append((net, value))
+                text = texts[top.path][first:last]
+                edits.setdefault(top.path, []).append((first, last, f"{text}\n  assign {net} = {value};"))
+                report(f"cut: chain {chain} flop {position} ({name}) SI net {net} also driven to {value}")
+                return
             if count == position:
                 pins["SI"] = value
                 text = texts[top.path][first:last]
@@ -311,10 +318,10 @@ if args.cut:
             words = line.split("#")[0].split()
             if words:
                 spec.append(words)
-    shapes = {"tie": r"tie \d+ \d+ [01]", "open": r"open \d+ \d+"}
+    shapes = {"tie": r"tie \d+ \d+ [01]", "open": r"open \d+ \d+", "short": r"short \d+ \d+ [01]"}
     if len(spec) != 1 or not re.fullmatch(shapes.get(spec[0][0], "-"), " ".join(spec[0])):
-        fail(f"{args.cut}: expected one line 'tie CHAIN POSITION 0|1' or 'open CHAIN POSITION'")
-    trace_cut(int(spec[0][1]), int(spec[0][2]), f"1'b{spec[0][3]}" if spec[0][0] == "tie" else "")
+        fail(f"{args.cut}: expected one line 'tie CHAIN POSITION 0|1', 'open CHAIN POSITION' or 'short CHAIN POSITION 0|1'")
+    trace_cut(int(spec[0][1]), int(spec[0][2]), f"1'b{spec[0][3]}" if spec[0][0] != "open" else "", spec[0][0] == "short")
 
 
 # prune
@@ -337,6 +344,7 @@ needed_outputs[args.top].add("scan_out")
 kept = {}
 for module in modules.values():
     module.drivers = {}
+    driven = {}
     for direction, net in module.ports:
         if direction == "input":
             for key in module.keys(net):
@@ -349,9 +357,15 @@ for module in modules.values():
         for pin in outputs & set(pins):
             for key in module.keys(pins[pin]):
                 module.drivers[key] = ("instance", index, pin)
+                driven.setdefault(key, []).append(f"{name}/{pin}")
     for index, (left, right) in enumerate(module.assigns):
         for key in module.keys(left):
             module.drivers[key] = ("assign", index)
+            driven.setdefault(key, []).append("assign")
+    # a net with two drivers shows only one of them in a two-state simulator
+    for key, sources in driven.items():
+        if len(sources) > 1:
+            fail(f"{module.name}: net {key} has {len(sources)} drivers: {' '.join(sources[:4])}")
 
 changed = True
 while changed and not args.keep_all:
