@@ -2,15 +2,19 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
 
--include mk/lane.mk
--include mk/top.mk
+include mk/lane.mk
+include mk/top.mk
+include mk/verify.mk
+include mk/scan.mk
+include mk/measure.mk
 
-.PHONY: help test ci-sim ci-lane ci-top test-model test-bench lane-early top-early signoff-lock
+.PHONY: help test ci-sim ci-lane ci-top ci-checks test-model test-bench lane-early top-early signoff-lock signoff
 
 help:
 	@echo "make test        the checks that CI runs"
 	@echo "make lane-place  the lane partition through global placement"
 	@echo "make top-place   the top through global placement"
+	@echo "make signoff     both levels to GDS, the sign-off command on each and the project's own checks"
 
 # reference model
 test-model:
@@ -18,8 +22,8 @@ test-model:
 
 # bench and sources, both levels
 test-bench:
-	signoff run signoff/tical_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top_bench
-	signoff run signoff/tical_lane.toml --only lock,design,bench -j 6 --out build/signoff/ci_lane_bench
+	signoff run signoff/tical_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top_bench
+	signoff run signoff/tical_lane.toml --only lock,design,bench,coverage -j 6 --out build/signoff/ci_lane_bench
 
 signoff-lock:
 	signoff lock
@@ -35,12 +39,24 @@ top-early:
 ci-sim:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory test-bench
+	$(MAKE) --no-print-directory ci-checks
+
+# the project's own checks, each on its bad input too
+ci-checks:
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory reset-xcheck-bad
+	$(MAKE) --no-print-directory measure-lane-bad
+	$(MAKE) --no-print-directory measure-top-bad
+	$(MAKE) --no-print-directory flat-timing-bad
 
 ci-lane:
 	$(MAKE) --no-print-directory lane-place
 	$(MAKE) --no-print-directory lane-check-floorplan
 	$(MAKE) --no-print-directory lane-check-floorplan-bad
 	$(MAKE) --no-print-directory lane-early
+	$(MAKE) --no-print-directory lane-place-netlist
+	$(MAKE) --no-print-directory scan-shift-lane LANE_NETLIST=build/tical_lane/results/3_place.v
+	$(MAKE) --no-print-directory scan-shift-lane-bad LANE_NETLIST=build/tical_lane/results/3_place.v
 
 ci-top: ci-lane
 	$(MAKE) --no-print-directory lane-views
@@ -50,3 +66,18 @@ ci-top: ci-lane
 test:
 	signoff lock
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-sim ci-top
+
+# Every level from RTL to GDS, the sign-off command on each level with its figures recorded in
+# runs/signoff.csv, and the project's own checks. Every step runs, and the target fails at the end
+# if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-final
+	@failed=""; \
+	signoff run signoff/tical_lane.toml --record -j $(THREADS) || failed="$$failed tical_lane"; \
+	signoff run signoff/tical_top.toml --record -j $(THREADS) || failed="$$failed tical_top"; \
+	for target in scan-shift-lane scan-shift-top reset-xcheck measure-lane measure-top flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
