@@ -40,7 +40,9 @@ export MAX_ROUTING_LAYER = M6
 # placement
 # Port buffers take the lowest threshold, since corr_data keeps only 160 ps after the S5 clock edge.
 # Coefficient bank cells that the placer leaves in a channel can lie a whole band from a free site.
-export PLACE_DENSITY = 0.70
+# At 0.70 the slope history packed into one band above the FIR columns, which every FIR output crosses on
+# its way north, and M3 and M5 overflowed there by 2,495 at global route.
+export PLACE_DENSITY = 0.63
 export PRE_RESIZE_TCL = $(flow_dir)/scan.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
@@ -56,6 +58,7 @@ export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export LANE_SDC = $(repo_dir)/constraints/tical_lane.sdc
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
 
 # views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
