@@ -40,9 +40,10 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # With both modes in one pass, the cal_clk and ring_clk root muxes pass their functional clock and
-# scan_clk together. They never run together behind a mux, hence the exclusive groups.
+# scan_clk together. They never run together behind a mux, hence the exclusive groups. The lane
+# clocks are held low in shift, so they join the functional group too.
 if {$mode eq "both"} {
-  set_clock_groups -logically_exclusive -group [get_clocks {cal_clk ring_clk}] -group [get_clocks scan_clk]
+  set_clock_groups -logically_exclusive -group [get_clocks {cal_clk ring_clk rx_clk_* rx_hclk_*}] -group [get_clocks scan_clk]
 }
 
 # on-chip variation
@@ -123,6 +124,14 @@ if {$functional} {
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks cal_clk] -to [get_clocks ring_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks cal_clk]
   set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks ring_clk]
+}
+
+# scan hops into the partitions
+# The partition's Liberty keeps the checks of its first scan flops against its functional clock,
+# because the model loses the scan enable. With scan_en low no partition captures its scan_in, and
+# in shift the lockup latch ahead of each scan_in holds the data for half a scan_clk period.
+if {$functional} {
+  set_false_path -to [get_pins {u_lane_*/scan_in[*]}]
 }
 
 # Each partition's sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, where the

@@ -23,7 +23,7 @@ top_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 TOP_THREADS ?= 4
 
-.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-final top-route-image
 
 # the netlist is copied to the name that sign-off reads
 top-synth:
@@ -41,3 +41,23 @@ top-place: top-floorplan
 top-image:
 	QT_QPA_PLATFORM=offscreen $(top_flow) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
 	  RUN_SCRIPT=$(CURDIR)/flow/tical_top/place_image.tcl RUN_LOG_NAME_STEM=3_7_place_image
+
+# Each stage starts from the database that the one before saved, so a stage reruns alone once its
+# results are removed (make -C $(FLOW_HOME) ... clean_cts, or delete 4_*).
+top-cts: top-place
+	$(top_flow) cts
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_top/report_clocks.tcl RUN_LOG_NAME_STEM=4_2_report_clocks \
+	  REPORT_ODB=4_cts.odb REPORT_NAME=4_2_report_clocks
+
+top-route: top-cts
+	$(top_flow) route
+
+top-final: top-route
+	$(top_flow) finish
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_top/report_clocks.tcl RUN_LOG_NAME_STEM=6_2_report_clocks \
+	  REPORT_ODB=6_final.odb REPORT_NAME=6_2_report_clocks
+	$(MAKE) --no-print-directory top-route-image
+
+top-route-image:
+	QT_QPA_PLATFORM=offscreen $(top_flow) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/flow/tical_top/route_image.tcl RUN_LOG_NAME_STEM=6_3_route_image

@@ -12,6 +12,11 @@ sram_lib = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(lane_lef) $(sram_lef)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/tical_lane_slow.lib $(sram_lib)
 
+# The fakeram has no layout, so its cells stay empty in the GDS. An early run without the lane's
+# routed layout sets LANE_GDS empty and adds tical_lane to GDS_ALLOW_EMPTY on the command line.
+LANE_GDS ?= $(repo_dir)/build/tical_lane/results/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+
 # synthesis, with the partition a black box from its Liberty
 top_sources := tical_pkg tical_sync tical_reset_sync tical_clock_mux tical_clock_gate tical_cfg_handshake \
   tical_ring_node tical_sram_128x64 tical_lane_ctl tical_top_regs tical_top
@@ -36,6 +41,7 @@ export SKIP_REPORT_METRICS = 1
 export DIE_AREA = 0 0 600 190
 export CORE_AREA = 1.080 1.080 598.920 188.920
 export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_flops.tcl
 export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -47,4 +53,24 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/guides.tcl
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(flow_dir)/scan.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Port budgets follow the tree, so timing is repaired after the constraints are read again.
+# pre_cts.tcl lays a cal_clk trunk to one tap per lane column, and the builder grows a local tree
+# under each tap and the ring_clk and scan_clk trees.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+cal_clk_taps = $(foreach k,0 1 2 3 4 5 6 7,cal_clk_tap_$(k))
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
+  -clk_nets "$(cal_clk_taps) ring_clk_root scan_clk"
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# routing
+# Each setup repair move takes about 15 s on this top with both corners, and the broadcast paths
+# from the top registers do not close by sizing, so repair works on the worst endpoints only.
+export SKIP_LAST_GASP = 1
+export TNS_END_PERCENT = 5

@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at the M2 and M3 resistance, while the tree is routed on M5.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts the SRAMs on the partitions' macro tree and clocks them well ahead of the
+# lane controllers' flops. Their clock pins leave the net for the build and join the cal_clk tree
+# of their own column afterwards.
+set ::sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
+    continue
+  }
+  [$inst findITerm clk] disconnect
+  lappend ::sram_clocks [$inst getName]
+}
+puts "cts: [llength $::sram_clocks] SRAM clock pins held off the tree"
+
+# The root muxes stay beside their pins at the strip's west end. Left free, the tree builder moves
+# the cal_clk mux to the middle of the strip and the port net is buffered 350 um after it.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(cal|ring)_clock_mux/} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# cal_clk trunk
+# The strip is 760 um long and 45 um deep, which the tree builder covers with nine levels and about
+# 200 ps of skew. A buffered line runs from the mux to the middle of the strip, and an H-tree from
+# there reaches one tap in each lane's column. The builder then makes a local tree under each tap.
+# Every trunk segment is about 95 um, and the trunk runs along the bottom of the strip, below the SRAMs.
+proc clock_buffer {block name x y input} {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {1.08 + round(($y - 1.08) / 0.27) * 0.27}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set root_net [$block findNet cal_clk_root]
+set first_lane [[$block findInst u_lane_0] getBBox]
+set lane_x0 [ord::dbu_to_microns [$first_lane xMin]]
+set lane_width [ord::dbu_to_microns [$first_lane getDX]]
+set lane_pitch [expr {[ord::dbu_to_microns [[[$block findInst u_lane_1] getBBox] xMin]] - $lane_x0}]
+set channel [expr {$lane_pitch - $lane_width}]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set trunk_y [expr {[ord::dbu_to_microns [$first_lane yMax]] + 3.0}]
+set column_x {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend column_x [expr {$lane_x0 + $k * $lane_pitch + $lane_width / 2}]
+}
+
+# sinks by lane column
+set lanes {}
+set columns {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[regexp {^u_lane_([0-7])$} [$inst getName] -> k]} {
+    dict set lanes $k $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set k [expr {int(([ord::dbu_to_microns $x] - $lane_x0 + $channel / 2) / $lane_pitch)}]
+  set k [expr {min(max($k, 0), 7)}]
+  dict lappend columns $k $iterm
+}
+
+# line from the mux to the middle of the strip
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux_x [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]
+  }
+}
+set middle [expr {$die_width / 2}]
+set steps [expr {max(1, int(ceil(($middle - $mux_x) / 95.0)))}]
+set net $root_net
+for {set i 1} {$i < $steps} {incr i} {
+  set net [clock_buffer $block cal_clk_line_$i [expr {$mux_x + $i * ($middle - $mux_x) / $steps}] $trunk_y $net]
+}
+set centre [clock_buffer $block cal_clk_centre $middle $trunk_y $net]
+
+# H-tree: centre, halves at a quarter of the strip with a repeater half way, pairs, taps
+set pair_nets {}
+foreach half {0 1} {
+  set half_x [expr {([lindex $column_x [expr {4 * $half}]] + [lindex $column_x [expr {4 * $half + 3}]]) / 2}]
+  set repeater [clock_buffer $block cal_clk_half_${half}_line [expr {($middle + $half_x) / 2}] $trunk_y $centre]
+  set half_net [clock_buffer $block cal_clk_half_$half $half_x $trunk_y $repeater]
+  foreach pair {0 1} {
+    set k [expr {4 * $half + 2 * $pair}]
+    set pair_x [expr {([lindex $column_x $k] + [lindex $column_x [expr {$k + 1}]]) / 2}]
+    lappend pair_nets [clock_buffer $block cal_clk_pair_[expr {2 * $half + $pair}] $pair_x $trunk_y $half_net]
+  }
+}
+
+# Each tap sits at the centre of its column's flops. The partition's cal_clk pin joins its column's
+# tap ahead of the local tree, since the partition's own insertion (about 70 ps at SS) stands in for
+# that tree.
+set ::cal_clk_taps {}
+for {set k 0} {$k < 8} {incr k} {
+  set pair_net [lindex $pair_nets [expr {$k / 2}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [dict get $columns $k] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+  }
+  set count [llength [dict get $columns $k]]
+  set tap [clock_buffer $block cal_clk_tap_$k [expr {$sum_x / $count}] [expr {$sum_y / $count}] $pair_net]
+  foreach iterm [dict get $columns $k] {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  set lane_pin [dict get $lanes $k]
+  $lane_pin disconnect
+  $lane_pin connect $tap
+  dict set ::cal_clk_taps $k [$tap getName]
+  puts [format "cts: cal_clk tap %d at (%.1f, %.1f) for %d flops and latches and u_lane_%d/cal_clk" \
+    $k [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $k]
+}
