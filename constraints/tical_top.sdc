@@ -128,10 +128,12 @@ if {$functional} {
 
 # scan hops into the partitions
 # The partition's Liberty keeps the checks of its first scan flops against its functional clock,
-# because the model loses the scan enable. With scan_en low no partition captures its scan_in, and
-# in shift the lockup latch ahead of each scan_in holds the data for half a scan_clk period.
+# because the model loses the scan enable. With scan_en low no partition captures its scan_in, so in
+# this mode the hops are only bounded by the scan_clk period, with no hold relation. In shift the
+# lockup latch ahead of each scan_in holds the data for half a scan_clk period.
 if {$functional} {
-  set_false_path -to [get_pins {u_lane_*/scan_in[*]}]
+  set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_lane_*/scan_in[*]}]
+  set_false_path -hold -to [get_pins {u_lane_*/scan_in[*]}]
 }
 
 # Each partition's sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, where the

@@ -26,6 +26,13 @@ name = "scan_*"
 input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_clk is defined in the functional mode too, held low at its pin
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # in shift mode every data pin is timed on scan_clk at the scan budget
 [[timing.port]]
 name = "*"
