@@ -580,6 +580,23 @@ of its segments with one, so every hop between partitions passes a latch. At the
 ``scan_in[k]`` through the top's segment k and then lanes 0 to 7 to ``scan_out[k]``. No chain ends on a
 synchronizer's first stage. Chain lengths follow from the first synthesis.
 
+Clock trees
+-----------
+
+Each domain root is the output of its ``tical_clock_mux``, and each root gets a tree of its own. The partition
+builds its trees from SLVT BUFx12, BUFx8 and BUFx4 cells with the clock wires estimated on M5. Its rx_hclk tree has
+a fortieth of the rx_clk tree's sinks and would reach them about 70 ps earlier at SS, so BUFx4 delay stages at the
+rx_hclk root bring its mean insertion within 15 ps of rx_clk's. The partition's own lane-clock insertion at SS is
+then about 265 ps at every sink, with rx_clk and rx_hclk sinks within 62 ps of each other (lane run 15 of the run
+records), and it is counted into the partition's Liberty arcs.
+
+The top's cal_clk tree starts with a buffered trunk from the mux at the strip's west end to the middle of the
+strip and an H-tree from there to one tap in each lane's column. Each partition's cal_clk pin hangs on its column's
+tap, and a local tree under each tap reaches the lane controller's flops, so that the partition's pin is reached
+early by about the partition's own insertion. SRAM clock pins are held off the tree while it is built and joined to
+their column's tap afterwards, which clocks each SRAM about 100 ps ahead of its controller's flops and gives its
+inputs the 50 ps of hold that they need at FF.
+
 Floorplan
 ---------
 
@@ -705,3 +722,14 @@ in and 3.5 ns out, since lane 7's latched output reaches the east edge an estima
 Asynchronous inputs (resets and ``cdr_lock``) are bounded by one period of the fastest clock that samples them. The
 first clock-tree run reports the insertion at the S5 flops, and flat timing over both levels reports the
 ``corr_data`` paths at SS.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit 0219aa2, whose last change passes lane 7's ``scan_out`` to the top's
+``scan_out``. Every later change to the design is an ECO: a script on the routed database, with any RTL or test
+change as a patch in ``eco/`` that the build applies to a copy, and a sign-off configuration of its own with the
+same limits and a ``[frozen]`` table.
+
+At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
+170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

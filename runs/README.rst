@@ -1,11 +1,12 @@
 Run table
 =========
 
-Every figure below is at placement with ideal clocks. Setup is timed at SS (0.63 V, 100 C) with 5 % derate and
-3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en`` free). No run has
-reached the clock tree, global routing of the final database or detailed routing, so the overflow and DRC columns
-are empty. Records of the runs that decided something are in ``lane_place.rst``, ``top_place.rst``, ``size.rst``
-and ``bench.rst``.
+Placement figures (lane runs 1 to 10, top runs 1 to 4) use ideal clocks. Setup is timed at SS (0.63 V, 100 C)
+with 5 % derate and 3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en``
+free). From lane run 11 and top run 5 on, clocks are propagated through the built trees, and the figures are the
+flow's own after its last repair, with placement or global-route parasitics as the stage gives. Records of the
+runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
+``size.rst`` and ``bench.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,51 @@ and ``bench.rst``.
      - 8,455
      - not run
      - not run
+   * - lane 11
+     - clock tree failed (DPL-0036)
+     - 86.4 x 172.8
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - not run
+   * - lane 12
+     - clock tree
+     - 86.4 x 172.8
+     - -145.5 (a scan hop, flow timing only)
+     - 
+     - +10.0, 1,576 hold buffers
+     - 
+     - not run
+     - not run
+   * - lane 13
+     - global route failed (GRT-0116)
+     - 86.4 x 172.8
+     - +57.7 at the tree
+     - 
+     - +9.8, 1,080 hold buffers
+     - 
+     - 2,495
+     - not run
+   * - lane 14
+     - global route failed (RSZ-0074)
+     - 86.4 x 172.8
+     - 
+     - 
+     - 
+     - 
+     - 1,181 after 10 iterations at density 0.63, then 0 with the M3 and M5 reserve
+     - not run
+   * - lane 15
+     - detailed route, not finished
+     - 86.4 x 172.8
+     - +53.4 at the tree, no violation after global routing
+     - 
+     - +0.5 after global routing, 1,328 hold buffers
+     - 
+     - 0
+     - 108 after 24 router iterations
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -110,6 +156,24 @@ and ``bench.rst``.
      - 4,809
      - not run
      - not run
+   * - top 5
+     - global route (stock clock tree)
+     - 763.3 x 230.0
+     - 
+     - -37.5 / 
+     - +9.9
+     - 
+     - 0
+     - not run
+   * - top 6
+     - routed, final report (cal_clk trunk)
+     - 763.3 x 230.0
+     - +155.7 (corr_data, at global route)
+     - -16.7 / -188.5 (26 endpoints)
+     - +7.0
+     - 5,203
+     - 0
+     - 0 (router)
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

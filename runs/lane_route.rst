@@ -1,0 +1,123 @@
+Lane partition: scan, clock tree and routing
+============================================
+
+Runs 11 to 15 take the lane from the placed trial netlist to GDS. They share the settings of run 10
+(``runs/lane_place.rst``) and add the scan chains, the clock trees and routing, on 8 threads.
+
+Run 11, regions in the way of the tree
+--------------------------------------
+
+The chains were stitched after global placement by ``flow/scan_chains.tcl``: 7,661 flops in four domains
+(rx_clk 7,315, rx_hclk 195, cal_clk 82, ring_clk 69), eight chains of 957 or 958 flops, three lockup latches
+inside chain 7 where it changes domain and one at the end of every chain. The clock tree then stopped in its
+detailed placement::
+
+    [INFO DPL-0034] Detailed placement failed on the following 25 instances:
+    [INFO DPL-0035]  clkbuf_6_24__f_rx_clock
+    [ERROR DPL-0036] Detailed placement failed.
+
+Tree buffers join no placement group, and the FIR column regions keep other cells out except in their ten-site
+channels, which can't hold a BUFx12. The regions had done their work at placement, so they are removed before the
+tree (``flow/tical_lane/pre_cts.tcl``).
+
+Run 12, rx_hclk early
+---------------------
+
+The tree was built with SLVT BUFx12, BUFx8 and BUFx4 and clock wires estimated on M5. The half-rate tree has a
+fortieth of the word clock's sinks and came out 74 ps earlier at SS, so hold repair put 1,576 buffers on the
+decision crossing. Setup showed -145.5 ps on one SI pin of the step FIFO, reached through a lockup latch: in the
+flow's merged timing the functional clocks also time the hop between two domains of a chain, which only scan_clk
+ever clocks. Two fixes followed:
+
+- ``flow/tical_lane/post_cts.tcl`` adds BUFx4 delay stages at the rx_hclk root until its mean insertion is
+  within 15 ps of rx_clk at SS (two stages, 69 ps to 7 ps).
+- The merged constraints cut paths that a functional clock starts through a lockup latch.
+
+Run 13, congestion above the FIR band
+-------------------------------------
+
+After the tree setup was +57.7 ps and hold +9.8 ps at the flow's 10 ps margin, with 1,080 hold buffers. Global
+routing then ran 30 extra iterations in 34 minutes and stopped::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              515676        386874           75.02%             0 /  4 / 1116
+    M5              380679        209220           54.96%             0 /  5 / 1282
+    M6              240037         24274           10.11%             2 /  1 / 30
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All overflow lay between y = 100 and 120 um, the band just north of the FIR columns where the placer had packed
+the slope history at the 0.70 placement density. Every FIR output crosses that band on its way north, so the
+vertical layers M3 and M5 ran out while M4 and M6 stayed under 40 %. Run 14 lowered the placement density to
+0.63, which moved part of the overflow to the adc capture band at y = 10 to 20 um (1,181 after ten extra
+iterations), so global routing now reserves 10 % of the M3 and M5 tracks for pin access instead of the platform's
+25 % (``flow/tical_lane/global_route.tcl``). With both, global routing finished in 7 minutes with no overflow and
+M3 at 68 % of its derated tracks.
+
+Run 14, a doubly driven chain port
+----------------------------------
+
+Timing repair after global routing stopped on the first chain port::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'scan_6_lockup_end/Q' and net 'scan_out[6]'
+
+The stitch script had removed the port's tie cell only where a buffer stood between them. After global placement
+the tie drove the port directly, so every ``scan_out`` net kept its tie beside the chain's lockup latch. The
+script now disconnects the tie in both cases, and it buffers the chain ports, which the flow had left unbuffered
+because they were constant or unread at placement. The floorplan check of the chains now also fails on a net with
+more than one driver. Neither the chain walk of that check nor the scan shift simulation had shown the fault.
+
+Run 15, through routing
+-----------------------
+
+With both fixes the chains are unchanged (eight of 957 or 958 flops, 7,661 in all) and every chain port has one
+driver and a buffer. After the tree (``make lane-clock-report`` on ``4_cts.odb``), insertion at SS and FF, with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - rx_clk, all 7,323
+     - 245.7 / 262.6 / 308.1
+     - 152.3 / 168.1 / 213.6
+   * - rx_clk, S5 (256)
+     - 266.8 / 270.1 / 274.5
+     - 172.1 / 176.0 / 181.6
+   * - rx_clk, adc capture (217)
+     - 271.1 / 273.8 / 276.7
+     - 176.9 / 180.1 / 183.5
+   * - rx_hclk, all 196
+     - 260.5 / 263.4 / 298.5
+     - 167.2 / 169.5 / 187.1
+   * - rx_clk and rx_hclk together
+     - 245.7 / 262.6 / 308.1
+     - 152.3 / 168.2 / 213.6
+   * - cal_clk, all 83
+     - 97.6 / 100.1 / 109.9
+     - 57.8 / 60.0 / 65.0
+   * - ring_clk, all 70
+     - 144.3 / 149.2 / 159.3
+     - 88.7 / 93.8 / 98.9
+
+The lane clocks thus meet the 250 ps aim within 25 ps at the S5 flops, stay under the 350 ps limit, and rx_clk and
+rx_hclk sinks lie within 62 ps of each other, inside the plan's 80 ps. Repair after the tree met setup (+53.4 ps)
+and hold at the 10 ps margin with 1,190 hold buffers. Global routing finished in 7.7 minutes with no overflow (M3
+68.6 %, M5 51.2 % of derated tracks), and its repair found no setup violation and left hold at +0.5 ps after
+153 endpoints had been repaired.
+
+Detailed routing took 36,000 violations after its first iteration down to 2,713 after the fifth and 109 after the
+twenty-first, and then stayed between 108 and 109 over three iterations of about three minutes each (lane run 15,
+``5_2_route``)::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+    Metal Spacing        6      0     35      0      1      0      2      0
+    eolKeepOut           0      9     15      0      6      0      9      0
+
+Most of what is left lies on M3, the most crowded layer. The run had not finished when it had to stop, so the lane
+has no routed database, GDS or views from it yet. Its detailed routing took about 2 hours 20 minutes on 8 threads,
+beside the top's routing on 8 more.
+
+Not run on the lane: the final report, GDS, views from the routed lane, IR drop, DRC, LVS, flat timing and the
+sign-off command.
