@@ -119,7 +119,7 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - +0.5 after global routing, 1,328 hold buffers
      - 
      - 0
-     - 108 after 24 router iterations
+     - 55 after 31 router iterations, not finished
    * - top 1
      - placement
      - 600.9 x 189.3

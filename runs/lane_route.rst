@@ -107,17 +107,18 @@ and hold at the 10 ps margin with 1,190 hold buffers. Global routing finished in
 68.6 %, M5 51.2 % of derated tracks), and its repair found no setup violation and left hold at +0.5 ps after
 153 endpoints had been repaired.
 
-Detailed routing took 36,000 violations after its first iteration down to 2,713 after the fifth and 109 after the
-twenty-first, and then stayed between 108 and 109 over three iterations of about three minutes each (lane run 15,
-``5_2_route``)::
+Detailed routing went from 35,859 violations after its first iteration to 2,713 after the fifth and 109 after
+the twenty-first, stayed at 108 or 109 for three iterations, and then fell by a few violations an iteration, to 55
+after the thirty-first (lane run 15, ``5_2_route``). The breakdown at 108 was::
 
     Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
     Metal Spacing        6      0     35      0      1      0      2      0
     eolKeepOut           0      9     15      0      6      0      9      0
 
 Most of what is left lies on M3, the most crowded layer. The run had not finished when it had to stop, so the lane
-has no routed database, GDS or views from it yet. Its detailed routing took about 2 hours 20 minutes on 8 threads,
-beside the top's routing on 8 more.
+has no routed database, GDS or views from it yet. Its detailed routing had run 2 hours 40 minutes on 8 threads,
+beside the top's routing on 8 more. Capping the router's iterations and repairing the rest by an ECO, or more room
+on M3 at placement, are the candidates for the next run.
 
 Not run on the lane: the final report, GDS, views from the routed lane, IR drop, DRC, LVS, flat timing and the
 sign-off command.

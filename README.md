@@ -51,7 +51,7 @@ uncertainty.
 | top after routing, SS setup / FF hold | met | -16.7 ps on 26 endpoints / +7.0 ps, router violations 0 | top run 6 |
 | top IR drop | at most 2.0 % | 0.5 % on VDD, from the flow's final report with the grid fed at its top straps | top run 6 |
 | top hold-repair account | at most 8 % of cell area | 0.99 % (scan 0.10, other 0.89 %) | `scripts/hold_account.py` on top run 6 |
-| lane detailed routing, GDS of both levels, DRC, LVS, lane IR drop, flat timing, whole sign-off | as the specification | not reached: lane run 15 was at 108 router violations after 24 iterations | |
+| lane detailed routing, GDS of both levels, DRC, LVS, lane IR drop, flat timing, whole sign-off | as the specification | not reached: lane run 15 was at 55 router violations after 31 iterations | |
 
 ## RTL freeze
 
