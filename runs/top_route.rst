@@ -70,7 +70,7 @@ broadcast settings inside each ``tical_lane_ctl`` would remove them, which is an
 goes to an ECO. The top's own cal_clk sinks reach 600.6 ps, 5.6 ps over the 595 ps limit. The SRAMs are clocked
 about 100 ps ahead of the lane controllers' flops on purpose, which cleared their 50 ps hold requirement at FF.
 
-Detailed routing of run 6 first stopped when its session ended after the first iteration (16,940 violations
+Detailed routing of run 6 first stopped when its process was ended after the first iteration (16,940 violations
 after iteration 0). Restarted from the global-route database on 8 threads, it ended with no violation after
 35 minutes::
 
