@@ -19,7 +19,7 @@ lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(lane_dont_use)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-route-eco lane-vt-recover lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
 	lane-check-floorplan-bad
 
 lane-synth:
@@ -38,8 +38,28 @@ lane-place: lane-floorplan
 lane-cts:
 	$(lane_flow) cts
 
+# Detailed routing runs alone, on twelve threads; the thread count is fixed, since the router's
+# result depends on it.
+lane_route_cores := 12
+# The routing ECO stage (flow/tical_lane/route_eco.tcl) reroutes the nets that the router's report
+# names. The flow's run target pipes OpenROAD into tee, which hides its exit status, so each such
+# step is judged by its log's last line or by the files it writes.
 lane-route: lane-cts
+	$(lane_flow) NUM_CORES=$(lane_route_cores) $(CURDIR)/$(lane_build)/results/5_2_route.odb
+	$(MAKE) --no-print-directory lane-route-eco
+	$(MAKE) --no-print-directory lane-vt-recover
 	$(lane_flow) route
+
+lane-route-eco:
+	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco
+	grep -Eq '^route_eco: (wrote|nothing to repair)' $(lane_build)/logs/5_2_route_eco.log
+
+# SLVT cells with setup slack to spare go to LVT (flow/tical_lane/vt_recover.tcl)
+lane-vt-recover:
+	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/vt_recover.tcl \
+	  RUN_LOG_NAME_STEM=5_2_vt_recover
+	grep -Eq '^vt_recover: (wrote|nothing)' $(lane_build)/logs/5_2_vt_recover.log
 
 lane-final: lane-route
 	$(lane_flow) finish
@@ -67,7 +87,10 @@ lane-views:
 	for corner in slow typical fast; do \
 	  $(lane_flow) run CORNERS=$$corner VIEW_ODB=$(CURDIR)/$(lane_odb) VIEW_DIR=$(CURDIR)/$(lane_build)/views \
 	    RUN_SCRIPT=$(CURDIR)/flow/tical_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  test -s $(lane_build)/views/tical_lane_$$corner.lib -a $(lane_build)/views/tical_lane_$$corner.lib -nt $(lane_odb) \
+	    || { echo "no new $$corner view"; exit 1; }; \
 	done
+	test -s $(lane_build)/views/tical_lane.lef -a $(lane_build)/views/tical_lane.lef -nt $(lane_odb)
 
 lane_check_floorplan = openroad -python -no_init -exit scripts/check_floorplan.py \
 	--odb $(lane_build)/results/3_place.odb --config flow/tical_lane/config.mk

@@ -49,8 +49,10 @@ top-cts: top-place
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tical_top/report_clocks.tcl RUN_LOG_NAME_STEM=4_2_report_clocks \
 	  REPORT_ODB=4_cts.odb REPORT_NAME=4_2_report_clocks
 
+# Routing runs on eight threads; the thread count is fixed, since the router's result depends on it.
+top_route_cores := 8
 top-route: top-cts
-	$(top_flow) route
+	$(top_flow) NUM_CORES=$(top_route_cores) route
 
 top-final: top-route
 	$(top_flow) finish

@@ -59,6 +59,11 @@ export LANE_SDC = $(repo_dir)/constraints/tical_lane.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+# Lane run 15's detailed routing went from 35,859 violations to 109 by the 22nd iteration and hovered
+# between 109 and 55 from there to the 33rd (M3 spacing to the supply via stacks and end-of-line
+# keep-outs in two hot spots at the bottom and top of the slope history). The router stops at the
+# 40th, and the remainder is left to the routing ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
