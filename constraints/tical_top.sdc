@@ -136,6 +136,15 @@ if {$functional} {
   set_false_path -hold -to [get_pins {u_lane_*/scan_in[*]}]
 }
 
+# scan-out retiming flops, added at placement (flow/tical_top/scan.tcl)
+# Each takes lane 7's scan_out on SI only with scan_en high, and captures its tied D with scan_en low,
+# so in this mode its SI is bounded like the hops into the partitions, with no hold relation.
+set retime_inputs [get_pins -quiet {scan_top_*_retime/SI}]
+if {$functional && [llength $retime_inputs]} {
+  set_max_delay 10000 -ignore_clock_latency -to $retime_inputs
+  set_false_path -hold -to $retime_inputs
+}
+
 # Each partition's sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, where the
 # lane controller samples it on cal_clk once the Gray read pointer says it is valid. The entry is
 # held from its write until that pointer has crossed, so the path is bounded by one rx_clk period,

@@ -58,10 +58,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired after the constraints are read again.
-# pre_cts.tcl lays a cal_clk trunk to one tap per lane column, and the builder grows a local tree
-# under each tap and the ring_clk and scan_clk trees.
+# pre_cts.tcl lays a cal_clk trunk to one tap per lane column and one for the top registers, and the
+# builder grows a local tree under each tap and the ring_clk and scan_clk trees.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-cal_clk_taps = $(foreach k,0 1 2 3 4 5 6 7,cal_clk_tap_$(k))
+cal_clk_taps = $(foreach k,0 1 2 3 4 5 6 7 regs,cal_clk_tap_$(k))
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -clk_nets "$(cal_clk_taps) ring_clk_root scan_clk"
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl

@@ -56,7 +56,8 @@ for {set k 0} {$k < 8} {incr k} {
   lappend column_x [expr {$lane_x0 + $k * $lane_pitch + $lane_width / 2}]
 }
 
-# sinks by lane column
+# sinks by lane column; the top registers apart
+set ::cal_clk_register_sinks {}
 set lanes {}
 set columns {}
 foreach iterm [$root_net getITerms] {
@@ -66,6 +67,10 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[regexp {^u_lane_([0-7])$} [$inst getName] -> k]} {
     dict set lanes $k $iterm
+    continue
+  }
+  if {[string match u_top_regs/* [$inst getName]]} {
+    lappend ::cal_clk_register_sinks $iterm
     continue
   }
   lassign [$inst getLocation] x y
@@ -127,3 +132,29 @@ for {set k 0} {$k < 8} {incr k} {
   puts [format "cts: cal_clk tap %d at (%.1f, %.1f) for %d flops and latches and u_lane_%d/cal_clk" \
     $k [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $k]
 }
+
+# The top registers broadcast their settings to all eight lane controllers. On their column's tap,
+# under a local tree for about 500 sinks, they were the latest cal_clk sinks of the top (600.6 ps at
+# SS in top run 6), and the broadcast paths missed setup by up to 37 ps at global routing. They get a
+# tap of their own on the same pair net, whose small local tree clocks them earlier.
+set count [llength $::cal_clk_register_sinks]
+if {$count == 0} {
+  error "cts: no u_top_regs register on cal_clk_root"
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $::cal_clk_register_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+  set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+}
+set regs_x [expr {$sum_x / $count}]
+set regs_y [expr {$sum_y / $count}]
+set k [expr {int(($regs_x - $lane_x0 + $channel / 2) / $lane_pitch)}]
+set k [expr {min(max($k, 0), 7)}]
+set tap [clock_buffer $block cal_clk_tap_regs $regs_x $regs_y [lindex $pair_nets [expr {$k / 2}]]]
+foreach iterm $::cal_clk_register_sinks {
+  $iterm disconnect
+  $iterm connect $tap
+}
+puts [format "cts: cal_clk tap regs at (%.1f, %.1f) for %d u_top_regs flops, on pair %d" $regs_x $regs_y $count [expr {$k / 2}]]
