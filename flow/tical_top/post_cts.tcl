@@ -10,6 +10,8 @@ foreach name $::sram_clocks {
   puts "cts: $name clocked from [$tap getName]"
 }
 
+source [file join [file dirname [info script]] net_names.tcl]
+
 # Port budgets count from the clock arrival at the registers, so the constraints are read again
 # with the tree in place before timing is repaired.
 set ::clock_tree_built 1
