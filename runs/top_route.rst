@@ -112,5 +112,81 @@ The hold account puts no buffer on the SRAM pins, while the SRAMs' inputs needed
 classes follow the structure within 200 nets forward, so buffers in front of an SRAM input behind other logic may
 count as other. This was not checked by hand.
 
+Run 7, a live scan output
+-------------------------
+
+Run 7 started again from synthesis on the views that ``flow/tical_lane/views.tcl`` wrote from lane run 15's global-route
+database, one corner to a session (``build/top_dev/lane_views_grt``). It was stopped during the tree's timing
+repair::
+
+    repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 5 -skip_last_gasp -setup -max_iterations 30 -verbose
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -633.080 |     -732.2 |    -5250.6 |    149 | scan_out[7]
+    final |       0 |     404 |       12 |      0 |     3 |    +0.0% | -625.640 |     -178.7 |     -753.4 |     12 | scan_out[7]
+
+Lane run 15 gave the chain ports their own drivers, so the lane's Liberty now has arcs to ``scan_out``. Each lane
+chain ends on a lockup latch, which opens on the falling edge of the clock, so lane 7's ``scan_out`` changes about
+5.5 ns into the 10 ns shift cycle, after the 5 ns that the scan output budget leaves. With ``TNS_END_PERCENT`` at
+5, repair then spent every move on those endpoints and none on cal_clk.
+
+Two changes followed:
+
+- ``flow/tical_top/scan.tcl`` puts a rising-edge scan flop (``scan_top_K_retime``, SDFHx1) between
+  ``u_lane_7/scan_out[k]`` and the port buffer of ``scan_out[k]``, clocked from the cal_clk root, which passes
+  scan_clk in shift. Its D is tied high, so with ``scan_en`` low it holds ``scan_out`` at 0, as the RTL's lane ties
+  it. Every top chain is one flop longer. ``constraints/tical_top.sdc`` bounds its SI in functional mode like the
+  hops into the partitions, by the scan_clk period with no hold relation.
+- ``flow/tical_top/pre_cts.tcl`` gives the 46 flops of ``u_top_regs``, which broadcast their settings to all eight
+  lane controllers, a tap of their own on the pair net of their column (``cal_clk_tap_regs``). On their column's
+  tap, under a local tree for about 500 sinks, they had been the latest cal_clk sinks (600.6 ps at SS in run 6).
+
+Run 8, routed with timing met in the flow
+-----------------------------------------
+
+Run 8 repeats run 7 with both changes, from synthesis, on 4 threads with routing on 8 (``top_route_cores``), beside
+the lane's detailed routing. The flow's figures (setup at SS, hold at FF, with placement or global-route
+parasitics, and for the routed top the flow's extracted parasitics in ``flow/tical_top/report_clocks.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - Run 8
+   * - setup WNS after the tree, before / after repair (ps)
+     - -35.6 after repair (87 endpoints)
+     - -10.5 (8 endpoints) / +11.6
+   * - hold buffers after the tree
+     - 
+     - 1,155
+   * - setup WNS at global route, after repair (ps)
+     - -37.2 (36 endpoints)
+     - +2.5 (67 endpoints repaired), 69 more hold buffers
+   * - detailed routing
+     - 0 violations, 35 min
+     - 0 violations, 49 min on 8 threads
+   * - routed: SS setup, SS hold, FF setup, FF hold (ps)
+     - -16.7, +27.7, +279.8, +7.0
+     - +22.0, +32.0, +280.0, +4.3
+   * - cells, hold buffers
+     - 44,526, 769 (1.1 %)
+     - 45,002, 1,224 (89.2 um2, 1.7 %)
+   * - flow IR drop, VDD / VSS
+     - 0.5 % / 0.4 %
+     - 0.62 % / 0.46 %
+
+The routed top (``build/tical_top/reports/6_2_report_clocks.txt``)::
+
+    slow setup wns      22.0 ps  tns         0.0 ps  failing 0
+    slow hold  wns      32.0 ps  tns         0.0 ps  failing 0
+    fast setup wns     280.0 ps  tns         0.0 ps  failing 0
+    fast hold  wns       4.3 ps  tns         0.0 ps  failing 0
+    cells 45002  area 5245.4 um2  hold buffers 1224  area 89.2 um2 (1.7 %)
+
+The tree builder put each partition's cal_clk pin on a macro tree of its own under its column's tap, two BUFx12
+deep, which delays the pin: ``u_lane_7/cal_clk`` was reached at 750.7 ps at SS after the tree with placement
+parasitics (the report's ``network latency u_lane_7/cal_clk`` read 608.0 ps), against 490 to 509 ps in run 6.
+Timing across the partition's edge is met, since the partition's Liberty carries that insertion, but the plan's
+insertion and skew figures for cal_clk are further off than in run 6 (below).
+
 Not run on the top: the GDS merge, which waits for the routed lane's GDS, the scan shift on the routed netlists, flat
 timing with the routed lane, and the sign-off command.

@@ -9,7 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 2}]
 
 # violations and the signal nets among their sources, from one router report
 proc read_drc_report {path} {
