@@ -1,5 +1,7 @@
 include = "signoff/tical_lane.limits.toml"
 design = "designs/tical_lane.json"
+# The partition holds about 64,000 cells, so every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/tical_lane/results/1_2_yosys.v"

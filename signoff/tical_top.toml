@@ -1,5 +1,7 @@
 include = "signoff/tical_top.limits.toml"
 design = "designs/tical_top.json"
+# The top holds about 45,000 cells and eight partitions of about 64,000, so every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/tical_top/results/1_synth.v"
