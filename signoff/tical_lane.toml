@@ -2,6 +2,9 @@ include = "signoff/tical_lane.limits.toml"
 design = "designs/tical_lane.json"
 # The partition holds about 64,000 cells, so every tool's time-out is tripled.
 patience = 3
+# rx_hclk is the lane's half-rate word clock, synchronous with rx_clk and timed with it both ways
+# (specification, Clocks), so the decision unpacker's hand-over between them is no crossing.
+related_clocks = [["rx_clk", "rx_hclk"]]
 
 [files]
 synth = "build/tical_lane/results/1_2_yosys.v"
@@ -121,3 +124,61 @@ reason = "scan flops are swapped in after synthesis and chains are stitched at p
 module = "tical_lane_regs"
 text = ["default: ;"]
 reason = "write_strobe rises only for the three writable addresses, and the write case lists all three, so its default item is never reached"
+
+# lockup latches of the scan chains (flow/scan_chains.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "each is the lockup latch at a hop between clock trees or at the end of a chain, transparent while its clock is low"
+
+# clock-domain crossings in functional mode, from the crossing check's list of the lane
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "cal_rst_n", "ring_rst_n"]
+reason = "each reset pin is asserted asynchronously and reaches its logic through a two-stage tical_reset_sync on each clock that it resets (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cal_reset_sync.rst_n", "u_rx_reset_sync.rst_n", "u_step_fifo.u_rd_reset_at_wr.q", "u_step_fifo.u_wr_reset_at_rd.q", "u_sum_fifo.u_rd_reset_at_wr.q", "u_sum_fifo.u_wr_reset_at_rd.q"]
+reason = "a crossing is held in reset while either side is, through a two-stage synchronized copy of the other side's reset, and each side's copy is echoed back the same way (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cdr_lock"]
+to = ["u_lock_sync.first_stage"]
+reason = "the CDR lock pin is asynchronous and enters rx_clk through a two-stage tical_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lock_count[5]", "u_ring_node.u_handshake.ack", "u_ring_node.u_handshake.req", "u_step_fifo.rd_binary[2]", "u_step_fifo.rd_gray", "u_step_fifo.wr_binary[2]", "u_step_fifo.wr_gray", "u_sum_fifo.rd_binary[2]", "u_sum_fifo.rd_gray", "u_sum_fifo.wr_binary[2]", "u_sum_fifo.wr_gray"]
+reason = "the lock counter's top bit, the ring handshake's request and acknowledge levels, and the Gray pointers of both FIFOs (whose top bit equals the binary pointer's, so synthesis shares the register), each into a two-stage tical_sync on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.request_held"]
+to = ["u_ring_node.u_handshake.dst_request"]
+reason = "the request word is held on ring_clk from before the request level changes until the acknowledge returns, and the rx_clk side loads it when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.response_held"]
+to = ["u_ring_node.u_handshake.response"]
+reason = "the response word is held on rx_clk from before the acknowledge level changes until the next request, and the ring_clk side loads it when the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_step_fifo.storage"]
+to = ["u_coef_bank.entry"]
+reason = "step FIFO words, written on cal_clk, are read on rx_clk only below the write pointer synchronized through u_step_fifo.u_wr_gray_at_rd"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sum_fifo.storage"]
+to = ["sum_data"]
+reason = "the sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, selected by the cal_clk read pointer; the lane controller loads it only while sum_valid, which follows from the write pointer synchronized through u_sum_fifo.u_wr_gray_at_rd; the load lies outside the partition, where the top's crossing check lists it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_*_lockup_end"]
+to = ["scan_out"]
+reason = "chain ends: with scan_en low every scan flop takes D, and scan_out is timed against scan_clk in shift"

@@ -63,10 +63,69 @@ lib = { slow = "build/tical_lane/views/tical_lane_slow.lib", typical = "build/ti
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and chains are stitched at placement; the RTL passes lane 7's scan_out, which the lane's RTL ties low"
+reason = "scan flops are swapped in after synthesis and chains are stitched at placement, so u_lane_0's scan inputs take the top's segments; the RTL passes lane 7's scan_out, which the lane's RTL ties low, and the layout retimes it"
 
 # coverage
 [[coverage.exclude]]
 module = "tical_lane_regs"
 text = ["default: ;"]
 reason = "write_strobe rises only for the three writable addresses, and the write case lists all three, so its default item is never reached"
+
+# lockup latches of the scan chains (flow/scan_chains.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_top_*_lockup_*"]
+reason = "each is the lockup latch at a hop between clock trees or at the end of a scan segment, transparent while its clock is low"
+
+# clock-domain crossings in functional mode, from the crossing check's list of the routed top
+[[crossing]]
+scheme = "reset"
+from = ["cal_rst_n", "ring_rst_n"]
+to = ["u_cal_reset_sync.first_stage", "u_ring_reset_sync.first_stage"]
+reason = "each reset pin is asserted asynchronously and reaches its logic through a two-stage tical_reset_sync (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cal_reset_sync.rst_n"]
+reason = "cal_clk's synchronized reset enters the ring side of the ring handshake through a two-stage synchronizer, so that the ring side is held while the cal side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_handshake.req", "u_ring_node.u_handshake.ack"]
+reason = "the ring handshake's request and acknowledge levels, each into a two-stage tical_sync on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.request_held"]
+to = ["u_ring_node.u_handshake.dst_request"]
+reason = "the request word is held on ring_clk from before the request level changes until the acknowledge returns, and the cal_clk side loads it when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.response_held"]
+to = ["u_ring_node.u_handshake.response"]
+reason = "the response word is held on cal_clk from before the acknowledge level changes until the next request, and the ring_clk side loads it when the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane_*.sum_data"]
+to = ["u_lane_ctl_*.entry"]
+reason = "each partition's sum FIFO shows its head entry, written on rx_clk, at sum_data, and the lane controller loads it on cal_clk only while sum_valid is high, which the partition derives from its Gray write pointer through a two-stage synchronizer on cal_clk; that synchronizer lies inside the partition, whose own crossing check judges it"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*", "cal_rst_n", "ring_rst_n", "cdr_lock_*"]
+to = ["u_lane_*.rx_rst_n", "u_lane_*.cal_rst_n", "u_lane_*.ring_rst_n", "u_lane_*.cdr_lock"]
+reason = "asynchronous pins passed to the partitions, which take each through a two-stage synchronizer of their own; the partition's own crossing check judges those"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_top_*_lockup_end", "u_lane_*.scan_out"]
+to = ["u_lane_*.scan_in"]
+reason = "scan hops: with scan_en low every scan flop takes D and ignores SI, and in shift every domain runs on scan_clk; a lockup latch ends each segment"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_top_*_retime"]
+to = ["scan_out"]
+reason = "the scan-out retiming flops hold scan_out at 0 with scan_en low, and scan_out is timed against scan_clk in shift"
