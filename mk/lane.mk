@@ -53,7 +53,7 @@ lane-route: lane-cts
 lane-route-eco:
 	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_eco
-	grep -Eq '^route_eco: (wrote|nothing to repair)' $(lane_build)/logs/5_2_route_eco.log
+	grep -Eq '^route_eco: (wrote|nothing to repair|no round asked for)' $(lane_build)/logs/5_2_route_eco.log
 
 # SLVT cells with setup slack to spare go to LVT (flow/tical_lane/vt_recover.tcl)
 lane-vt-recover:

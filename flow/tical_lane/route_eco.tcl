@@ -6,10 +6,15 @@
 # times while violations remain, keeps the database from before the stage as 5_2_route_pre_eco.odb,
 # and writes the result back as 5_2_route.odb. With no violation in the report it changes nothing.
 # A report that it cannot read, or a net that it cannot find, stops the stage with an error.
+#
+# On lane run 16 one round on the 23 nets of the router's last 28 violations went from 582 violations
+# after its first pass to 192 after its third iteration, at 2.5 minutes an iteration, and was stopped.
+# Ripping up whole nets undoes more than it mends here, so the stage runs no round by default
+# (ROUTE_ECO_ROUNDS = 0) and the router's last violations stand as reported.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 0}]
 
 # violations and the signal nets among their sources, from one router report
 proc read_drc_report {path} {
@@ -59,6 +64,10 @@ lassign [read_drc_report $report] count nets
 puts "route_eco: $count violations in $report"
 if {$count == 0} {
   puts "route_eco: nothing to repair"
+  exit 0
+}
+if {$rounds == 0} {
+  puts "route_eco: no round asked for, so the $count violations stand"
   exit 0
 }
 
