@@ -174,6 +174,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,203
      - 0
      - 0 (router)
+   * - top 7
+     - stopped in the tree's repair: scan_out[7] at -633.1 ps in the flow's merged timing
+     - 763.3 x 230.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not run
+   * - top 8
+     - routed, final report (scan-out retiming, own tap for the top registers)
+     - 763.3 x 230.0
+     - 
+     - +22.0 / 0
+     - +4.3
+     - 5,245
+     - 0
+     - 0 (router)
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

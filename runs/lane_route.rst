@@ -1,8 +1,8 @@
 Lane partition: scan, clock tree and routing
 ============================================
 
-Runs 11 to 15 take the lane from the placed trial netlist to GDS. They share the settings of run 10
-(``runs/lane_place.rst``) and add the scan chains, the clock trees and routing, on 8 threads.
+Runs 11 to 16 take the lane from the placed trial netlist to GDS. They share the settings of run 10
+(``runs/lane_place.rst``) and add the scan chains, the clock trees and routing, on 8 threads (run 16 routes on 12).
 
 Run 11, regions in the way of the tree
 --------------------------------------
@@ -120,5 +120,62 @@ has no routed database, GDS or views from it yet. Its detailed routing had run 2
 beside the top's routing on 8 more. Capping the router's iterations and repairing the rest by an ECO, or more room
 on M3 at placement, are the candidates for the next run.
 
-Not run on the lane: the final report, GDS, views from the routed lane, IR drop, DRC, LVS, flat timing and the
-sign-off command.
+Run 16, to GDS
+--------------
+
+Run 16 restarts from run 15's global-route database (the same settings up to there) with three changes to the
+routing stage, all in ``make lane-route``:
+
+- The router stops at its 40th iteration (``DETAILED_ROUTE_END_ITERATION``) and runs on 12 threads.
+- A routing ECO stage (``flow/tical_lane/route_eco.tcl``) can remove the wires of every signal net that the router's
+  report names and route them again from their guides.
+- A threshold recovery stage (``flow/tical_lane/vt_recover.tcl``) swaps SLVT logic cells with setup slack to spare
+  for their LVT twins, which have the same outline and pins, in batches of 800, and takes a batch back if the worst
+  setup slack falls below 15 ps or the slack before the stage, or if hold gets worse.
+
+Detailed routing repeated run 15's course to the 32nd iteration (55 violations) and ended at the 40th with 28,
+after 3 hours 14 minutes (the top's routing ran beside it for 50 minutes) and 24.1 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 28.
+    Viol/Layer          M2     M3     M5
+    EOL                  0      1      1
+    Metal Spacing        0     14      0
+    Short                0      3      0
+    eolKeepOut           3      3      3
+
+The violations lie in two spots: y = 12 to 17 um, where the adc capture meets the coefficient bank, and
+y = 113 to 118 um, at the slope history. Most are M3 wires against the supply's via stacks under the M5 straps.
+The ECO stage's first round removed the wires of the 23 signal nets named there; the router then reported 582
+violations after its first pass and 192 after its third iteration, at 2.5 minutes an iteration, and the round was
+stopped. Ripping up whole nets undoes more than it mends here, so the stage now runs no round by default and the
+router's 28 violations stand in the GDS. The DRC of the sign-off run gives their effect on the layout.
+
+The threshold recovery, with the routed lane's extracted parasitics in the flow's merged timing::
+
+    vt_recover: 29.57 % SLVT, worst setup slack -20.2 ps, worst hold slack -7.4 ps, target 24.0 %
+    vt_recover: 4000 cells swapped, 23.37 % SLVT, worst setup slack -20.0 ps, worst hold slack -7.4 ps
+
+So the routed lane misses setup by 20 ps and hold by 7 ps in the flow's own view before the recovery, and the
+recovery changes neither. The flow's drop analysis in the final report, with the grid fed at its top straps, read
+6.75 mV on VDD and 6.16 mV on VSS (1.07 % and 0.98 % of 0.63 V; the limit is 1.0 %).
+
+``make measure-lane`` on ``6_final.odb`` with the flow's extracted parasitics (``6_final.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Figure
+   * - ``scripts/utilization.py``
+     - 61.23 % of the core (plan 62 % +- 3), 66,780 cells, 8,801.6 um2 of cells
+   * - ``scripts/slvt_share.py``
+     - 23.37 % of 64,565 logic cells are SLVT (limit 25 %)
+   * - ``scripts/clock_insertion.py``, SS
+     - rx_clk 194.9 to 234.4 ps, rx_hclk 227.6 to 234.5 ps, 39.6 ps over both (limit 80 ps); S5 flops 203.3 to
+       216.4 ps (aim 250 ps, limit 350 ps); cal_clk 73.3 to 75.9 ps, ring_clk 100.5 to 110.1 ps
+   * - ``scripts/hold_account.py``
+     - 1,328 hold buffers, 96.8 um2, 1.10 % of cell area (limit 8 %): lane-clock crossings 0.62 %, scan 0.36 %,
+       other 0.12 %, SRAM pins none
+
+The views that the top reads were written from run 16's ``6_final.odb``, one corner to an OpenROAD session
+(``make lane-views``).

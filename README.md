@@ -12,10 +12,12 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 The lane partition is shown placed in `runs/tical_lane_place.png`.
 
-The design is **not signed off**, and no whole `signoff run` of either level has been made yet. Both levels have
-scan chains and clock trees. The top is routed with no router violation, on lane views written from the lane's
-clock-tree database. The lane was still in detailed routing, and so neither level has its GDS yet. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen (see RTL freeze below).
+The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`, recorded in
+`runs/signoff.csv`: the lane partition in lane run 16 and the top, on that lane's GDS and views, in top run 8. Both
+runs end in SIGNOFF FAIL. The lane misses setup by 20 ps and hold by 7.5 ps, keeps 28 router violations, and
+fails slew, DRC, LVS, gate-level simulation, mutants and its scan-port budgets; the top misses setup by 4.6 ps and
+hold by 1.8 ps and fails DRC, gate-level simulation, the two proofs on the lane's rewired scan inputs and its
+scan-port budgets. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (see RTL freeze below).
 
 ## Targets and measured results
 
@@ -25,33 +27,37 @@ uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | 256 GS/s | 256.0 GS/s | bench workload (`runs/bench.rst`) |
-| ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload |
-| bench runs | all pass | 12 of 12 | `runs/bench.rst` |
-| coverage | 90 % of lines and branches | top 98.8 / 98.2 %, lane 97.7 / 95.7 % | `signoff run --only coverage` |
-| mutants | 85 % caught | 29 of 30 (96.7 %), control 16 of 20 | `signoff run --only mutants` |
-| lane clock insertion at SS | 250 ps aimed, at most 350 ps | 245.7 to 308.1 ps, 270.1 ps mean at the S5 flops | lane run 15 at the tree (`runs/lane_route.rst`) |
-| rx_clk and rx_hclk sinks together | within 80 ps | 62 ps | lane run 15 at the tree |
-| lane setup after the tree | met | +53.4 ps | lane run 15 |
-| lane hold after global routing | met | +0.5 ps (10 ps margin not reached on every endpoint), 1,328 hold buffers | lane run 15 |
-| lane global routing | no overflow | 0 (M3 68.6 %, M5 51.2 % of derated tracks) | lane run 15 |
-| lane hold-repair account | at most 8 % of cell area | 0.99 % at the tree (crossings 0.61, scan 0.26, other 0.11 %); 1.10 % after global routing | `scripts/hold_account.py` on lane run 15 |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass; mutants, gatesim, routing, drc, lvs, slack, electrical, sdc, exceptions fail | lane run 16 (`runs/lane_route.rst`) |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, equiv, rtl, drc, slack, sdc, levels fail | top run 8 (`runs/top_route.rst`) |
+| throughput | 256 GS/s | 256.0 GS/s | bench workload, both sign-off runs |
+| ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both sign-off runs |
+| coverage | 90 % of lines and branches | top 98.8 / 98.2 %, lane 97.7 / 95.7 % | both sign-off runs |
+| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 16 of 20 (80 %); lane 23 of 30 (76.7 %), control 12 of 20 (60 %), unmet | both sign-off runs |
+| lane setup, SS | met | -20.0 ps on 5 of 15,325 endpoints, unmet | lane run 16, sign-off |
+| lane hold, SS / TT / FF | met | +20.7 / +4.3 / -7.5 ps (2 endpoints), unmet at FF | lane run 16, sign-off |
+| top setup, SS | met | -4.6 ps on 1 of 10,805 endpoints, unmet | top run 8, sign-off |
+| top hold, SS / TT / FF | met | +32.0 / +12.8 / -1.8 ps (1 endpoint), unmet at FF | top run 8, sign-off |
+| lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 194.9 to 234.4 ps, S5 flops 203.3 to 216.4 ps | `scripts/clock_insertion.py` on lane run 16 |
+| rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps | lane run 16 |
+| corr_data at the top, SS (R5) | met | +13.3 ps worst over the eight lanes, S5 clock pins at 288 to 291 ps | `scripts/flat_timing.py`, top run 8 with lane run 16 |
+| cal_clk over both levels | within 595 ps, 100 ps skew | 389.1 to 579.4 ps, 190.3 ps skew over 3,919 sinks, skew unmet | `scripts/clock_insertion.py`, top run 8 with lane run 16 |
+| flat timing over both levels | met | rx_clk setup -20.0 ps and FF hold -7.5 ps a lane as in the lane's run; shift hold -272.3 ps at FF and functional scan paths at -4.7 ns, not diagnosed | `scripts/flat_timing.py`, top run 8 with lane run 16 |
+| lane detailed routing | no violation | 28 router violations after 40 iterations, unmet | lane run 16 |
+| top detailed routing | no violation | 0 | top run 8 |
+| DRC | no class of error beyond a stock block's | lane 13,161 markers in 36 of 162 windows, top 55,257 in 370 of 1,848, unmet | both sign-off runs |
+| LVS | clean | lane 3 shorts and 6 missing shapes, top clean | both sign-off runs |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %, top 1.00 % | both sign-off runs (`ir`) |
+| power | 3 mW an SRAM | lane 37.3 mW, top 54.1 mW with the SRAMs at 3 mW and the lanes by their Liberty (estimates) | both sign-off runs (`power`) |
+| lane hold-repair account | at most 8 % of cell area | 1.10 % (crossings 0.62, scan 0.36, other 0.12 %) | `scripts/hold_account.py` on lane run 16 |
+| top hold-repair account | at most 8 % of cell area | 1,224 hold buffers, 1.7 % of cell area | top run 8, flow report |
 | partition outline | 1:2 | 86.4 x 172.8 um | lane run 10 |
-| partition utilization | 62 % | 58.8 % at placement, 61.1 % after the tree, 61.2 % after global routing | `scripts/utilization.py` on lane run 15 |
-| SLVT share | at most 25 % of cells | 29.6 % of lane cells, unmet; 22.8 % of top cells | `scripts/slvt_share.py` on lane run 15, top run 6 |
-| scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass; top 8 of 8,068 to 8,077 pass (placed top on the lanes of run 14) | `scripts/scan_shift.py` |
+| partition utilization | 62 % | 61.23 % | `scripts/utilization.py` on lane run 16 |
+| SLVT share | at most 25 % of cells | lane 23.37 % after threshold recovery; top 22.8 % (top run 6) | `scripts/slvt_share.py` on lane run 16 |
+| scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass (placed lane); top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py`, top run 8's routed netlist with lane run 15's global-route netlist |
 | reset check | no control output unknown after reset | pass at both levels | `scripts/reset_xcheck.py` |
-| cal_clk at the top | within 595 ps, 100 ps skew with the partitions' sinks | top flops up to 600.6 ps, lane pins 490 to 509 ps plus 61 to 74 ps inside, unmet | top run 6 (`runs/top_route.rst`) |
-| top cal_clk setup | met | -37.2 ps on 36 endpoints after global routing, unmet | top run 6 |
-| top hold | met | +5.7 ps at FF, 769 hold buffers (1.1 % of cell area) | top run 6 |
-| corr_data at the top, SS | met | +155.7 ps | top run 6 |
 | channels | at most 10 um | 8.016 um between partitions and at both ends | top run 6 |
-| lane cells | 26,000 planned, 52,000 locked | 63,768 at synthesis, unmet (`runs/size.rst`) | lane run 15 |
-| top cells | 14,000 planned, 28,000 locked | 44,526 after the tree, unmet | top run 6 |
-| top after routing, SS setup / FF hold | met | -16.7 ps on 26 endpoints / +7.0 ps, router violations 0 | top run 6 |
-| top IR drop | at most 2.0 % | 0.5 % on VDD, from the flow's final report with the grid fed at its top straps | top run 6 |
-| top hold-repair account | at most 8 % of cell area | 0.99 % (scan 0.10, other 0.89 %) | `scripts/hold_account.py` on top run 6 |
-| lane detailed routing, GDS of both levels, DRC, LVS, lane IR drop, flat timing, whole sign-off | as the specification | not reached: lane run 15 was at 55 router violations after 31 iterations | |
+| lane cells | 26,000 planned, 52,000 locked | 63,768 at synthesis; sign-off's size check passes, the plan's figure is unmet | lane run 16 |
+| top cells | 14,000 planned, 28,000 locked | 37,101 at synthesis, 45,002 placed; sign-off's size check passes, the plan's figure is unmet | top run 8 |
 
 ## RTL freeze
 
@@ -70,7 +76,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | --- | --- |
 | `make test` | the checks that CI runs (below) |
 | `make signoff` | both levels from RTL to GDS, `signoff run --record` on each, and the project's own checks; it takes hours |
-| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the lane partition by stage; each stage restarts from the database that the one before saved |
+| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the lane partition by stage; each stage restarts from the database that the one before saved; `lane-route` also runs the routing ECO stage (no round by default) and the threshold recovery stage |
 | `make lane-views` | the lane's abstract LEF and Liberty models, one corner to an OpenROAD session |
 | `make lane-clock-report` | insertion by clock and corner at the lane's registers, its S5 flops and its capture flops |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top by stage, on the lane's views |
@@ -94,6 +100,12 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 The own scripts stand in for what `signoff` does not measure: a scan shift through every chain, a four-state
 reset check, flat timing over both levels, insertion and skew through the hierarchy, utilization and channel
 widths, the SLVT share and the hold-repair account. `signoff` itself is never wrapped or repeated by them.
+
+One item is open because `signoff` cannot be told about it: its `[[inserted]]` table names only ports, so the
+top's `equiv` and `rtl` checks count the eight scan inputs of `u_lane_0`, which the top's scan segments drive as the
+chain order of the specification asks, as differing macro inputs. Those rows in `signoff/pending` start with
+'tool:', and the scan shift simulation (`scripts/scan_shift.py`), which shifts every top chain through the top's
+segment and all eight lanes, stands in for them.
 
 ## Repository
 
