@@ -577,8 +577,11 @@ has eight chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on its 
 clock tree where its length allows, and wherever it changes tree it passes a lockup latch, transparent while the
 launching clock is low. Each partition ends every chain with a lockup latch on its last tree, and the top ends each
 of its segments with one, so every hop between partitions passes a latch. At the top, chain k runs from
-``scan_in[k]`` through the top's segment k and then lanes 0 to 7 to ``scan_out[k]``. No chain ends on a
-synchronizer's first stage. Chain lengths follow from the first synthesis.
+``scan_in[k]`` through the top's segment k and then lanes 0 to 7 to ``scan_out[k]``. Lane 7's end latch would
+change ``scan_out[k]`` half a scan_clk period late, after the tester's 5 ns output budget, so the top retimes each
+chain's last hop through a rising-edge scan flop (``scan_top_K_retime``) clocked from the cal_clk root, whose D is
+tied high so that ``scan_out`` stays 0 in the functional mode. Every top chain is one flop longer for it. No chain
+ends on a synchronizer's first stage. Chain lengths follow from the first synthesis.
 
 Clock trees
 -----------

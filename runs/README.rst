@@ -4,7 +4,9 @@ Run table
 Placement figures (lane runs 1 to 10, top runs 1 to 4) use ideal clocks. Setup is timed at SS (0.63 V, 100 C)
 with 5 % derate and 3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en``
 free). From lane run 11 and top run 5 on, clocks are propagated through the built trees, and the figures are the
-flow's own after its last repair, with placement or global-route parasitics as the stage gives. Records of the
+flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane run 16 and
+top run 8 were run whole through ``signoff run --record``, and their figures marked 'sign-off' are that command's,
+with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst`` and ``bench.rst``.
 
@@ -120,6 +122,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 
      - 0
      - 55 after 31 router iterations, not finished
+   * - lane 16
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - 86.4 x 172.8
+     - -20.0 / -67.9 (5 endpoints, sign-off)
+     - 
+     - -7.5 (2 endpoints, sign-off)
+     - 8,737 (sign-off)
+     - 0
+     - 28 after 40 router iterations; 13,161 DRC markers in 36 of 162 windows
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -184,14 +195,14 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 
      - not run
    * - top 8
-     - routed, final report (scan-out retiming, own tap for the top registers)
+     - GDS, whole sign-off run (SIGNOFF FAIL; scan-out retiming, own tap for the top registers)
      - 763.3 x 230.0
-     - 
-     - +22.0 / 0
-     - +4.3
+     - +13.3 (corr_data, flat timing)
+     - -4.6 / -4.6 (1 endpoint, sign-off); +22.0 in the flow
+     - -1.8 (1 endpoint, sign-off)
      - 5,245
      - 0
-     - 0 (router)
+     - 0 (router); 55,257 DRC markers in 370 of 1,848 windows
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

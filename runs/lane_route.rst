@@ -179,3 +179,38 @@ recovery changes neither. The flow's drop analysis in the final report, with the
 
 The views that the top reads were written from run 16's ``6_final.odb``, one corner to an OpenROAD session
 (``make lane-views``).
+
+Sign-off of run 16
+------------------
+
+``signoff run signoff/tical_lane.toml --record -j 8`` (signoff 1.6d) ended in SIGNOFF FAIL: 17 checks passed, 9
+failed::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 134 pins over; worst u_coef_bank/place3411/A 0.3829 ns (at most 0.32)
+    FAIL  slack        27 of 30 items passed
+        fail setup/func/SS: -0.020033 ns (at least 0), u_regs/view_index[0]$_SDFFE_PN0P_/QN to u_coef_bank/view_offset[1]$_DFFE_PP_/D; 5 of 15325 endpoints miss, by 0.06788 ns in all
+        fail hold/func/FF: -0.007475 ns (at least 0), u_coef_bank/offset_shadow[29][4]$_DFFE_PP_/QN to u_coef_bank/skew_active[1][66]$_DFFE_PP_/SI; 2 of 15309 endpoints miss
+    FAIL  lvs          5 of 7 items passed
+        fail shorts: 3 shorts: u_coef_bank/_00975_ to u_coef_bank/net3257, ...
+    FAIL  gatesim      0 of 4 items passed
+        fail synth/test=workload: fails from seed2, seed3, ones: %Error: tical_lane_ctl.sv:471: Assertion failed in tical_tb.dut.u_lane_ctl_0
+        fail final/test=scan_modes: fails from seed1, seed2, seed3, ones: BENCH FAIL ring: data 0x7f outside a packet at cycle 277
+    FAIL  drc          2 of 7 items passed
+        fail rule/V1.M2.EN.2: 11660 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+    FAIL  routing      3 of 22 items passed
+        fail rules/Corner_Spacing/M3: 5536 in .../routing/violations.txt
+    FAIL  exceptions   2 of 3 items passed
+        fail paths: 4 of 22 exceptions match no path in any mode: set_max_delay at constraints/tical_lane_func.sdc:12, ...
+    FAIL  sdc          20 of 24 items passed
+        fail input_delay/func: scan_in[0], ...: the clock does not reach the -reference_pin, so the port is not timed
+    FAIL  mutants      0 of 2 items passed
+        fail all: 76.667 % (at least 85), 23 of 30 caught
+
+Passed: lock, placement, size, structure, design, grid, parasitics, corners, equiv, crossings, coverage, bench,
+rtl, constrained, clocks, power (37.3 mW) and ir (0.49 % against 1.0 %). The setup and hold misses are those that the
+flow saw before the threshold recovery, so the recovery cost no slack. The shorts and the 6 shapes missing from the
+GDS lie at the router's unresolved violations. The gate-level failure from random starts appears at the lane
+controller's assertion on ``sum_wait``, which is RTL of the top; it was not diagnosed, nor was the final netlist's
+``scan_modes`` failure, nor the cause of the widespread V1 enclosure markers. A timing and slew ECO on the routed
+lane, and a routing fix for the two hot spots, were not attempted.

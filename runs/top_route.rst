@@ -188,5 +188,44 @@ parasitics (the report's ``network latency u_lane_7/cal_clk`` read 608.0 ps), ag
 Timing across the partition's edge is met, since the partition's Liberty carries that insertion, but the plan's
 insertion and skew figures for cal_clk are further off than in run 6 (below).
 
-Not run on the top: the GDS merge, which waits for the routed lane's GDS, the scan shift on the routed netlists, flat
-timing with the routed lane, and the sign-off command.
+The routed top's netlist first failed to read back in the scan shift simulation: Verilator stopped on 21 trunk nets
+that shared the name of the buffer driving them (Verilog gives nets and instances one name space).
+``flow/tical_top/net_names.tcl`` now renames such nets after the tree (``post_cts.tcl``); for run 8 the same script
+was run on ``6_1_fill.odb`` and the final report was made again, which gives the same names. The scan shift of the
+routed top, with the lane's global-route netlist of lane run 15 under the eight instances, then passed every chain
+(8,069 to 8,078 flops, the retiming flops included).
+
+The GDS was merged with lane run 16's GDS. The top was built on lane views from lane run 15's global-route database,
+and the sign-off run reads the views of lane run 16 (``make lane-views``).
+
+Sign-off of run 8
+-----------------
+
+``signoff run signoff/tical_top.toml --record -j 6`` (signoff 1.6d) ended in SIGNOFF FAIL: 22 checks passed, 7
+failed::
+
+    FAIL  slack        33 of 36 items passed
+        fail setup/func/SS: -0.00455 ns (at least 0), u_top_regs/deadband_skew[4]$_SDFFE_PN0P_/QN to u_lane_ctl_6/sram_wdata[60]$_DFF_P_/D; 1 of 10805 endpoints miss
+        fail hold/func/FF: -0.001838 ns (at least 0), u_lane_ctl_4/debug_done$_SDFF_PN0_/QN to u_lane_ctl_4/passes[0]$_SDFFE_PN0P_/SI; 1 of 10698 endpoints miss
+    FAIL  equiv        5 of 6 items passed
+        fail macros: 8 of 4272 macro inputs differ from the synthesised netlist: u_lane_0/scan_in[0], ...
+    FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL ring: a packet nobody sent came back at cycle 12
+    FAIL  rtl          4 of 6 items passed
+        error registers: 29 of 3251 registers' next states are undecided, with differences elsewhere: u_lane_ctl_0.sram_wdata[41], ...
+    FAIL  drc          3 of 8 items passed
+        fail rule/V1.M2.EN.2: 49830 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+    FAIL  sdc          36 of 38 items passed
+        fail input_delay/func: scan_in[0], ...: the clock does not reach the -reference_pin, so the port is not timed
+    FAIL  levels       0 of 1 items passed
+        fail tical_lane: no run of its own has judged this GDS
+
+Passed: lock, placement, size, design, structure, grid, parasitics, electrical, corners, crossings, macros, bench,
+coverage, power (54.1 mW, the SRAMs at 3 mW and the lanes by their Liberty, so an estimate), routing, lvs, ir
+(1.00 % against 2.0 %), clocks, exceptions, constrained, goals and mutants (29 of 30, 16 of 20). The structure and
+crossings checks pass since this run lists the scan lockup latches and every crossing with its scheme in
+``signoff/tical_top.toml``; a first run with ``--only`` had found 9 unlisted latches and 623 unlisted crossings.
+
+What was not done: no timing ECO for the two endpoints that miss by 4.6 and 1.8 ps; the gate-level failure, the 29
+undecided registers and the DRC markers (which lie mostly in the lane controllers' strip, and which stock blocks
+do not show) were not diagnosed; the equiv and rtl failures on ``u_lane_0``'s scan inputs stand as 'tool:' rows.
