@@ -49,11 +49,11 @@ uncertainty.
 | IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %, top 1.00 % | both sign-off runs (`ir`) |
 | power | 3 mW an SRAM | lane 37.3 mW, top 54.1 mW with the SRAMs at 3 mW and the lanes by their Liberty (estimates) | both sign-off runs (`power`) |
 | lane hold-repair account | at most 8 % of cell area | 1.10 % (crossings 0.62, scan 0.36, other 0.12 %) | `scripts/hold_account.py` on lane run 16 |
-| top hold-repair account | at most 8 % of cell area | 1,224 hold buffers, 1.7 % of cell area | top run 8, flow report |
+| top hold-repair account | at most 8 % of cell area | 1,224 hold buffers, 1.56 % (SRAM pins 0.41, scan 0.25, other 0.90 %) | `scripts/hold_account.py` on top run 8 |
 | partition outline | 1:2 | 86.4 x 172.8 um | lane run 10 |
 | partition utilization | 62 % | 61.23 % | `scripts/utilization.py` on lane run 16 |
 | SLVT share | at most 25 % of cells | lane 23.37 % after threshold recovery; top 19.72 % | `scripts/slvt_share.py` on lane run 16 and top run 8 |
-| scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass (placed lane); top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py`, top run 8's routed netlist with lane run 15's global-route netlist |
+| scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass; top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py` on lane run 16's routed netlist, and on top run 8's with lane run 15's global-route netlist |
 | reset check | no control output unknown after reset | pass at both levels | `scripts/reset_xcheck.py` |
 | channels | at most 10 um | 8.016 um between partitions and at both ends | `scripts/utilization.py` on top run 8 |
 | lane cells | 26,000 planned, 52,000 locked | 63,768 at synthesis; sign-off's size check passes, the plan's figure is unmet | lane run 16 |
