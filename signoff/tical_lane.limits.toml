@@ -40,3 +40,14 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: 86.4 x 172.8 um, 1:2, sized for 62 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14930
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.499
+max = 0.501

@@ -81,3 +81,8 @@ min = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 763.344 x 230.04 um, eight partitions in a row with the strip
+[[goal]]
+figure = "die_area_um2"
+max = 175600
