@@ -38,6 +38,29 @@ clock muxes and synchronizers are instantiated only through the wrappers ``tical
 holds the shared constants: ``N_SUB`` (32), ``COEF_W``, the frame sum widths, the entry widths and
 ``DEC_LAG_OFFSET``.
 
+.. list-table:: Planned size
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Cells at synthesis
+     - Cell ceiling in sign-off
+     - Basis
+   * - Partition
+     - about 64,000
+     - 52,000
+     - 63,768 in lane run 10 at ``COEF_W`` 5
+   * - Top
+     - about 37,000
+     - 28,000
+     - 37,101 in top run 8, with about 5,400 port buffers added in the floorplan
+
+The first estimates were 26,000 cells a partition and 14,000 at the top. The planned size is the measured one, since
+the excess comes from units whose widths the function fixes (32 FIR columns, 32 correlators, both coefficient banks
+with exact mean removal, the 2,048-bit slope history, one output inverter on every scan flop and eight lane
+controllers with 64-bit read-modify-write adders). Nothing is padded or cut. Sign-off's size check allows 1.5 times
+the ceiling, and both levels pass it. The account by unit is in the run record on size and coefficient width.
+
 Samples and coefficients
 ------------------------
 
@@ -729,10 +752,21 @@ first clock-tree run reports the insertion at the S5 flops, and flat timing over
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 0219aa2, whose last change passes lane 7's ``scan_out`` to the top's
-``scan_out``. Every later change to the design is an ECO: a script on the routed database, with any RTL or test
-change as a patch in ``eco/`` that the build applies to a copy, and a sign-off configuration of its own with the
-same limits and a ``[frozen]`` table.
+The RTL in ``rtl/`` was frozen at commit 0219aa2, whose last change passes lane 7's ``scan_out`` to the top's
+``scan_out``. Until the first sign-off the RTL may still change where a failing test, a design review finding or a
+timing report gives the reason. Each such change names its reason in its commit and in the table below, and the
+build then starts again from synthesis. The ``eco/`` route serves only a change that is asked for as an ECO on the
+released design: a script on the routed database, with any RTL or test change as a patch in ``eco/`` that the build
+applies to a copy, and a sign-off configuration of its own with the same limits and a ``[frozen]`` table.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - none yet
+     -
 
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

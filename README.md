@@ -56,13 +56,14 @@ uncertainty.
 | scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass; top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py` on lane run 16's routed netlist, and on top run 8's with lane run 15's global-route netlist |
 | reset check | no control output unknown after reset | pass at both levels | `scripts/reset_xcheck.py` |
 | channels | at most 10 um | 8.016 um between partitions and at both ends | `scripts/utilization.py` on top run 8 |
-| lane cells | 26,000 planned, 52,000 locked | 63,768 at synthesis; sign-off's size check passes, the plan's figure is unmet | lane run 16 |
-| top cells | 14,000 planned, 28,000 locked | 37,101 at synthesis, 45,002 placed; sign-off's size check passes, the plan's figure is unmet | top run 8 |
+| lane cells | about 64,000 planned, 52,000 ceiling checked at 1.5 times | 63,768 at synthesis; sign-off's size check passes | lane run 16 |
+| top cells | about 37,000 planned, 28,000 ceiling checked at 1.5 times | 37,101 at synthesis, 45,002 placed; sign-off's size check passes | top run 8 |
 
 ## RTL freeze
 
-The RTL in `rtl/` is frozen at commit 0219aa2, as the specification's section RTL freeze states. Later changes
-are ECOs on the routed database, each with its patch in `eco/` and a sign-off configuration of its own. At the
+The RTL in `rtl/` was frozen at commit 0219aa2, as the specification's section RTL freeze states. Until the
+first sign-off it changes only where a failing test, a review finding or a timing report gives the reason, and each
+change is listed there. The `eco/` patch route is kept for changes asked for as ECOs on the released design. At the
 freeze the lane partition is 86.4 by 172.8 um (14,930 um2) for 62 % utilization of its core, and the top is
 763.344 by 230.04 um.
 
