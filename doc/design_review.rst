@@ -51,8 +51,8 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - high
      - The partition aims at 250 ps of insertion, uses low-threshold cells for S5 and its output buffers, and
        takes its 0.81 ns output budget from the top's.
-     - first clock-tree run of ``tical_lane`` (insertion at S5) and flat timing over both levels (``corr_data``
-       at SS), not yet run
+     - the clock-tree run of ``tical_lane`` (S5 flops at 203.3 to 216.4 ps at SS, lane run 16) and flat timing
+       over both levels (``corr_data`` +13.3 ps at SS, top run 8 with lane run 16)
    * - R6
      - With one frame per update the commit reached the lane about 280 words after the pass started, so sub-ADCs
        0 to 7 closed frames under the old coefficients, were stepped twice and then cycled.
@@ -94,7 +94,9 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - medium
      - The top's IR analysis loads each ``tical_lane`` at its M6 pins with the partition power measured in the
        sustained workload, and the top grid is sized for it. The 1.0 % and 2.0 % split stands.
-     - the top's IR run, not yet built
+     - the top's ``ir`` check. Top run 8's whole sign-off run loaded each ``tical_lane`` with 0.0 W, since only
+       the SRAMs had a power entry. Each partition is now loaded with lane run 16's 37.3 mW, and the top's drop
+       on top run 8 is 0.996 % (6.97 mV, ``--only ir``)
    * - C3
      - The ring had no defined outcome for an access to a busy node or to a domain in reset.
      - medium
