@@ -66,6 +66,14 @@ for mode in modes:
         if found:
             print(f"  drivers without parasitics {found.group(1)}, partly without {found.group(2)}")
             continue
+        found = re.fullmatch(r"stopped (\S+)", line)
+        if found:
+            print(f"  {found.group(1)} is held at its source and times nothing")
+            continue
+        found = re.fullmatch(r"deselected (\d+)", line)
+        if found:
+            print(f"  scan flop inputs that the held scan enable deselects, not timed: {found.group(1)}")
+            continue
         if re.fullmatch(r"instances \d+|clocks \d+|spef \S+ \S+|done", line):
             continue
         judge(f"{mode} report", False, f"unparsed line '{line}'")

@@ -1,0 +1,22 @@
+module measure_shift_bad (scan_clk, scan_en, scan_in, word, scan_out);
+  input scan_clk;
+  input scan_en;
+  input scan_in;
+  input word;
+  output scan_out;
+  wire [8:0] late;
+  wire first;
+  wire second;
+  assign late[0] = scan_clk;
+  BUFx2_ASAP7_75t_R late_0 (.A(late[0]), .Y(late[1]));
+  BUFx2_ASAP7_75t_R late_1 (.A(late[1]), .Y(late[2]));
+  BUFx2_ASAP7_75t_R late_2 (.A(late[2]), .Y(late[3]));
+  BUFx2_ASAP7_75t_R late_3 (.A(late[3]), .Y(late[4]));
+  BUFx2_ASAP7_75t_R late_4 (.A(late[4]), .Y(late[5]));
+  BUFx2_ASAP7_75t_R late_5 (.A(late[5]), .Y(late[6]));
+  BUFx2_ASAP7_75t_R late_6 (.A(late[6]), .Y(late[7]));
+  BUFx2_ASAP7_75t_R late_7 (.A(late[7]), .Y(late[8]));
+  SDFHx1_ASAP7_75t_R first_reg (.CLK(scan_clk), .D(word), .SE(scan_en), .SI(scan_in), .QN(first));
+  SDFHx1_ASAP7_75t_R second_reg (.CLK(late[8]), .D(first), .SE(scan_en), .SI(first), .QN(second));
+  BUFx2_ASAP7_75t_R out_0 (.A(second), .Y(scan_out));
+endmodule
