@@ -2,6 +2,9 @@ measure_build := build/measure
 measure_odb_python = openroad -python -no_init -exit
 measure_python ?= python3
 
+# every STA session of these targets runs on this many threads
+measure_threads ?= 2
+
 # routed databases, netlists and parasitics of each level, from the flow or from a sign-off run, which
 # extracts each corner apart
 LANE_ODB ?= build/tical_lane/results/6_final.odb
@@ -50,9 +53,9 @@ measure-lane:
 	@failed=""; \
 	$(call measure_run,lane_utilization,$(measure_odb_python) scripts/utilization.py --odb $(LANE_ODB) --target 62); \
 	$(call measure_run,lane_slvt,$(measure_odb_python) scripts/slvt_share.py --odb $(LANE_ODB)); \
-	$(call measure_run,lane_clocks,$(measure_python) scripts/clock_insertion.py --name lane_clocks --top tical_lane \
+	$(call measure_run,lane_clocks,$(measure_python) scripts/clock_insertion.py --name lane_clocks --threads $(measure_threads) --top tical_lane \
 	  --netlist $(LANE_NETLIST) --spef $(LANE_SPEF_SS) --clocks "rx_clk rx_hclk cal_clk ring_clk"); \
-	$(call measure_run,lane_hold,$(measure_odb_python) scripts/hold_account.py --name lane_hold --odb $(LANE_ODB) \
+	$(call measure_run,lane_hold,$(measure_odb_python) scripts/hold_account.py --name lane_hold --threads $(measure_threads) --odb $(LANE_ODB) \
 	  --netlist $(LANE_NETLIST) --spef SS=$(LANE_SPEF_SS) --spef TT=$(LANE_SPEF_TT) --spef FF=$(LANE_SPEF_FF) \
 	  --sdc constraints/tical_lane.sdc --corner SS --corner TT --corner FF); \
 	if [ -n "$$failed" ]; then echo "measure-lane failed:$$failed"; exit 1; fi
@@ -62,7 +65,7 @@ measure-top:
 	@failed=""; \
 	$(call measure_run,top_utilization,$(measure_odb_python) scripts/utilization.py --odb $(TOP_ODB) --partition tical_lane); \
 	$(call measure_run,top_slvt,$(measure_odb_python) scripts/slvt_share.py --odb $(TOP_ODB)); \
-	$(call measure_run,top_hold,$(measure_odb_python) scripts/hold_account.py --name top_hold --odb $(TOP_ODB) \
+	$(call measure_run,top_hold,$(measure_odb_python) scripts/hold_account.py --name top_hold --threads $(measure_threads) --odb $(TOP_ODB) \
 	  --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef TT=$(TOP_SPEF_TT) --spef FF=$(TOP_SPEF_FF) \
 	  --sdc constraints/tical_top.sdc \
 	  --view SS=$(LANE_LIB_SS) --view TT=$(LANE_LIB_TT) --view FF=$(LANE_LIB_FF) --corner SS --corner TT --corner FF); \
@@ -72,13 +75,13 @@ measure-top:
 flat-timing:
 	mkdir -p $(measure_build)
 	@failed=""; \
-	$(call measure_run,flat_clocks,$(measure_python) scripts/clock_insertion.py --name flat_clocks $(call flat_design,SS) \
+	$(call measure_run,flat_clocks,$(measure_python) scripts/clock_insertion.py --name flat_clocks --threads $(measure_threads) $(call flat_design,SS) \
 	  --clocks "rx_clk_* rx_hclk_* cal_clk ring_clk" --judge-cal); \
-	$(call measure_run,flat_timing_SS,$(measure_python) scripts/flat_timing.py --name flat $(call flat_design,SS) --corner SS \
+	$(call measure_run,flat_timing_SS,$(measure_python) scripts/flat_timing.py --name flat --threads $(measure_threads) $(call flat_design,SS) --corner SS \
 	  --sdc constraints/tical_top.sdc --sdc 'constraints/tical_top_{mode}.sdc' --corr "$(top_ports)" --partition-crossings); \
-	$(call measure_run,flat_timing_TT,$(measure_python) scripts/flat_timing.py --name flat $(call flat_design,TT) --corner TT \
+	$(call measure_run,flat_timing_TT,$(measure_python) scripts/flat_timing.py --name flat --threads $(measure_threads) $(call flat_design,TT) --corner TT \
 	  --sdc constraints/tical_top.sdc --sdc 'constraints/tical_top_{mode}.sdc' --corr "$(top_ports)" --partition-crossings); \
-	$(call measure_run,flat_timing_FF,$(measure_python) scripts/flat_timing.py --name flat $(call flat_design,FF) --corner FF \
+	$(call measure_run,flat_timing_FF,$(measure_python) scripts/flat_timing.py --name flat --threads $(measure_threads) $(call flat_design,FF) --corner FF \
 	  --sdc constraints/tical_top.sdc --sdc 'constraints/tical_top_{mode}.sdc' --corr "$(top_ports)" --partition-crossings); \
 	if [ -n "$$failed" ]; then echo "flat-timing failed:$$failed"; exit 1; fi
 
@@ -92,8 +95,10 @@ $(measure_cases)/%.odb: tests/cases/measure_%.def scripts/case_odb.tcl
 measure-lane-bad: $(measure_cases)/lane_bad.odb
 	$(call measure_bad,cases/lane_utilization,$(measure_odb_python) scripts/utilization.py --odb $< --target 62)
 	$(call measure_bad,cases/lane_slvt,$(measure_odb_python) scripts/slvt_share.py --odb $<)
-	$(call measure_bad,cases/lane_hold,$(measure_odb_python) scripts/hold_account.py --odb $<)
-	$(call measure_bad,cases/lane_clocks,$(measure_python) scripts/clock_insertion.py --name cases/lane_clocks \
+	$(call measure_bad,cases/lane_hold,$(measure_odb_python) scripts/hold_account.py --name cases/lane_hold \
+	  --threads $(measure_threads) --odb $< --netlist tests/cases/measure_lane_bad.v --sdc tests/cases/measure_hold_bad.sdc \
+	  --corner SS --corner FF)
+	$(call measure_bad,cases/lane_clocks,$(measure_python) scripts/clock_insertion.py --name cases/lane_clocks --threads $(measure_threads) \
 	  --top measure_clocks_bad --netlist tests/cases/measure_clocks_bad.v --clocks "rx_clk rx_hclk cal_clk")
 	$(call measure_bad,cases/lane_missing,$(measure_odb_python) scripts/slvt_share.py --odb $(measure_cases)/missing.odb)
 
@@ -102,9 +107,12 @@ measure-top-bad: $(measure_cases)/top_bad.odb
 
 flat-timing-bad:
 	mkdir -p $(measure_cases)
-	$(call measure_bad,cases/flat_timing,$(measure_python) scripts/flat_timing.py --name cases/flat_timing --mode func \
+	$(call measure_bad,cases/flat_timing,$(measure_python) scripts/flat_timing.py --name cases/flat_timing --mode func --threads $(measure_threads) \
 	  --top measure_clocks_bad --netlist tests/cases/measure_clocks_bad.v --sdc tests/cases/measure_timing_bad.sdc)
-	$(call measure_bad,cases/flat_broken,$(measure_python) scripts/flat_timing.py --name cases/flat_broken --mode func \
+	$(call measure_bad,cases/flat_shift,$(measure_python) scripts/flat_timing.py --name cases/flat_shift --mode shift \
+	  --threads $(measure_threads) --top measure_shift_bad --netlist tests/cases/measure_shift_bad.v \
+	  --sdc tests/cases/measure_shift_bad.sdc --check hold)
+	$(call measure_bad,cases/flat_broken,$(measure_python) scripts/flat_timing.py --name cases/flat_broken --mode func --threads $(measure_threads) \
 	  --top measure_clocks_bad --netlist tests/cases/measure_clocks_bad.v --spef tests/cases/measure_broken.spef \
 	  --sdc tests/cases/measure_timing_bad.sdc)
 

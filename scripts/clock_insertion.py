@@ -17,6 +17,7 @@ parser.add_argument("--aim", type=float, default=250.0, help="lane clock inserti
 parser.add_argument("--pair-skew", type=float, default=80.0, help="skew over rx_clk and rx_hclk sinks together, ps")
 parser.add_argument("--cal-limit", type=float, default=595.0, help="cal_clk insertion, ps")
 parser.add_argument("--cal-skew", type=float, default=100.0, help="cal_clk skew over every level's sinks, ps")
+parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--judge-cal", action="store_true", help="hold cal_clk to its limits, which apply through the hierarchy")
 args = parser.parse_args()
 
@@ -37,7 +38,7 @@ def finish():
 try:
     lines, log = sta_session.run(args.name, args.corner, args.netlist, args.top, args.spef,
                                  sta_session.parse_blocks(args.block), "clock_insertion.tcl",
-                                 {"clock_ports": args.clocks})
+                                 {"clock_ports": args.clocks}, threads=args.threads)
 except sta_session.SessionError as error:
     judge("session", False, str(error))
     finish()

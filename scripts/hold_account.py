@@ -18,6 +18,7 @@ parser.add_argument("--sdc", action="append", help="the level's constraints as t
 parser.add_argument("--view", action="append", help="CORNER=LIB, a hardened block's Liberty at that corner")
 parser.add_argument("--name", default="hold_account", help="folder under build/measure")
 parser.add_argument("--list", help="write each buffer's class and final loads to this file")
+parser.add_argument("--threads", type=int, default=2)
 args = parser.parse_args()
 
 failures = []
@@ -227,27 +228,38 @@ judge("hold buffer area", share <= args.limit, f"{share:.2f} % of cell area, lim
 
 # per corner
 # The flow inserts every hold buffer in one repair with the slow and fast corners loaded together, so
-# no buffer belongs to one corner. A corner's figure is the area of the buffers whose delay that corner
-# alone still needs: along each chain of hold buffers, the chain's delay beyond the corner's hold slack
-# through it, covered by its largest buffers first. It is an estimate, since removing a buffer also
-# changes the loads around it, and no repair is rerun.
+# each corner is judged apart. At each corner every buffer's worst hold path is found, with the delay
+# of every hold buffer on it. The path would miss hold by that delay less its slack if all of them
+# were removed. Where that shortfall is positive, the path's buffers are counted from the largest
+# delay down until their delays cover it, each against the path's class at that corner; a buffer
+# whose path meets hold with every hold buffer on it removed is not counted. Loads are left as they
+# are, so the figures are estimates.
+path_classes = ["lane-clock crossings", "SRAM pins", "scan", "other"]
+
+
+def path_class(start, end, kind):
+    if kind == "sram":
+        return "SRAM pins"
+    if kind == "scan":
+        return "scan"
+    launch = re.fullmatch(r"(rx_h?clk)(_\d+)?", start)
+    capture = re.fullmatch(r"(rx_h?clk)(_\d+)?", end)
+    if launch and capture and launch.group(2) == capture.group(2) and launch.group(1) != capture.group(1):
+        return "lane-clock crossings"
+    return "other"
+
+
+def slack_text(value):
+    return "-" if value == float("inf") else f"{value:.1f}"
+
+
+path_line = re.compile(r"(buffer (\S+)|endpoint|crossing) (\S+) (\S+) (\S+) (sram|scan|port|data) (\S+)(?: (\S+))?")
 if args.corner and not (args.netlist and args.sdc):
     judge("corners", False, "a corner needs the level's netlist and constraints")
 elif args.corner:
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import sta_session
 
-    chains = {}
-    for inst in buffers:
-        head = inst
-        for _ in range(64):
-            source = next(signal_iterms(head, False), None)
-            drivers = [iterm.getInst() for iterm in source.getNet().getITerms() if iterm.isOutputSignal()] if source else []
-            if len(drivers) == 1 and drivers[0].getName() in hold_names:
-                head = drivers[0]
-            else:
-                break
-        chains.setdefault(head.getName(), []).append(inst.getName())
     folder = os.path.join("build", "measure", args.name)
     os.makedirs(folder, exist_ok=True)
     listing = os.path.join(folder, "hold_buffers.txt")
@@ -264,47 +276,74 @@ elif args.corner:
                                          spef, [], "hold_account.tcl",
                                          {"sdc_files": " ".join(f"{{{os.path.abspath(path)}}}" for path in args.sdc or []),
                                           "buffer_list": os.path.abspath(listing)},
+                                         threads=args.threads,
                                          views=[path for corner_name, _, path in (view.partition("=") for view in args.view or [])
                                                 if corner_name == corner])
         except sta_session.SessionError as error:
             judge(f"{corner} session", False, str(error))
             continue
-        timing = {}
-        untimed = 0
+
+        paths = {}
+        untimed = set()
+        worst = {name: float("inf") for name in path_classes}
+        without = {name: float("inf") for name in path_classes}
         for line in lines:
-            found = re.fullmatch(r"buffer (\S+) (\S+) (\S+)", line)
-            if re.fullmatch(r"buffer \S+ untimed", line):
-                # no clocked path through the buffer at this corner, so the corner needs none of its delay
-                timing[line.split()[1]] = (float("inf"), 0.0)
-                untimed += 1
-            elif re.fullmatch(r"buffer \S+ missing", line):
-                continue
-            elif found:
+            found = path_line.fullmatch(line)
+            if found:
+                kind, name, slack, start, end, endpoint_kind, endpoint, on_path = found.groups()
                 try:
-                    timing[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+                    slack = float(slack)
+                    delays = [(float(delay), member) for member, _, delay in
+                              (entry.partition("=") for entry in (on_path or "").split(",") if entry)]
                 except ValueError:
                     judge(f"{corner} report", False, f"no slack or delay in '{line}'")
+                    continue
+                group = path_class(start, end, endpoint_kind)
+                if name:
+                    paths[name] = (slack, group, delays)
+                    without[group] = min(without[group], slack - sum(delay for delay, _ in delays))
+                else:
+                    worst[group] = min(worst[group], slack)
+            elif re.fullmatch(r"buffer \S+ untimed", line):
+                untimed.add(line.split()[1])
+            elif re.fullmatch(r"buffer \S+ missing", line):
+                continue
             elif not re.fullmatch(r"instances \d+|unannotated \d+ \d+|done", line):
                 judge(f"{corner} report", False, f"unparsed line '{line}'")
-        missing = sorted(hold_names - set(timing))
+        missing = sorted(hold_names - set(paths) - untimed)
         if missing:
             judge(f"{corner} buffers", False, f"{len(missing)} hold buffers not in the netlist, first {missing[0]}")
             continue
-        needed = {name: 0 for name in classes}
-        for members in chains.values():
-            slack = min(timing[name][0] for name in members)
-            delays = sorted(((timing[name][1], name) for name in members), reverse=True)
+        stray = [name for name, (_, _, delays) in paths.items() if name not in {member for _, member in delays}]
+        if stray:
+            judge(f"{corner} paths", False, f"{len(stray)} buffers are not on their own worst path, first {stray[0]}")
+            continue
+
+        counted = {}
+        for name, (slack, group, delays) in sorted(paths.items(), key=lambda entry: entry[1][0]):
             short = sum(delay for delay, _ in delays) - slack
-            for delay, name in delays:
+            for delay, member in sorted(delays, reverse=True):
                 if short <= 0:
                     break
-                needed[kind_of[name]] += sizes[name]
+                counted.setdefault(member, group)
                 short -= delay
-        print(f"{corner}: needed at this corner alone (estimate, {untimed} buffers on no timed path, sta log {log})")
-        for name in classes:
-            if name == "unconnected" and not count[name]:
-                continue
-            print(f"  {name:<22} {needed[name] / um2:10.2f} um2 {100 * needed[name] / cell_area:8.2f}%")
-        print(f"  {'all':<22} {sum(needed.values()) / um2:10.2f} um2 {100 * sum(needed.values()) / cell_area:8.2f}%")
+        area = {name: 0 for name in path_classes}
+        number = {name: 0 for name in path_classes}
+        for member, group in counted.items():
+            area[group] += sizes[member]
+            number[group] += 1
+        for group in path_classes:
+            without[group] = min(without[group], worst[group])
+
+        print(f"{corner}: buffers that this corner needs, by the class of the path that needs them "
+              f"(estimate; {len(untimed)} buffers on no timed path; sta log {log})")
+        print(f"  {'path class':<22} {'buffers':>8} {'area um2':>10} {'of cells':>9} {'WHS ps':>9} {'without':>9}")
+        for group in path_classes:
+            print(f"  {group:<22} {number[group]:8d} {area[group] / um2:10.2f} {100 * area[group] / cell_area:8.2f}% "
+                  f"{slack_text(worst[group]):>9} {slack_text(without[group]):>9}")
+        needed = sum(area.values())
+        share = 100 * needed / cell_area
+        print(f"  {'all':<22} {sum(number.values()):8d} {needed / um2:10.2f} {share:8.2f}%")
+        judge(f"{corner} hold buffer area", share <= args.limit, f"{share:.2f} % of cell area, limit {args.limit:g} %")
 
 finish()

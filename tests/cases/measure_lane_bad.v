@@ -1,0 +1,23 @@
+module measure_lane_bad (rx_clk, rx_hclk, scan_in, scan_en, corr_data);
+  input rx_clk;
+  input rx_hclk;
+  input scan_in;
+  input scan_en;
+  output corr_data;
+  wire rx_clk_tree;
+  wire scan_in_held;
+  wire word;
+  wire word_held;
+  wire word_crossed;
+  wire half;
+  wire half_held;
+  wire next_unused;
+  BUFx2_ASAP7_75t_SL rx_clk_buffer (.A(rx_clk), .Y(rx_clk_tree));
+  SDFHx1_ASAP7_75t_SL word_reg (.CLK(rx_clk_tree), .D(1'b0), .SE(scan_en), .SI(scan_in_held), .QN(word));
+  SDFHx1_ASAP7_75t_SL half_reg (.CLK(rx_hclk), .D(word_crossed), .SE(scan_en), .SI(word), .QN(half));
+  SDFHx1_ASAP7_75t_R next_reg (.CLK(rx_hclk), .D(half_held), .SE(scan_en), .SI(word), .QN(next_unused));
+  BUFx2_ASAP7_75t_SL hold1 (.A(word), .Y(word_held));
+  BUFx2_ASAP7_75t_SL hold2 (.A(word_held), .Y(word_crossed));
+  BUFx2_ASAP7_75t_SL hold3 (.A(scan_in), .Y(scan_in_held));
+  BUFx2_ASAP7_75t_SL hold4 (.A(half), .Y(half_held));
+endmodule
