@@ -57,7 +57,7 @@ measure-lane:
 	  --netlist $(LANE_NETLIST) --spef $(LANE_SPEF_SS) --clocks "rx_clk rx_hclk cal_clk ring_clk"); \
 	$(call measure_run,lane_hold,$(measure_odb_python) scripts/hold_account.py --name lane_hold --threads $(measure_threads) --odb $(LANE_ODB) \
 	  --netlist $(LANE_NETLIST) --spef SS=$(LANE_SPEF_SS) --spef TT=$(LANE_SPEF_TT) --spef FF=$(LANE_SPEF_FF) \
-	  --sdc constraints/tical_lane.sdc --corner SS --corner TT --corner FF); \
+	  --sdc constraints/tical_lane.sdc --sdc 'constraints/tical_lane_{mode}.sdc' --corner SS --corner TT --corner FF); \
 	if [ -n "$$failed" ]; then echo "measure-lane failed:$$failed"; exit 1; fi
 
 measure-top:
@@ -67,7 +67,7 @@ measure-top:
 	$(call measure_run,top_slvt,$(measure_odb_python) scripts/slvt_share.py --odb $(TOP_ODB)); \
 	$(call measure_run,top_hold,$(measure_odb_python) scripts/hold_account.py --name top_hold --threads $(measure_threads) --odb $(TOP_ODB) \
 	  --netlist $(TOP_NETLIST) --spef SS=$(TOP_SPEF_SS) --spef TT=$(TOP_SPEF_TT) --spef FF=$(TOP_SPEF_FF) \
-	  --sdc constraints/tical_top.sdc \
+	  --sdc constraints/tical_top.sdc --sdc 'constraints/tical_top_{mode}.sdc' \
 	  --view SS=$(LANE_LIB_SS) --view TT=$(LANE_LIB_TT) --view FF=$(LANE_LIB_FF) --corner SS --corner TT --corner FF); \
 	if [ -n "$$failed" ]; then echo "measure-top failed:$$failed"; exit 1; fi
 

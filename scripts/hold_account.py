@@ -14,7 +14,8 @@ parser.add_argument("--clock-ports", default=r"rx_clk(_\d+)?|rx_hclk(_\d+)?|cal_
 parser.add_argument("--corner", action="append", help="SS, TT or FF: attribute the buffers to this corner")
 parser.add_argument("--netlist", help="the level's netlist, for the corners")
 parser.add_argument("--spef", action="append", help="the level's parasitics, FILE or CORNER=FILE, for the corners")
-parser.add_argument("--sdc", action="append", help="the level's constraints as the flow read them")
+parser.add_argument("--sdc", action="append", help="the level's constraints, {mode} stands for the mode's name")
+parser.add_argument("--mode", action="append", help="func or shift; default both")
 parser.add_argument("--view", action="append", help="CORNER=LIB, a hardened block's Liberty at that corner")
 parser.add_argument("--name", default="hold_account", help="folder under build/measure")
 parser.add_argument("--list", help="write each buffer's class and final loads to this file")
@@ -227,13 +228,13 @@ share = 100 * total / cell_area
 judge("hold buffer area", share <= args.limit, f"{share:.2f} % of cell area, limit {args.limit:g} %")
 
 # per corner
-# The flow inserts every hold buffer in one repair with the slow and fast corners loaded together, so
-# each corner is judged apart. At each corner every buffer's worst hold path is found, with the delay
-# of every hold buffer on it. The path would miss hold by that delay less its slack if all of them
-# were removed. Where that shortfall is positive, the path's buffers are counted from the largest
-# delay down until their delays cover it, each against the path's class at that corner; a buffer
-# whose path meets hold with every hold buffer on it removed is not counted. Loads are left as they
-# are, so the figures are estimates.
+# The flow inserts every hold buffer in one repair, with the slow and fast corners loaded together and
+# scan_en free, so each corner and mode is judged apart, as sign-off times them. In each mode every
+# buffer's worst hold path is found, with the delay of every hold buffer on it. The path would miss
+# hold by that delay less its slack if all of them were removed. Where that shortfall is positive, the
+# path's buffers are counted from the largest delay down until their delays cover it, each against the
+# path's class at that corner; a buffer whose path meets hold in both modes with every hold buffer on
+# it removed is not counted. Loads are left as they are, so the figures are estimates.
 path_classes = ["lane-clock crossings", "SRAM pins", "scan", "other"]
 
 
@@ -267,27 +268,36 @@ elif args.corner:
         text.write("\n".join(sorted(hold_names)) + "\n")
     sizes = {inst.getName(): inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in buffers}
 
+    modes = args.mode or ["func", "shift"]
     for corner in args.corner:
-        try:
-            spefs = [entry.partition("=") for entry in args.spef or []]
-            spef = next((path for name, _, path in spefs if name == corner),
-                        next((name for name, _, path in spefs if not path), None))
-            lines, log = sta_session.run(f"{args.name}_{corner}", corner, [args.netlist], block.getName(),
-                                         spef, [], "hold_account.tcl",
-                                         {"sdc_files": " ".join(f"{{{os.path.abspath(path)}}}" for path in args.sdc or []),
-                                          "buffer_list": os.path.abspath(listing)},
-                                         threads=args.threads,
-                                         views=[path for corner_name, _, path in (view.partition("=") for view in args.view or [])
-                                                if corner_name == corner])
-        except sta_session.SessionError as error:
-            judge(f"{corner} session", False, str(error))
+        spefs = [entry.partition("=") for entry in args.spef or []]
+        spef = next((path for name, _, path in spefs if name == corner),
+                    next((name for name, _, path in spefs if not path), None))
+        reports = []
+        for mode in modes:
+            try:
+                lines, log = sta_session.run(f"{args.name}_{corner}_{mode}", corner, [args.netlist], block.getName(),
+                                             spef, [], "hold_account.tcl",
+                                             {"mode": mode,
+                                              "sdc_files": " ".join(f"{{{os.path.abspath(path.replace('{mode}', mode))}}}"
+                                                                    for path in args.sdc or []),
+                                              "buffer_list": os.path.abspath(listing)},
+                                             threads=args.threads,
+                                             views=[path for corner_name, _, path in
+                                                    (view.partition("=") for view in args.view or []) if corner_name == corner])
+            except sta_session.SessionError as error:
+                judge(f"{corner} {mode} session", False, str(error))
+                continue
+            reports.append((mode, lines, log))
+        if len(reports) != len(modes):
             continue
 
-        paths = {}
+        paths = []
+        timed = set()
         untimed = set()
         worst = {name: float("inf") for name in path_classes}
         without = {name: float("inf") for name in path_classes}
-        for line in lines:
+        for mode, line in ((mode, line) for mode, lines, _ in reports for line in lines):
             found = path_line.fullmatch(line)
             if found:
                 kind, name, slack, start, end, endpoint_kind, endpoint, on_path = found.groups()
@@ -300,7 +310,10 @@ elif args.corner:
                     continue
                 group = path_class(start, end, endpoint_kind)
                 if name:
-                    paths[name] = (slack, group, delays)
+                    if name not in {member for _, member in delays}:
+                        judge(f"{corner} {mode} paths", False, f"{name} is not on its own worst path")
+                    paths.append((slack, group, delays))
+                    timed.add(name)
                     without[group] = min(without[group], slack - sum(delay for delay, _ in delays))
                 else:
                     worst[group] = min(worst[group], slack)
@@ -308,19 +321,16 @@ elif args.corner:
                 untimed.add(line.split()[1])
             elif re.fullmatch(r"buffer \S+ missing", line):
                 continue
-            elif not re.fullmatch(r"instances \d+|unannotated \d+ \d+|done", line):
+            elif not re.fullmatch(r"instances \d+|unannotated \d+ \d+|stopped \S+|deselected \d+|done", line):
                 judge(f"{corner} report", False, f"unparsed line '{line}'")
-        missing = sorted(hold_names - set(paths) - untimed)
+        missing = sorted(hold_names - timed - untimed)
         if missing:
             judge(f"{corner} buffers", False, f"{len(missing)} hold buffers not in the netlist, first {missing[0]}")
             continue
-        stray = [name for name, (_, _, delays) in paths.items() if name not in {member for _, member in delays}]
-        if stray:
-            judge(f"{corner} paths", False, f"{len(stray)} buffers are not on their own worst path, first {stray[0]}")
-            continue
+        untimed -= timed
 
         counted = {}
-        for name, (slack, group, delays) in sorted(paths.items(), key=lambda entry: entry[1][0]):
+        for slack, group, delays in sorted(paths, key=lambda entry: entry[0]):
             short = sum(delay for delay, _ in delays) - slack
             for delay, member in sorted(delays, reverse=True):
                 if short <= 0:
@@ -336,7 +346,8 @@ elif args.corner:
             without[group] = min(without[group], worst[group])
 
         print(f"{corner}: buffers that this corner needs, by the class of the path that needs them "
-              f"(estimate; {len(untimed)} buffers on no timed path; sta log {log})")
+              f"(estimate; {' and '.join(modes)}; {len(untimed)} buffers on no timed path; "
+              f"sta logs {', '.join(log for _, _, log in reports)})")
         print(f"  {'path class':<22} {'buffers':>8} {'area um2':>10} {'of cells':>9} {'WHS ps':>9} {'without':>9}")
         for group in path_classes:
             print(f"  {group:<22} {number[group]:8d} {area[group] / um2:10.2f} {100 * area[group] / cell_area:8.2f}% "

@@ -1,11 +1,13 @@
-# constraints as the flow read them: both modes at once, clock tree built
-unset -nocomplain ::env(SIGNOFF_MODE)
-set ::env(MERGED_MODES) 1
+# constraints of one mode as sign-off reads them, clock tree built
+unset -nocomplain ::env(MERGED_MODES)
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] mode_cuts.tcl]
 
 # endpoint kinds
 # A scan endpoint is a scan flop's SI, a lockup latch's D, a hardened block's scan input or a scan
