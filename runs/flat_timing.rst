@@ -33,10 +33,12 @@ propagates the clocks, so the port budgets count from scan_clk's ideal edge, and
 and captured at the ports. Sign-off counts them from a register that the held clock never reaches, which leaves
 the ports untimed in that mode.
 
-The lane views were written from the routed lane in one OpenROAD session a corner, from the lane's constraints
-without ``set_driving_cell``, as before. Their scan inputs carry checks against rx_clk only, which shift holds
-low, so the top's sign-off doesn't time the hops into the partitions in shift. The flat session does, and
-finds no miss there: each hop leaves a lockup latch that opens on scan_clk's falling edge.
+The views of lane run 16 were written one corner to an OpenROAD session, from the lane's constraints without
+``set_driving_cell``, so no port driver is counted into their arcs. Their scan inputs carry checks against rx_clk
+only, which shift holds low, so the top's sign-off doesn't time the hops into the partitions in shift. Flat
+timing does, and finds no miss there, since each hop leaves a lockup latch that is transparent while scan_clk is
+low. The hops below were read at FF in a separate sta session on the same inputs, loaded as the flat script
+loads them, with the shift constraints.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ same flop is left out::
 
     scan flop inputs that the held scan enable deselects, not timed: 2
     FAIL SS shift hold: WNS -110.6 ps in scan_clk, TNS -110.6 ps
-    flat-timing-bad: cases/flat_shift: fails as it must
+    cases/flat_shift: fails as it must
 
 Every STA session of the measurement targets now runs on ``measure_threads`` threads (2 by default); the runs
 below used one, through the same arguments as ``make flat-timing``.
