@@ -8,6 +8,8 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] mode_cuts.tcl]
+
 # partition crossings
 # The partition's own constraints bound its sum, step and ring crossings by one rx_clk period with no
 # hold relation. The top's constraints name only the crossings that leave a partition, so the flat
