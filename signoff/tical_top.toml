@@ -60,10 +60,10 @@ lib = { slow = "build/tical_lane/views/tical_lane_slow.lib", typical = "build/ti
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane_0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and chains are stitched at placement, so u_lane_0's scan inputs take the top's segments; the RTL passes lane 7's scan_out, which the lane's RTL ties low, and the layout retimes it"
+reason = "scan flops are swapped in after synthesis and chains are stitched at placement, so u_lane_0's scan inputs take the top's segments, which the RTL does not have; the partition reads them only in shift, so both designs hold them at 0; the RTL passes lane 7's scan_out, which the lane's RTL ties low, and the layout retimes it"
 
 # coverage
 [[coverage.exclude]]
