@@ -51,8 +51,11 @@ module tical_ring_host #(
     next_id = 0;
     errors = 0;
     packets_sent = 0;
-    disturbed_from = -1;
-    disturbed_until = -1;
+
+    // the bench holds ring_rst_n low from time 0, so nothing at the ring output counts until its release
+    disturbed_from = 0;
+    disturbed_until = NEVER_CYCLE;
+
     send_index = -1;
     collect_count = -1;
     collect_start = 0;
@@ -67,11 +70,18 @@ module tical_ring_host #(
   // the ring's reset starts and ends
   function automatic void reset_edge(bit level);
     if (!level) begin
-      disturbed_from = cycle;
-      disturbed_until = NEVER_CYCLE;
+      disturb();
     end else begin
       disturbed_until = cycle;
     end
+  endfunction
+
+  // Shift mode moves every node's flops through the chains, so it disturbs the ring like a reset, and the
+  // ring is judged again only after the reset that must follow it.
+  function automatic void disturb();
+    if (disturbed_until != NEVER_CYCLE)
+      disturbed_from = cycle;
+    disturbed_until = NEVER_CYCLE;
   endfunction
 
   // a returned packet is matched to the one sent NODES cycles before it

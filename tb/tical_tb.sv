@@ -52,18 +52,20 @@ module tical_tb;
   int lane_ppm [8] = '{0, 4600, 1300, 3700, 800, 2900, 4100, 2000};
 
   // ports
-  logic [7:0] rx_clk;
-  logic [7:0] rx_hclk;
+  // The clocks start low by declaration: set low by an initial block instead, a clock that a random start
+  // leaves high would fall at time 0, and every falling-edge count of the bench would run one cycle ahead.
+  logic [7:0] rx_clk = '0;
+  logic [7:0] rx_hclk = '0;
   logic [7:0] rx_rst_n;
   logic [7:0] cdr_lock;
   logic [223:0] adc_data [8];
   logic [255:0] corr_data [8];
   logic [191:0] dec_data [8];
-  logic cal_clk;
+  logic cal_clk = 1'b0;
   logic cal_rst_n;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   logic ring_rst_n;
-  logic scan_clk;
+  logic scan_clk = 1'b0;
   logic scan_en;
   logic test_mode;
   logic [7:0] ring_in_data;
@@ -1466,6 +1468,7 @@ module tical_tb;
       agents[k].check_outputs = 1'b0;
       agents[k].check_zero_in_reset = 1'b0;
     end
+    ring.disturb();
     scan_clock_on = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
