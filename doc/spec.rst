@@ -734,5 +734,10 @@ The RTL in ``rtl/`` is frozen at commit 0219aa2, whose last change passes lane 7
 change as a patch in ``eco/`` that the build applies to a copy, and a sign-off configuration of its own with the
 same limits and a ``[frozen]`` table.
 
+One change to ``rtl/`` follows the freeze and changes no logic. The lane controller's ``sum_wait`` assertion is
+disabled while the ``cal_rst_n`` pin, which the controller now receives as ``rst_n_pin``, or its synchronized reset
+is asserted. From a random start state the synchronized reset and the counter both begin at unknown levels, and
+the lane's gate-level simulation failed the assertion at the first cal_clk edge.
+
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

@@ -3,6 +3,7 @@ module tical_lane_ctl
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,
   input  logic test_mode,
   input  logic lock_cal,
   input  logic update_enable,
@@ -466,10 +467,7 @@ module tical_lane_ctl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (sum_wait < 5'(SUM_WAIT_LIMIT));
-    end
-  end
+  // The synchronized reset and the counter start at unknown levels, so the check waits for the pin as well.
+  assert property (@(posedge clk) disable iff (!rst_n_pin || !rst_n) sum_wait < 5'(SUM_WAIT_LIMIT));
 
 endmodule

@@ -186,6 +186,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_0 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[0]),
     .update_enable(update_enable),
@@ -209,6 +210,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_1 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[1]),
     .update_enable(update_enable),
@@ -232,6 +234,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_2 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[2]),
     .update_enable(update_enable),
@@ -255,6 +258,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_3 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[3]),
     .update_enable(update_enable),
@@ -278,6 +282,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_4 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[4]),
     .update_enable(update_enable),
@@ -301,6 +306,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_5 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[5]),
     .update_enable(update_enable),
@@ -324,6 +330,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_6 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[6]),
     .update_enable(update_enable),
@@ -347,6 +354,7 @@ module tical_top
   tical_lane_ctl u_lane_ctl_7 (
     .clk(cal_clk_root),
     .rst_n(cal_rst_sync_n),
+    .rst_n_pin(cal_rst_n),
     .test_mode(test_mode),
     .lock_cal(lock_cal[7]),
     .update_enable(update_enable),
