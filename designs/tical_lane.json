@@ -80,7 +80,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=scan_modes"
+      "+test=scan_modes",
+      "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -191,7 +191,7 @@
       "+test=update_fast",
       "+test=range_limits",
       "+test=reset_alone",
-      "+test=reset_min",
+      "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_access",
       "+test=dec_lag_change",
       "+test=scan_modes"

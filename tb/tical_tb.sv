@@ -39,6 +39,7 @@ module tical_tb;
   localparam real CAL_PERIOD = 1.25;
   localparam real SCAN_PERIOD = 10.0;
   localparam real RESET_MIN_NS = 16 * RING_PERIOD;
+  localparam real QUIET_NS = 1200.0;
 
   // the minimum reset length in lane cycles, at the slowest lane clock
   localparam longint RESET_CYCLES = 160;
@@ -493,16 +494,43 @@ module tical_tb;
     end
   endtask
 
+  // quiet start: the ring output stays idle from the fourth ring_clk edge, by which its reset has acted
+  // whatever the start state, until the bench sends its first packet
+  task automatic watch_ring_idle();
+    int edges = 0;
+    while (ring.packets_sent == 0) begin
+      @(negedge ring_clk);
+      edges++;
+      if (edges >= 4 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0))
+        fail($sformatf("ring output frame %b data 0x%02h at ring cycle %0d, before any packet was sent", ring_out_frame,
+                       ring_out_data, edges));
+    end
+  endtask
+
   // power-on: every reset held, then released in its own clock; the top is set up while every frame is
   // still void, so no pass can depend on when its registers land
   task automatic power_on(bit [7:0] enables, int frames, int offset_shift, int gain_shift, int skew_shift);
-    wait_ns(RESET_MIN_NS + 40.0);
+    bit quiet_start = $test$plusargs("quiet_start");
+
+    // With quiet_start every pin is released at its minimum length from time 0, and the traffic runs for more
+    // than a frame with no packet, so a transfer, frame or step that nobody started shows at the ring or as a
+    // corrected word that differs from the uncalibrated model.
+    if (quiet_start) begin
+      fork
+        watch_ring_idle();
+      join_none
+      wait_ns(RESET_MIN_NS - $realtime);
+    end else begin
+      wait_ns(RESET_MIN_NS + 40.0);
+    end
     ring_reset_request = 1'b1;
     cal_reset_request = 1'b1;
     for (int k = 0; k < 8; k++) begin
       rx_reset_request[k] = 1'b1;
       lock_request[k] = 1'b1;
     end
+    if (quiet_start)
+      wait_ns(QUIET_NS);
     wait_ring_cycles(3);
     top_setup(1'b1, frames, offset_shift, gain_shift, skew_shift);
     lane_setup(enables == 8'h00 ? 8'hff : enables, enables);
