@@ -48,6 +48,7 @@ ci-checks:
 	$(MAKE) --no-print-directory measure-lane-bad
 	$(MAKE) --no-print-directory measure-top-bad
 	$(MAKE) --no-print-directory flat-timing-bad
+	$(MAKE) --no-print-directory quiet-start-bad
 
 ci-lane:
 	$(MAKE) --no-print-directory lane-place
