@@ -49,8 +49,10 @@ reset synchronizers.
      - each reset alone in mid-traffic, status 0x82 in reset, an access in the first cycle after it ends
      - 19 us
    * - reset_min
-     - 160 ns resets across sum FIFO, cal and ring handshake cycles, then all together
-     - 18 us
+     - from a random start (``+quiet_start +verilator+rand+reset+2``), every reset released at its 160 ns minimum
+       and 1.2 us of traffic with no packet and an idle ring, then 160 ns resets across sum FIFO, cal and ring
+       handshake cycles, then all together; the same run is the lane's third
+     - 19 us
    * - ring_access
      - back-to-back packets, statuses 0x81 to 0x84, unclaimed hops, read-back of every register
      - 14 us
