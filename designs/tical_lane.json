@@ -80,7 +80,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=scan_modes"
+      "+test=scan_modes",
+      "+test=lane_registers",
+      "+test=bank_limits"
     ],
     "timescale": "1ns/1ps"
   },

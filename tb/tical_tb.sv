@@ -1513,6 +1513,110 @@ module tical_tb;
     finish_test();
   endtask
 
+  // lane 0 register writes change only their own fields, and DEC_LAG voids frames where a COEF_SEL write
+  // does not
+  task automatic test_lane_registers();
+    int lane = 0;
+    longint low;
+    longint high;
+    logic [7:0] rdata;
+    watchdog_ns = 24000.0;
+    impair_all(lane, 2, 3, 8);
+    power_on(8'h01, 1, 0, 0, 4);
+    wait_commits(8'h01, 1, 9000.0, "first pass");
+
+    // view select against the other writable registers
+    wait_idle_lane(lane, 3000.0);
+    lane_write(lane, LANE_COEF_SEL, 8'h0b);
+    placed_lane_write(lane, LANE_DEC_LAG, 8'(agents[lane].dec_lag + 3), low, high);
+    agents[lane].dec_lag += 3;
+    lane_read(lane, LANE_COEF_SEL, rdata);
+    expect_equal(rdata, 8'h0b, "lane 0 COEF_SEL after a DEC_LAG write");
+    placed_lane_write(lane, LANE_CTRL, 8'd1, low, high);
+    lane_read(lane, LANE_COEF_SEL, rdata);
+    expect_equal(rdata, 8'h0b, "lane 0 COEF_SEL after a CTRL write");
+
+    // reads leave DEC_LAG as written
+    for (int j = 0; j < 2; j++) begin
+      lane_read(lane, LANE_DEC_LAG, rdata);
+      expect_equal(rdata, 8'(agents[lane].dec_lag), $sformatf("lane 0 DEC_LAG, read %0d after its write", j + 1));
+    end
+
+    // view selects in mid-frame keep every frame
+    for (int j = 0; j < 6; j++) begin
+      wait_ns(150.0);
+      lane_write(lane, LANE_COEF_SEL, 8'(3 * j + 1));
+    end
+    wait_ns(600.0);
+    top_write(TOP_DBG_LANE, 8'(lane));
+    debug_row(lane, 4 * 31 + 3, 1'b1);
+    debug_row(lane, 4 * 7 + 3, 1'b1);
+    wait_commits(8'h01, 1, 6000.0, "pass after the writes");
+    wait_idle_lane(lane, 3000.0);
+    check_commits(lane);
+    check_passes(lane);
+    finish_test();
+  endtask
+
+  // Lane 0 coefficients far from zero: gains past half range both ways, one skew through the lower half
+  // without clipping, steps cut off by a late lock loss, and a lane reset with offsets set. DEC_LAG 21
+  // selects the slope tap that no other run uses.
+  task automatic test_bank_limits();
+    int lane = 0;
+    int drop_before [3] = '{12, 28, 44};
+    logic [7:0] rdata;
+    watchdog_ns = 56000.0;
+    agents[lane].dec_lag = 21;
+    impair_all(lane, 1, 1, 1);
+    agents[lane].impair_offset[8] = 3;
+    agents[lane].impair_offset[22] = -3;
+    agents[lane].impair_offset[29] = 4;
+    agents[lane].impair_gain[5] = 8;
+    agents[lane].impair_gain[31] = -8;
+    agents[lane].impair_skew[9] = 4;
+    agents[lane].impair_skew[13] = 9;
+    agents[lane].impair_skew[22] = -5;
+    power_on(8'h01, 1, 0, 0, 3);
+
+    // every commit read back while the gains and the skew of sub-ADC 13 walk
+    for (int pass = 0; pass < 10; pass++) begin
+      wait_commits(8'h01, 1, 5000.0, "pass toward the limits");
+      check_status(lane, 1'b1);
+      check_coefficients(lane, 13, 1'b0);
+      check_coefficients(lane, 9 + pass % 2 * 22, 1'b0);
+      $display("pass %0d: gains %0d %0d, skews %0d %0d, skew_sat %0d", pass + 1,
+               agents[lane].worlds[0].bank.active[1][5], agents[lane].worlds[0].bank.active[1][31],
+               agents[lane].worlds[0].bank.active[2][13], agents[lane].worlds[0].bank.active[2][22],
+               agents[lane].worlds[0].bank.skew_sat);
+    end
+
+    // lock lost after the last steps of a pass and before its commit
+    foreach (drop_before[j]) begin
+      while (agents[lane].idle())
+        @(negedge rx_clk[lane]);
+      repeat (agents[lane].pass_duration_low - drop_before[j])
+        @(negedge rx_clk[lane]);
+      lock_request[lane] = 1'b0;
+      wait_ns(60.0);
+      lock_request[lane] = 1'b1;
+      wait_ns(80.0);
+      check_coefficients(lane, 22, 1'b1);
+      check_coefficients(lane, 29, 1'b1);
+      wait_commits(8'h01, 1, 5000.0, "pass after a lock loss");
+    end
+
+    // a lane reset clears every coefficient
+    wait_idle_lane(lane, 3000.0);
+    lane_reset(lane, RESET_MIN_NS);
+    lane_setup(8'h01, 8'h01);
+    wait_ns(200.0);
+    check_coefficients(lane, 8, 1'b0);
+    check_coefficients(lane, 22, 1'b0);
+    wait_commits(8'h01, 1, 5000.0, "pass after the lane reset");
+    check_commits(lane);
+    finish_test();
+  endtask
+
   initial begin
     #0.5;
     case (test_name)
@@ -1528,6 +1632,8 @@ module tical_tb;
       "ring_access": test_ring_access();
       "dec_lag_change": test_dec_lag_change();
       "scan_modes": test_scan_modes();
+      "lane_registers": test_lane_registers();
+      "bank_limits": test_bank_limits();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
