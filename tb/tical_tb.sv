@@ -1570,24 +1570,35 @@ module tical_tb;
     impair_all(lane, 1, 1, 1);
     agents[lane].impair_offset[8] = 3;
     agents[lane].impair_offset[22] = -3;
-    agents[lane].impair_offset[29] = 4;
+    agents[lane].impair_offset[29] = 7;
     agents[lane].impair_gain[5] = 8;
     agents[lane].impair_gain[31] = -8;
     agents[lane].impair_skew[9] = 4;
     agents[lane].impair_skew[13] = 9;
+    agents[lane].impair_skew[19] = 9;
     agents[lane].impair_skew[22] = -5;
+    agents[lane].impair_skew[31] = -6;
     power_on(8'h01, 1, 0, 0, 3);
 
-    // every commit read back while the gains and the skew of sub-ADC 13 walk
+    // every commit read back while the gains and the skews of sub-ADCs 13 and 19 walk
     for (int pass = 0; pass < 10; pass++) begin
       wait_commits(8'h01, 1, 5000.0, "pass toward the limits");
       check_status(lane, 1'b1);
       check_coefficients(lane, 13, 1'b0);
-      check_coefficients(lane, 9 + pass % 2 * 22, 1'b0);
-      $display("pass %0d: gains %0d %0d, skews %0d %0d, skew_sat %0d", pass + 1,
+      check_coefficients(lane, pass % 2 == 0 ? 19 : 31, 1'b0);
+      $display("pass %0d: gains %0d %0d, skews %0d %0d %0d, skew_sat %0d", pass + 1,
                agents[lane].worlds[0].bank.active[1][5], agents[lane].worlds[0].bank.active[1][31],
-               agents[lane].worlds[0].bank.active[2][13], agents[lane].worlds[0].bank.active[2][22],
-               agents[lane].worlds[0].bank.skew_sat);
+               agents[lane].worlds[0].bank.active[2][13], agents[lane].worlds[0].bank.active[2][19],
+               agents[lane].worlds[0].bank.active[2][31], agents[lane].worlds[0].bank.skew_sat);
+    end
+
+    // A skew common to every sub-ADC steps them all alike, so mean removal moves every shadow skew back
+    // at the commit.
+    for (int i = 0; i < 32; i++)
+      agents[lane].impair_skew[i] += 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_commits(8'h01, 1, 5000.0, "pass with a common skew");
+      check_coefficients(lane, 9, 1'b1);
     end
 
     // lock lost after the last steps of a pass and before its commit
