@@ -60,6 +60,15 @@ reset synchronizers.
    * - scan_modes
      - shift mode on scan_clk in mid-traffic, then every reset and recovery
      - 6 us
+   * - lane_registers
+     - lane 0 only: ``COEF_SEL`` kept across ``DEC_LAG`` and ``CTRL`` writes, ``DEC_LAG`` kept across reads, view
+       selects in mid-frame voiding nothing, SRAM rows afterwards
+     - 12 us
+   * - bank_limits
+     - lane 0 only, at ``DEC_LAG`` 21: gains past half range both ways, two skews through the lower half without
+       ``skew_sat``, a skew common to every sub-ADC, lock lost late in three passes with the shadow read back, a
+       lane reset with offsets set
+     - 48 us
 
 Two planted faults in a copy of the RTL, a frozen skew rotation and a missing 32-word void guard, were caught.
 
@@ -87,3 +96,58 @@ frame-close select of a vote count stuck at 0, the skew shadow's lower saturatio
 gain-step bit of one correlator stuck at 1. Each needs a sharper check in the bench, and the item stands in
 ``signoff/pending``. An earlier attempt of the same check stopped inside signoff with a FileNotFoundError on one of
 its proof logs, and the next attempt ran through.
+
+The lane's own check runs the workload, scan_modes, lane_registers and bank_limits. The last two run only there,
+because the top's bench already has twelve runs. Every mutant of the lane's check sits in ``u_lane_0``, so both
+work on lane 0 alone. The lane's sign-off run 16 caught 23 of 30 mutants and 12 of 20 in control logic. With the two
+runs, ``signoff run signoff/tical_lane.toml --only lock,design,bench,mutants -j 3`` caught all 30 and 17 of 20,
+in 404 s. The four runs took 16.1 s under signoff's measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 14
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 1
+     - bit 0 of ``skew_active[13]`` stuck at 0 in the register view
+     - bank_limits
+   * - 7
+     - ``dec_lag_write`` decodes every writable address but ``DEC_LAG``
+     - lane_registers
+   * - 9
+     - slope history entry 21, bit 62 stuck at 1
+     - bank_limits
+   * - 17, 107
+     - ``offset_active[8]`` and ``offset_active[22]`` lose their reset
+     - bank_limits
+   * - 18, 20
+     - top Booth digit of the gain in FIR 31 and FIR 5 decoded wrongly for codes 8 to 15 and -16 to -9
+     - bank_limits
+   * - 23
+     - the lower saturation test of ``skew_sat`` at -8 instead of -16, for sub-ADC 19
+     - bank_limits
+   * - 93
+     - ``DEC_LAG`` loaded while its address stands without a write strobe, and not by the write
+     - lane_registers
+   * - 95
+     - ``view_index`` loaded by every register write
+     - lane_registers
+   * - 98
+     - ``skew_shadow[22]`` not reloaded from the active bank while unlocked
+     - bank_limits
+   * - 109
+     - ``skew_shadow[9]`` not loaded with its centred value at a commit
+     - bank_limits
+
+Three control mutants survive. Mutant 100 keeps ``apply_stage`` past a lock loss for one cycle, which nothing
+reads while the lock counter needs 32 cycles to return. Mutant 99 commits ``gain_active[16]`` when the lock falls in
+exactly the cycle in which ``apply_stage`` rises. No run aims at that cycle. Mutant 101 leaves
+``offset_shadow[29]`` unreloaded while unlocked. The same change made by hand in a scratch copy of the RTL was
+caught by bank_limits at a lock loss, but the drawn mutant was not, and the difference was not found.
+
+The top's mutants were not rerun, as none of its twelve runs changed.
+``signoff run signoff/tical_top.toml --only lock,design,bench -j 3`` still passes all twelve (bench 33 of 33
+items), in 40 s under signoff's measure.
+

@@ -15,7 +15,8 @@ The lane partition is shown placed in `runs/tical_lane_place.png`.
 The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`, recorded in
 `runs/signoff.csv`: the lane partition in lane run 16 and the top, on that lane's GDS and views, in top run 8. Both
 runs end in SIGNOFF FAIL. The lane misses setup by 20 ps and hold by 7.5 ps, keeps 28 router violations, and
-fails slew, DRC, LVS, gate-level simulation, mutants and its scan-port budgets; the top misses setup by 4.6 ps and
+fails slew, DRC, LVS, gate-level simulation, mutants (met since by two added bench runs, `runs/bench.rst`) and its
+scan-port budgets; the top misses setup by 4.6 ps and
 hold by 1.8 ps and fails DRC, gate-level simulation, the two proofs on the lane's rewired scan inputs and its
 scan-port budgets. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (see RTL freeze below).
 
@@ -32,7 +33,7 @@ uncertainty.
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both sign-off runs |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both sign-off runs |
 | coverage | 90 % of lines and branches | top 98.8 / 98.2 %, lane 97.7 / 95.7 % | both sign-off runs |
-| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 16 of 20 (80 %); lane 23 of 30 (76.7 %), control 12 of 20 (60 %), unmet | both sign-off runs |
+| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 16 of 20 (80 %) in top run 8; lane 30 of 30 (100 %), control 17 of 20 (85 %) with the lane_registers and bank_limits runs (`runs/bench.rst`) | top run 8, lane mutants run |
 | lane setup, SS | met | -20.0 ps on 5 of 15,325 endpoints, unmet | lane run 16, sign-off |
 | lane hold, SS / TT / FF | met | +20.7 / +4.3 / -7.5 ps (2 endpoints), unmet at FF | lane run 16, sign-off |
 | top setup, SS | met | -4.6 ps on 1 of 10,805 endpoints, unmet | top run 8, sign-off |
