@@ -81,7 +81,9 @@
     "plusargs": [
       "+test=workload",
       "+test=scan_modes",
-      "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=lane_registers",
+      "+test=bank_limits"
     ],
     "timescale": "1ns/1ps"
   },
