@@ -57,6 +57,9 @@ lane-route-eco:
 
 # SLVT cells with setup slack to spare go to LVT (flow/tical_lane/vt_recover.tcl)
 lane-vt-recover:
+	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/vt_parasitics.tcl \
+	  RUN_LOG_NAME_STEM=5_2_vt_parasitics
+	grep -q '^vt_parasitics: wrote' $(lane_build)/logs/5_2_vt_parasitics.log
 	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/vt_recover.tcl \
 	  RUN_LOG_NAME_STEM=5_2_vt_recover
 	grep -Eq '^vt_recover: (wrote|nothing)' $(lane_build)/logs/5_2_vt_recover.log

@@ -7,7 +7,8 @@
 # takes a batch back if the worst setup slack falls below VT_RECOVER_WNS_PS or below the slack before
 # the stage, or if the worst hold slack falls below zero or below the slack before the stage. It stops at VT_RECOVER_TARGET percent. Clock-tree cells and the port buffers keep SLVT.
 # The database is written back only if a cell changed; the one from before is kept as
-# 5_2_route_pre_vt.odb.
+# 5_2_route_pre_vt.odb. The parasitics come from vt_parasitics.tcl, since a database written in the
+# session that ran the extraction has lost the router's patch shapes.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set target [expr {[info exists ::env(VT_RECOVER_TARGET)] ? $::env(VT_RECOVER_TARGET) : 24.0}]
@@ -84,8 +85,9 @@ if {[info exists ::env(VT_RECOVER_PARASITICS)] && $::env(VT_RECOVER_PARASITICS) 
   estimate_parasitics -placement
 } else {
   set spef $::env(OBJECTS_DIR)/5_2_route_vt.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
+    error "vt_recover: no parasitics in $spef newer than 5_2_route.odb"
+  }
   read_spef $spef
 }
 set_propagated_clock [all_clocks]
