@@ -196,8 +196,14 @@ while {$share > $target && [llength $candidates] > 0} {
     set min_slack_ps [expr {$min_slack_ps + 20}]
   } else {
     incr swapped [llength $changed]
+    set previous $share
     set share [slvt_share $block]
     puts [format "vt_recover: %d cells to LVT, %.2f %% SLVT, worst setup slack %.1f ps" $swapped $share $wns]
+    # a batch whose swaps left the share where it was would repeat for ever
+    if {$share >= $previous} {
+      puts "vt_recover: the last batch did not lower the SLVT share, so recovery stops"
+      break
+    }
   }
   set keep {}
   foreach inst $candidates {
