@@ -1,0 +1,97 @@
+Lane congestion: sub-ADC columns from the input word to the correlator
+======================================================================
+
+Lane run 16's detailed routing stopped at its 40th iteration with 28 violations in two spots, y = 12 to 17 um
+(input capture and the coefficient bank's shared logic, just south of the FIR columns) and y = 113 to 118 um
+(the slope history, just north of them). In that placement each FIR column, with the coefficients it reads first,
+is fenced to its own x range between 8 % and 64 % of the core's height, and the correlators, the 2,048 slope
+history flops and the input word are left to the placer. Its placement put the cells as follows.
+
+.. list-table:: Lane run 16's placement by unit (``3_place.odb``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Mean y (um)
+   * - FIR columns
+     - 26,040
+     - 3,383.1
+     - 66.5
+   * - correlators
+     - 16,485
+     - 2,034.8
+     - 140.1
+   * - coefficient bank
+     - 6,948
+     - 1,008.8
+     - 14.7
+   * - slope history flops
+     - 2,048
+     - 746.5
+     - 86.5
+   * - slope history taps
+     - 3,609
+     - 306.5
+     - 84.0
+   * - input word (``samples_s1``)
+     - 217
+     - 79.1
+     - 2.7
+
+The coefficient bank's free logic and the input word fill the 13.6 um band south of the columns to about 88 %,
+and the slope history sits in the channels and across the columns' north edge, which every FIR output crosses.
+
+Trials
+------
+
+Both trials start from lane run 16's synthesis and change only ``flow/tical_lane/floorplan.tcl``. The slope
+history flops are given to a sub-ADC by tracing each shift chain back through D to the FIR that feeds its head,
+since synthesis renames the entry array. Both trials ran on 4 and 3 threads beside other work. Neither reached
+detailed routing, and neither is in the committed flow.
+
+Trial A put each sub-ADC's input word, FIR, coefficients, slope history slice and correlator (47,711 cells) into
+one fence from 8 % to 90 % of the core's height, with channels of six sites. At the clock tree the coefficient
+bank's mean removal, now spread over the whole height of the columns, started repair at -781.6 ps
+(``u_coef_bank/extra_mask[28]``) and ended at +0.16 ps, where lane run 16 ended at +53.4 ps. Global routing
+then did not clear its overflow in 30 extra iterations, and began to drop the clock nets' non-default rules::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_rx_clock
+
+The run was stopped there. Lane run 16's global route cleared its overflow after 13 extra iterations.
+
+Trial B split each column in two fences, the FIR side from 8 % to 56 % and the correlator with its slope history
+slice from 56 % to 90 %. Detailed placement failed with ``DPL-0017 cannot place instance
+corr[9].u_corr/offset_sum[17]``, since the upper fences were about 72 % full before any repair buffer.
+
+.. list-table:: Trials against lane run 16
+   :header-rows: 1
+
+   * - Run
+     - Fences
+     - Setup after the tree, SS (ps)
+     - Global route
+   * - lane run 16
+     - FIR columns 8 % to 64 %, ten-site channels
+     - +53.4
+     - overflow cleared after 13 extra iterations, 653,264 um
+   * - trial A
+     - one column fence from input word to correlator, 8 % to 90 %, six-site channels
+     - +0.16
+     - overflow not cleared after 30 extra iterations, stopped
+   * - trial B
+     - FIR fence 8 % to 56 %, correlator fence 56 % to 90 %
+     - not reached
+     - not reached (DPL-0017)
+
+Finding
+-------
+
+At 62 % utilization the columns cannot take the correlators and the slope history as hard fences. A column that
+holds its whole sub-ADC needs about 204 um2 of cells, so at 62 % it would be about 157 um tall in its 2.09 um, which
+leaves no room for the shared logic, and the coefficient bank's mean removal, which reaches every column, then
+spans the whole height. A later attempt would keep the FIR fences and guide the correlators and slope history
+towards their columns without fencing them, and it would start from the platform's global-route layer
+adjustment (0.25), since the flow's 0.10 on M3 and M5 hides congestion from global routing that the detailed router
+then meets. Neither was run.
