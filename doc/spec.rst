@@ -594,11 +594,14 @@ then about 265 ps at every sink, with rx_clk and rx_hclk sinks within 62 ps of e
 records), and it is counted into the partition's Liberty arcs.
 
 The top's cal_clk tree starts with a buffered trunk from the mux at the strip's west end to the middle of the
-strip and an H-tree from there to one tap in each lane's column. Each partition's cal_clk pin hangs on its column's
-tap, and a local tree under each tap reaches the lane controller's flops, so that the partition's pin is reached
-early by about the partition's own insertion. SRAM clock pins are held off the tree while it is built and joined to
-their column's tap afterwards, which clocks each SRAM about 100 ps ahead of its controller's flops and gives its
-inputs the 50 ps of hold that they need at FF.
+strip and an H-tree from there to one tap in each lane's column, one for the top registers and one for the
+scan-out retiming flops on the east edge. A local tree under each tap reaches the lane controller's flops. Each
+partition's cal_clk pin hangs directly on its column's tap, so that the partition's pin is reached early by the
+partition's own insertion (75.9 ps at SS in its Liberty view). The SRAM and partition clock pins are held off the
+tree while it is built and joined to their column's tap afterwards. BUFx4 delay stages then bring each local tree
+and each partition pin to the latest column's mean arrival at SS, and hold each SRAM and the top registers about
+45 ps ahead of it. An SRAM must be clocked at least 40 ps and at most 170 ps before its controller's flops at SS:
+the lower bound gives its inputs their hold at FF, and the upper bound keeps its read data's hold at SS.
 
 Floorplan
 ---------

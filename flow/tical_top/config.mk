@@ -10,7 +10,8 @@ lane_lef = $(LANE_VIEWS)/tical_lane.lef
 sram_lef = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 sram_lib = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(lane_lef) $(sram_lef)
-export ADDITIONAL_LIBS = $(LANE_VIEWS)/tical_lane_slow.lib $(sram_lib)
+export LANE_SLOW_LIB = $(LANE_VIEWS)/tical_lane_slow.lib
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(sram_lib)
 
 # The fakeram has no layout, so its cells stay empty in the GDS. An early run without the lane's
 # routed layout sets LANE_GDS empty and adds tical_lane to GDS_ALLOW_EMPTY on the command line.
@@ -32,7 +33,7 @@ export CORNER = WC
 
 # both corners in every repair, the partition and the memory in each
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/tical_lane_slow.lib $(sram_lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(sram_lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/tical_lane_fast.lib $(sram_lib)
 
 export SKIP_REPORT_METRICS = 1
@@ -58,10 +59,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired after the constraints are read again.
-# pre_cts.tcl lays a cal_clk trunk to one tap per lane column and one for the top registers, and the
-# builder grows a local tree under each tap and the ring_clk and scan_clk trees.
+# pre_cts.tcl lays a cal_clk trunk to one tap per lane column, one for the top registers and one for
+# the scan-out retiming flops, and the builder grows a local tree under each tap and the ring_clk and
+# scan_clk trees. post_cts.tcl hangs the partition and SRAM clock pins on their column's tap and
+# balances the local trees against the partition's own insertion.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-cal_clk_taps = $(foreach k,0 1 2 3 4 5 6 7 regs,cal_clk_tap_$(k))
+cal_clk_taps = $(foreach k,0 1 2 3 4 5 6 7 regs retime,cal_clk_tap_$(k))
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -clk_nets "$(cal_clk_taps) ring_clk_root scan_clk"
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl

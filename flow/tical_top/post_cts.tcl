@@ -1,14 +1,196 @@
 set block [ord::get_db_block]
 
-# Each SRAM clock pin joins its column's cal_clk tap, ahead of the local tree, so the SRAM is clocked
-# before the flops that write it. Its inputs need 50 ps of hold, which would otherwise take several
-# buffers on each of its 73 inputs, and its registered inputs have most of the cycle to spare.
+# partition and SRAM clock pins
+# Each partition's cal_clk pin hangs on its column's tap with no buffer of its own, so the partition's
+# registers see the tap plus the partition's own insertion.
+foreach name $::lane_clocks {
+  regexp {^u_lane_([0-7])$} $name -> k
+  set tap [[[$block findInst [dict get $::cal_clk_taps $k]] findITerm Y] getNet]
+  [[$block findInst $name] findITerm cal_clk] connect $tap
+  puts "cts: $name/cal_clk clocked from [$tap getName]"
+}
 foreach name $::sram_clocks {
   regexp {^u_lane_ctl_([0-7])/} $name -> k
   set tap [[[$block findInst [dict get $::cal_clk_taps $k]] findITerm Y] getNet]
   [[$block findInst $name] findITerm clk] connect $tap
   puts "cts: $name clocked from [$tap getName]"
 }
+
+# partition insertion from its slow Liberty view
+set liberty [open $::env(LANE_SLOW_LIB)]
+set text [read $liberty]
+close $liberty
+set start [string first {pin("cal_clk")} $text]
+set end [string first {pin(} $text [expr {$start + 1}]]
+if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+    [string range $text $start $end] -> lane_insertion]} {
+  error "cts: no max_clock_tree_path for cal_clk in $::env(LANE_SLOW_LIB)"
+}
+unset text
+puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
+
+# clock sinks below a net, through the tree's buffers, each with its arrival; the partition's pin
+# counts with its insertion added, and the builder's dummy loads, which drive nothing, not at all
+proc clock_sink_arrivals {net lane_insertion} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend arrivals {*}[clock_sink_arrivals [$output getNet] $lane_insertion]
+      }
+      continue
+    }
+    set drives 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set drives 1
+      }
+    }
+    if {!$drives} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$master eq "tical_lane"} {
+      set arrival [expr {$arrival + $lane_insertion}]
+    }
+    lappend arrivals $arrival
+  }
+  return $arrivals
+}
+
+proc branch_window {loads lane_insertion} {
+  set arrivals {}
+  foreach iterm $loads {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {[[$inst getMaster] getName] eq "tical_lane"} {
+      lappend arrivals [expr {$arrival + $lane_insertion}]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend arrivals {*}[clock_sink_arrivals [[$inst findITerm Y] getNet] $lane_insertion]
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# one delay buffer ahead of a branch, beside the driver of its net
+proc delay_branch {block loads name} {
+  set net [[lindex $loads 0] getNet]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# branches of the cal_clk trunk
+# Every column's local tree is balanced to its partition's pin plus the partition's insertion, and
+# the branches are delayed to the latest column as the tree left it. The SRAMs and the top registers are held a set lead
+# ahead instead. An SRAM must see its clock at least 40 ps before its controller's flops for its
+# input hold at FF, and at most 170 ps before them for the read data's hold. The top registers'
+# broadcast paths to the eight controllers gain their lead in setup. A delay stage moves an SRAM by
+# up to 30 ps, so an SRAM gets one only while it is more than 25 ps ahead of its aim.
+set branches {}
+foreach k {0 1 2 3 4 5 6 7 regs retime} {
+  set net [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet]
+  set tree {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    switch [[[$iterm getInst] getMaster] getName] {
+      tical_lane {
+        dict set branches lane_$k [list $iterm]
+      }
+      fakeram7_128x64 {
+        dict set branches sram_$k [list $iterm]
+      }
+      default {
+        lappend tree $iterm
+      }
+    }
+  }
+  dict set branches tree_$k $tree
+}
+
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set lead 45.0
+set inserted 0
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set windows {}
+  dict for {name loads} $branches {
+    dict set windows $name [branch_window $loads $lane_insertion]
+  }
+  if {$round == 1} {
+    set target 0.0
+    dict for {name window} $windows {
+      if {[regexp {^(lane|tree)_[0-7]$} $name]} {
+        set target [expr {max($target, ([lindex $window 0] + [lindex $window 1]) / 2)}]
+      }
+    }
+  }
+  set delayed 0
+  dict for {name window} $windows {
+    lassign $window earliest latest
+    set threshold 8.0
+    if {[regexp {^sram_(\d)$} $name -> k]} {
+      set deficit [expr {[lindex [dict get $windows tree_$k] 0] - $lead - $earliest}]
+      set threshold 25.0
+    } elseif {$name eq "tree_regs"} {
+      set deficit [expr {$target - $lead - ($earliest + $latest) / 2}]
+    } else {
+      set deficit [expr {$target - ($earliest + $latest) / 2}]
+    }
+    if {$deficit > $threshold} {
+      delay_branch $block [dict get $branches $name] cal_clk_delay_${name}_$round
+      incr delayed
+    }
+  }
+  puts [format "cts: balance round %d, target %.1f ps, %d delay buffers" $round $target $delayed]
+  incr inserted $delayed
+  if {!$delayed} {
+    break
+  }
+}
+# An SRAM whose last delay stage took it within 40 ps of its controller's flops loses that stage.
+foreach k {0 1 2 3 4 5 6 7} {
+  set lead_now [expr {[lindex [dict get $windows tree_$k] 0] - [lindex [dict get $windows sram_$k] 0]}]
+  set clock_pin [lindex [dict get $branches sram_$k] 0]
+  set stage [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {$lead_now >= 40.0 || ![string match cal_clk_delay_sram_* [$stage getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[$stage findITerm A] getNet]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  puts [format "cts: u_lane_ctl_%d SRAM %.1f ps ahead, one delay stage removed" $k $lead_now]
+  incr inserted -1
+}
+estimate_parasitics -placement
+dict for {name loads} $branches {
+  puts [format "cts: %-12s %.1f to %.1f ps" $name {*}[branch_window $loads $lane_insertion]]
+}
+puts "cts: $inserted cal_clk delay buffers"
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 source [file join [file dirname [info script]] net_names.tcl]
 

@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 # The platform estimates clock wires at the M2 and M3 resistance, while the tree is routed on M5.
 set_wire_rc -clock -layer M5
 
-# The tree builder puts the SRAMs on the partitions' macro tree and clocks them well ahead of the
-# lane controllers' flops. Their clock pins leave the net for the build and join the cal_clk tree
-# of their own column afterwards.
+# The tree builder gives every macro clock pin a tree of its own, two buffers deep, ahead of the
+# register tree. The SRAM and partition clock pins leave the net for the build and join their
+# column's tap afterwards, where post_cts.tcl balances them against the local trees.
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
@@ -58,6 +58,7 @@ for {set k 0} {$k < 8} {incr k} {
 
 # sinks by lane column; the top registers apart
 set ::cal_clk_register_sinks {}
+set retime_sinks {}
 set lanes {}
 set columns {}
 foreach iterm [$root_net getITerms] {
@@ -71,6 +72,10 @@ foreach iterm [$root_net getITerms] {
   }
   if {[string match u_top_regs/* [$inst getName]]} {
     lappend ::cal_clk_register_sinks $iterm
+    continue
+  }
+  if {[regexp {^scan_top_[0-7]_retime$} [$inst getName]]} {
+    lappend retime_sinks $iterm
     continue
   }
   lassign [$inst getLocation] x y
@@ -95,10 +100,12 @@ set centre [clock_buffer $block cal_clk_centre $middle $trunk_y $net]
 
 # H-tree: centre, halves at a quarter of the strip with a repeater half way, pairs, taps
 set pair_nets {}
+set half_nets {}
 foreach half {0 1} {
   set half_x [expr {([lindex $column_x [expr {4 * $half}]] + [lindex $column_x [expr {4 * $half + 3}]]) / 2}]
   set repeater [clock_buffer $block cal_clk_half_${half}_line [expr {($middle + $half_x) / 2}] $trunk_y $centre]
   set half_net [clock_buffer $block cal_clk_half_$half $half_x $trunk_y $repeater]
+  lappend half_nets $half_net
   foreach pair {0 1} {
     set k [expr {4 * $half + 2 * $pair}]
     set pair_x [expr {([lindex $column_x $k] + [lindex $column_x [expr {$k + 1}]]) / 2}]
@@ -106,10 +113,9 @@ foreach half {0 1} {
   }
 }
 
-# Each tap sits at the centre of its column's flops. The partition's cal_clk pin joins its column's
-# tap ahead of the local tree, since the partition's own insertion (about 70 ps at SS) stands in for
-# that tree.
+# Each tap sits at the centre of its column's flops.
 set ::cal_clk_taps {}
+set ::lane_clocks {}
 for {set k 0} {$k < 8} {incr k} {
   set pair_net [lindex $pair_nets [expr {$k / 2}]]
   set sum_x 0.0
@@ -125,18 +131,18 @@ for {set k 0} {$k < 8} {incr k} {
     $iterm disconnect
     $iterm connect $tap
   }
-  set lane_pin [dict get $lanes $k]
-  $lane_pin disconnect
-  $lane_pin connect $tap
+  [dict get $lanes $k] disconnect
+  lappend ::lane_clocks u_lane_$k
   dict set ::cal_clk_taps $k [$tap getName]
-  puts [format "cts: cal_clk tap %d at (%.1f, %.1f) for %d flops and latches and u_lane_%d/cal_clk" \
-    $k [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $k]
+  puts [format "cts: cal_clk tap %d at (%.1f, %.1f) for %d flops and latches" \
+    $k [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }
+puts "cts: [llength $::lane_clocks] partition cal_clk pins held off the tree"
 
 # The top registers broadcast their settings to all eight lane controllers. On their column's tap,
 # under a local tree for about 500 sinks, they were the latest cal_clk sinks of the top (600.6 ps at
 # SS in top run 6), and the broadcast paths missed setup by up to 37 ps at global routing. They get a
-# tap of their own on the same pair net, whose small local tree clocks them earlier.
+# tap of their own on the same pair net, which post_cts.tcl holds ahead of the columns.
 set count [llength $::cal_clk_register_sinks]
 if {$count == 0} {
   error "cts: no u_top_regs register on cal_clk_root"
@@ -158,3 +164,26 @@ foreach iterm $::cal_clk_register_sinks {
   $iterm connect $tap
 }
 puts [format "cts: cal_clk tap regs at (%.1f, %.1f) for %d u_top_regs flops, on pair %d" $regs_x $regs_y $count [expr {$k / 2}]]
+
+# The scan-out retiming flops stand beside their ports on the east edge, up to 170 um south of the
+# strip. In lane 7's column they had pulled its tap into the channel and made that column's tree
+# 70 ps later than the others. They get a tap of their own, fed from the east half of the trunk one
+# level ahead of the column taps, since their tree is 180 um longer.
+set count [llength $retime_sinks]
+if {$count != 8} {
+  error "cts: $count scan-out retiming flops on cal_clk_root, 8 expected"
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $retime_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+  set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+}
+set tap [clock_buffer $block cal_clk_tap_retime [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lindex $half_nets 1]]
+foreach iterm $retime_sinks {
+  $iterm disconnect
+  $iterm connect $tap
+}
+puts [format "cts: cal_clk tap retime at (%.1f, %.1f) for %d scan-out retiming flops" \
+  [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
