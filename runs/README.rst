@@ -8,7 +8,7 @@ flow's own after its last repair, with placement or global-route parasitics as t
 top run 8 were run whole through ``signoff run --record``, and their figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
-``size.rst`` and ``bench.rst``.
+``size.rst``, ``bench.rst`` and ``cal_clk_skew.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,245
      - 0
      - 0 (router); 55,257 DRC markers in 370 of 1,848 windows
+   * - top 9
+     - clock tree (partition pins on the taps, balanced cal_clk branches; cal_clk skew 96.5 ps at SS)
+     - 763.3 x 230.0
+     - 
+     - -0.3 / -0.3 (1 endpoint, in the flow)
+     - +10.0
+     - 5,182
+     - not run
+     - not run
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

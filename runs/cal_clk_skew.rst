@@ -1,0 +1,158 @@
+cal_clk skew through the hierarchy
+==================================
+
+The specification limits cal_clk to 100 ps of skew over every register and SRAM clock pin of both levels, with
+insertion within 595 ps. ``scripts/clock_insertion.py --judge-cal`` over the routed top of top run 8 and the routed
+lane of lane run 16 (``make flat-timing``, SS) read 190.3 ps over 3,919 sinks, from 389.1 to 579.4 ps. Top run 9
+repeats the top from synthesis to the clock tree with the structure below, on 3 threads through placement and 4
+for the tree, with the views of lane run 16.
+
+Where the 190.3 ps came from
+----------------------------
+
+The same measurement, with the sinks grouped by where they sit (top run 8, lane run 16, SS, extracted
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Arrival (ps)
+   * - inside one partition, from its cal_clk pin
+     - 83
+     - 73.3 to 75.9
+   * - partition cal_clk pins (sinks less 73.3 ps)
+     - 8
+     - 429.7 to 503.6 (lane 7 at 503.6, the others up to 464.5)
+   * - partition sinks
+     - 664
+     - 503.0 to 579.4
+   * - strip flops and latches (controllers, ring node, lockup latches)
+     - 3,193
+     - 485.3 to 549.6
+   * - top registers
+     - 46
+     - 458.9 to 464.1
+   * - scan-out retiming flops
+     - 8
+     - 544.0 to 559.1
+   * - SRAM clock pins
+     - 8
+     - 389.1 to 471.4
+
+The spread inside a partition is 2.6 ps. The eight partition pins spread over 73.9 ps, and the partitions'
+sinks end 29.8 ps after the strip's latest flop. The SRAMs, 92.6 to 100.8 ps ahead of their controllers' earliest
+flops (lane 7's only 13.9 ps), set the low end. The 190.3 ps ran from ``u_lane_ctl_5``'s SRAM to lane 7's sinks,
+and without the SRAMs the skew was still 120.5 ps.
+
+Two structures caused it. The tree builder gives a macro clock pin a tree of its own, so each partition pin hung
+on two BUFx12 below its tap, about 55 ps after the tap, while the strip's local tree under the same tap was built
+without regard to the partition's own 75.9 ps. And the eight scan-out retiming flops on the east edge, up to
+170 um south of the strip, were counted into lane 7's column. They pulled ``cal_clk_tap_7`` into the channel
+between lanes 6 and 7 at y = 114 um, which made that column's pin, SRAM and local tree 60 to 100 ps later than
+the other columns at the tree (``u_lane_7/cal_clk`` at 562.6 ps against 467.0 to 479.2 ps, placement parasitics).
+
+Fix
+---
+
+``flow/tical_top/pre_cts.tcl`` holds the partition pins off the tree as it does the SRAM pins, and gives the
+retiming flops a tap of their own (``cal_clk_tap_retime``), fed from the east half of the trunk one level ahead
+of the column taps. The builder then grows a register tree only under each tap (``CTS_ARGS -clk_nets``).
+
+``flow/tical_top/post_cts.tcl`` hangs each partition pin and each SRAM pin directly on its column's tap. It reads
+the partition's cal_clk insertion from ``max_clock_tree_path`` in its slow Liberty view (75.9 ps) and then, with
+placement parasitics at SS, adds BUFx4 stages beside the tap ahead of each branch that is early: each column's
+local tree and each partition pin to the latest column's mean arrival, the SRAMs to 45 ps ahead of their
+column's earliest flop, the top registers to 45 ps ahead of that arrival. An SRAM whose stage took it within
+40 ps of its flops loses the stage again. CTS dummy loads are not counted as sinks. The flow's log::
+
+    cts: partition cal_clk insertion 75.89107 ps at SS
+    cts: balance round 1, target 596.2 ps, 24 delay buffers
+    cts: balance round 5, target 596.2 ps, 0 delay buffers
+    cts: u_lane_ctl_7 SRAM 30.0 ps ahead, one delay stage removed
+    cts: 48 cal_clk delay buffers
+
+Those arrivals include the constraints' clock port environment and read about 40 ps later than the measurement
+script's.
+
+Result
+------
+
+``scripts/clock_insertion.py --judge-cal`` over top run 9's tree database (netlist and placement parasitics
+written from ``4_cts.odb`` with the tree on M5) and lane run 16's routed netlist and parasitics::
+
+    clock         sinks   min ps   max ps  skew ps
+    cal_clk        3919    475.1    571.6     96.5
+    pass cal_clk insertion: 571.6 ps, limit 595 ps
+    pass cal_clk skew: 96.5 ps over 3919 sinks, limit 100 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps unless stated)
+     - Top run 8
+     - Top run 9, at the tree
+   * - cal_clk insertion, SS
+     - 389.1 to 579.4
+     - 475.1 to 571.6
+   * - cal_clk skew, SS / TT / FF
+     - 190.3 / not run / not run
+     - 96.5 / 66.7 / 56.2
+   * - partition pins, SS
+     - 429.7 to 503.6
+     - 476.4 to 495.7
+   * - partition sinks, SS
+     - 503.0 to 579.4
+     - 549.7 to 571.6
+   * - strip flops and latches, SS
+     - 485.3 to 559.1
+     - 540.7 to 568.7
+   * - top registers, SS
+     - 458.9 to 464.1
+     - 514.1 to 521.1
+   * - SRAM lead over its controller's flops, SS
+     - 13.9 to 140.0
+     - 36.8 to 84.6
+   * - SRAM lead over its controller's flops, TT / FF
+     - not run
+     - 29.6 to 60.6 / 24.8 to 48.5
+   * - cal_clk insertion, TT / FF
+     - not run
+     - 392.1 to 458.8 / 344.1 to 400.3
+   * - rx_clk with rx_hclk skew, insertion, SS (TT, FF)
+     - 39.5, 236.1
+     - 39.5, 237.7 (36.8, 190.1; 35.8, 164.5)
+   * - setup WNS at SS / FF after the tree's repair
+     - +11.6 / +283.4
+     - -0.3 (1 endpoint) / +200.6
+   * - hold WNS at SS / FF after the tree's repair
+     - +31.8 / +9.2
+     - +29.8 / +10.0
+   * - hold buffers after the tree
+     - 1,155 (84.2 um2, 1.6 %)
+     - 835 (60.9 um2, 1.2 %)
+   * - cells after the tree
+     - 44,913
+     - 44,294
+
+Top run 8's arrivals are from its routed database, its setup, hold and cell figures from its tree database. The
+setup and hold figures are the flow's own (``flow/tical_top/report_clocks.tcl`` on ``4_cts.odb``, merged
+modes, placement parasitics). Before repair the tree gave -49.0 ps on 87 endpoints at SS, against -10.5 ps on 8
+in run 8: the SRAMs now lead their controllers by about 50 ps instead of 100 ps, which takes the difference from
+the read-modify-write paths out of the SRAMs into ``sram_wdata``, and the top registers lead by about 45 ps
+instead of 50 to 90 ps. Repair closed it to -0.3 ps with 226 threshold swaps.
+
+Open
+----
+
+- The skew passes by 3.5 ps, at the tree with placement parasitics only. Top run 9 was not routed, and the
+  sign-off extraction will move the figure. The delay stages move a branch by 15 to 30 ps, so the partitions'
+  sinks still spread over 21.9 ps, and lane 5's sinks are the latest.
+- ``u_lane_ctl_5``'s SRAM leads its earliest controller flop by 36.8 ps at SS, below the 40 ps that its inputs'
+  hold at FF asks for. The balance saw 49.9 ps in the flow's own view. The flow's hold repair covers those inputs
+  at FF (+10.0 ps), so the cost is hold buffers, not a failure. At TT five SRAMs lead by less than 40 ps.
+- The SRAM and top register leads trade setup on the read-modify-write and broadcast paths for skew, and the tree
+  ended at -0.3 ps of setup at SS before global routing.
+- The 48 delay stages are SLVT BUFx4; the SLVT share of top run 9 was not measured.
+- ring_clk, which has no skew limit, spreads over 471.9 ps at SS and was not touched.
