@@ -29,8 +29,8 @@ if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*va
 unset text
 puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
 
-# clock sinks below a net, through the tree's buffers, each with its arrival; the partition's pin
-# counts with its insertion added, and the builder's dummy loads, which drive nothing, not at all
+# Clock sinks below a net are found through the tree's buffers. A partition pin counts with its
+# insertion added, and the builder's dummy loads, which drive nothing, are left out.
 proc clock_sink_arrivals {net lane_insertion} {
   set arrivals {}
   foreach iterm [$net getITerms] {
@@ -64,10 +64,10 @@ proc clock_sink_arrivals {net lane_insertion} {
   return $arrivals
 }
 
+# earliest and latest sink of a branch
 proc branch_window {loads lane_insertion} {
   set arrivals {}
   foreach iterm $loads {
-    set net [$iterm getNet]
     set inst [$iterm getInst]
     set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
     if {[[$inst getMaster] getName] eq "tical_lane"} {
@@ -101,11 +101,12 @@ proc delay_branch {block loads name} {
 
 # branches of the cal_clk trunk
 # Every column's local tree is balanced to its partition's pin plus the partition's insertion, and
-# the branches are delayed to the latest column as the tree left it. The SRAMs and the top registers are held a set lead
-# ahead instead. An SRAM must see its clock at least 40 ps before its controller's flops for its
-# input hold at FF, and at most 170 ps before them for the read data's hold. The top registers'
-# broadcast paths to the eight controllers gain their lead in setup. A delay stage moves an SRAM by
-# up to 30 ps, so an SRAM gets one only while it is more than 25 ps ahead of its aim.
+# the branches are delayed to the latest column as the tree left it. The SRAMs and the top registers
+# are held a set lead ahead instead. An SRAM must see its clock at least 40 ps before its
+# controller's flops for its input hold at FF, and at most 170 ps before them for the read data's
+# hold. The top registers' broadcast paths to the eight controllers gain their lead in setup. A
+# delay stage moves an SRAM by up to 30 ps, so an SRAM gets one only while it is more than 25 ps
+# ahead of its aim.
 set branches {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
   set net [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet]
