@@ -204,13 +204,13 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0
      - 0 (router); 55,257 DRC markers in 370 of 1,848 windows
    * - top 9
-     - clock tree (partition pins on the taps, balanced cal_clk branches; cal_clk skew 96.5 ps at SS)
+     - global routing (partition pins on the taps, balanced cal_clk branches; cal_clk skew 96.5 ps at SS at the tree)
      - 763.3 x 230.0
      - 
-     - -0.3 / -0.3 (1 endpoint, in the flow)
-     - +10.0
-     - 5,182
-     - not run
+     - +4.5 / 0 (in the flow); -0.3 at the tree
+     - +10.1
+     - 
+     - 0
      - not run
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid

@@ -143,16 +143,26 @@ in run 8: the SRAMs now lead their controllers by about 50 ps instead of 100 ps,
 the read-modify-write paths out of the SRAMs into ``sram_wdata``, and the top registers lead by about 45 ps
 instead of 50 to 90 ps. Repair closed it to -0.3 ps with 226 threshold swaps.
 
+Global routing of top run 9 (``make grt`` of the flow on ``4_cts.odb``, 4 threads, 19 minutes) ended with no
+overflow (11.85 % of the resources used). Setup with global-route parasitics was -37.3 ps on 111 endpoints before
+repair (run 8: -38.4 ps on 67) and +4.5 ps after it (run 8: +2.5 ps), and 21 more hold buffers took hold to
++10.1 ps in the flow's merged timing::
+
+    final |       3 |     107 |        3 |      0 |     2 |    +0.0% |    4.494 |        0.0 |        0.0 |      0 | u_lane_ctl_1/sram_wdata\[47\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+
+The clock measurement was not repeated on the global-route database.
+
 Open
 ----
 
-- The skew passes by 3.5 ps, at the tree with placement parasitics only. Top run 9 was not routed, and the
-  sign-off extraction will move the figure. The delay stages move a branch by 15 to 30 ps, so the partitions'
+- The skew passes by 3.5 ps, at the tree with placement parasitics only. Top run 9 was not taken past global
+  routing, and the sign-off extraction will move the figure. The delay stages move a branch by 15 to 30 ps, so the partitions'
   sinks still spread over 21.9 ps, and lane 5's sinks are the latest.
 - ``u_lane_ctl_5``'s SRAM leads its earliest controller flop by 36.8 ps at SS, below the 40 ps that its inputs'
   hold at FF asks for. The balance saw 49.9 ps in the flow's own view. The flow's hold repair covers those inputs
   at FF (+10.0 ps), so the cost is hold buffers, not a failure. At TT five SRAMs lead by less than 40 ps.
-- The SRAM and top register leads trade setup on the read-modify-write and broadcast paths for skew, and the tree
-  ended at -0.3 ps of setup at SS before global routing.
+- The SRAM and top register leads trade setup on the read-modify-write and broadcast paths for skew. The tree
+  ended at -0.3 ps of setup at SS, and global routing's repair at +4.5 ps.
 - The 48 delay stages are SLVT BUFx4; the SLVT share of top run 9 was not measured.
 - ring_clk, which has no skew limit, spreads over 471.9 ps at SS and was not touched.
