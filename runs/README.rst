@@ -8,7 +8,8 @@ flow's own after its last repair, with placement or global-route parasitics as t
 top run 8 were run whole through ``signoff run --record``, and their figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
-``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst`` and ``hold_account.rst``.
+``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
+``drc_v1.rst`` and ``lane_congestion.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,245
      - 0
      - 0 (router); 55,257 DRC markers in 370 of 1,848 windows
+   * - top 9
+     - global routing (partition pins on the taps, balanced cal_clk branches; cal_clk skew 96.5 ps at SS at the tree)
+     - 763.3 x 230.0
+     - 
+     - +4.5 / 0 (in the flow); -0.3 at the tree
+     - +10.1
+     - 
+     - 0
+     - not run
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2
