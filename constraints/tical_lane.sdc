@@ -56,45 +56,53 @@ set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Sign-off reads this file once a mode and names the mode in SIGNOFF_MODE. The data and crossing
+# ports carry data only in the functional mode and the chain ports only in shift, so each gets its
+# budget in that mode alone. The flow and the views name no mode and take every budget.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "both"}]
+
 # Budgets count from the mean clock arrival at the port registers. Their derivation from the top's
 # budgets is in the specification, section Port budgets.
+if {$mode ne "shift"} {
+  # adc word, south edge
+  set rx_arrival [at_mean_arrival rx_clk]
+  set_input_delay {*}$rx_arrival -max 190 [get_ports {adc_data[*]}]
+  set_input_delay {*}$rx_arrival -min 50 [get_ports {adc_data[*]}]
 
-# adc word, south edge
-set rx_arrival [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_arrival -max 190 [get_ports {adc_data[*]}]
-set_input_delay {*}$rx_arrival -min 50 [get_ports {adc_data[*]}]
+  # corrected word, north edge
+  set_output_delay {*}$rx_arrival -max 810 [get_ports {corr_data[*]}]
+  set_output_delay {*}$rx_arrival -min 0 [get_ports {corr_data[*]}]
 
-# corrected word, north edge
-set_output_delay {*}$rx_arrival -max 810 [get_ports {corr_data[*]}]
-set_output_delay {*}$rx_arrival -min 0 [get_ports {corr_data[*]}]
+  # decisions and error signs, north edge
+  set hclk_arrival [at_mean_arrival rx_hclk]
+  set_input_delay {*}$hclk_arrival -max 710 [get_ports {dec_data[*]}]
+  set_input_delay {*}$hclk_arrival -min 550 [get_ports {dec_data[*]}]
 
-# decisions and error signs, north edge
-set hclk_arrival [at_mean_arrival rx_hclk]
-set_input_delay {*}$hclk_arrival -max 710 [get_ports {dec_data[*]}]
-set_input_delay {*}$hclk_arrival -min 550 [get_ports {dec_data[*]}]
+  # sum and step crossings, north edge
+  set cal_arrival [at_mean_arrival cal_clk]
+  set cal_inputs [get_ports {sum_ready coef_valid coef_data[*]}]
+  set cal_outputs [get_ports {sum_valid sum_data[*] coef_ready lock_cal}]
+  set_input_delay {*}$cal_arrival -max 650 $cal_inputs
+  set_input_delay {*}$cal_arrival -min 0 $cal_inputs
+  set_output_delay {*}$cal_arrival -max 650 $cal_outputs
+  set_output_delay {*}$cal_arrival -min 0 $cal_outputs
 
-# sum and step crossings, north edge
-set cal_arrival [at_mean_arrival cal_clk]
-set cal_inputs [get_ports {sum_ready coef_valid coef_data[*]}]
-set cal_outputs [get_ports {sum_valid sum_data[*] coef_ready lock_cal}]
-set_input_delay {*}$cal_arrival -max 650 $cal_inputs
-set_input_delay {*}$cal_arrival -min 0 $cal_inputs
-set_output_delay {*}$cal_arrival -max 650 $cal_outputs
-set_output_delay {*}$cal_arrival -min 0 $cal_outputs
-
-# register ring, west to east
-set ring_arrival [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_arrival -max 5000 [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_output_delay {*}$ring_arrival -max 5000 [get_ports {ring_out_data[*] ring_out_frame}]
-set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+  # register ring, west to east
+  set ring_arrival [at_mean_arrival ring_clk]
+  set_input_delay {*}$ring_arrival -max 5000 [get_ports {ring_in_data[*] ring_in_frame}]
+  set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
+  set_output_delay {*}$ring_arrival -max 5000 [get_ports {ring_out_data[*] ring_out_frame}]
+  set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+}
 
 # scan chains, west to east
-set scan_arrival [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_arrival -max 6000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_arrival -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+if {$mode ne "func"} {
+  set scan_arrival [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_arrival -max 6000 [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan_arrival -max 4000 [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+}
 
 # asynchronous pins
 # Resets and lock are asserted at any time and reach logic only through two-stage synchronizers, and

@@ -46,65 +46,81 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
 # port budgets, derived from the top's in the specification (Port budgets)
+# Data and crossing ports carry data only in the functional mode, and the chain ports only in shift.
 [[timing.port]]
 name = "*"
+modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "adc_data*"
+modes = ["func"]
 input_ns = [0.05, 0.19]
 
 [[timing.port]]
 name = "dec_data*"
+modes = ["func"]
 input_ns = [0.55, 0.71]
 
 [[timing.port]]
 name = "corr_data*"
+modes = ["func"]
 output_ns = [0.0, 0.81]
 
 [[timing.port]]
 name = "sum_ready"
+modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "coef_valid"
+modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "coef_data*"
+modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "sum_valid"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "sum_data*"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "coef_ready"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "lock_cal"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "ring_in_*"
+modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "ring_out_*"
+modes = ["func"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # the top's memories, simulated in the lane's bench
