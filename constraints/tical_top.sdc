@@ -85,11 +85,14 @@ if {$functional} {
 }
 
 # scan chains, west to east
+# The chains carry data only in shift, so their ports take no budget in the functional mode.
 set scan_arrival [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_arrival -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_arrival -min 5000 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_arrival -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+if {$mode ne "func"} {
+  set_input_delay {*}$scan_arrival -max 5000 [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_arrival -min 5000 [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan_arrival -max 5000 [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+}
 
 # In shift the tester drives and samples every other data pin on scan_clk too, with the scan budget.
 if {!$functional} {
@@ -126,23 +129,37 @@ if {$functional} {
   set_false_path -hold -from [get_clocks cal_clk] -to [get_clocks ring_clk]
 }
 
-# scan hops into the partitions
-# The partition's Liberty keeps the checks of its first scan flops against its functional clock,
-# because the model loses the scan enable. With scan_en low no partition captures its scan_in, so in
-# this mode the hops are only bounded by the scan_clk period, with no hold relation. In shift the
-# lockup latch ahead of each scan_in holds the data for half a scan_clk period.
+# scan hops through the partitions
+# Chain k enters lane 0 from scan_in[k], runs through lanes 0 to 7 and then the top's own segment
+# k. The partition's Liberty keeps the checks of its first scan flops and the arcs of its end
+# latches against its functional clocks, because the model loses the scan enable. With scan_en low
+# no scan flop captures SI, so in this mode the hops into the partitions and the hop from lane 7
+# into the top's segment are only bounded by the scan_clk period, with no hold relation. In shift
+# each hop leaves a lockup latch or the tester's falling-edge drive, which holds the data for half a
+# scan_clk period.
 if {$functional} {
   set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_lane_*/scan_in[*]}]
   set_false_path -hold -to [get_pins {u_lane_*/scan_in[*]}]
+  set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_lane_7/scan_out[*]}]
+  set_false_path -hold -through [get_pins {u_lane_7/scan_out[*]}]
+}
+
+# The chain ports have no budget in the functional mode, where scan_out is held at 0, so they are
+# bounded by the scan_clk period too, with no hold relation.
+if {$mode eq "func"} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # scan-out retiming flops, added at placement (flow/tical_top/scan.tcl)
-# Each takes lane 7's scan_out on SI only with scan_en high, and captures its tied D with scan_en low,
-# so in this mode its SI is bounded like the hops into the partitions, with no hold relation.
+# Each takes the end latch of its top segment on SI only with scan_en high, and captures its tied D
+# with scan_en low, so in this mode its SI is bounded like the hops. The latch opens half a period
+# before the flop samples, so hold stays timed and needs no exception.
 set retime_inputs [get_pins -quiet {scan_top_*_retime/SI}]
 if {$functional && [llength $retime_inputs]} {
   set_max_delay 10000 -ignore_clock_latency -to $retime_inputs
-  set_false_path -hold -to $retime_inputs
 }
 
 # Each partition's sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, where the

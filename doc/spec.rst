@@ -572,16 +572,41 @@ of the reset.
 Scan
 ----
 
-Every flop is a scan flop, and chains are stitched after synthesis (the RTL ties ``scan_out`` low). Each partition
-has eight chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on its east edge. A chain is kept to one
-clock tree where its length allows, and wherever it changes tree it passes a lockup latch, transparent while the
-launching clock is low. Each partition ends every chain with a lockup latch on its last tree, and the top ends each
-of its segments with one, so every hop between partitions passes a latch. At the top, chain k runs from
-``scan_in[k]`` through the top's segment k and then lanes 0 to 7 to ``scan_out[k]``. Lane 7's end latch would
-change ``scan_out[k]`` half a scan_clk period late, after the tester's 5 ns output budget, so the top retimes each
-chain's last hop through a rising-edge scan flop (``scan_top_K_retime``) clocked from the cal_clk root, whose D is
-tied high so that ``scan_out`` stays 0 in the functional mode. Every top chain is one flop longer for it. No chain
-ends on a synchronizer's first stage. Chain lengths follow from the first synthesis.
+Every flop is a scan flop, and chains are stitched after synthesis (the partition's RTL ties ``scan_out`` low).
+Each partition has eight chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on its east edge. A chain is
+kept to one clock tree where its length allows, and wherever it changes tree it passes a lockup latch, transparent
+while the launching clock is low. Each partition ends every chain with a lockup latch on its last tree, and the top
+ends each of its segments with one. No chain ends on a synchronizer's first stage. Chain lengths follow from the
+first synthesis.
+
+At the top, chain k runs from ``scan_in[k]`` through lanes 0 to 7, then through the top's own segment k, and leaves
+at ``scan_out[k]``. The RTL connects every partition scan pin as the layout does: ``scan_in[k]`` drives lane 0, each
+lane drives the next, and lane 7 drives ``scan_out[k]``. At placement the top's segment k is stitched between lane
+7's ``scan_out[k]`` and the port, so that only the top's ``scan_out`` is connected differently from the RTL. Every
+hop between partitions leaves a lockup latch, and lane 0 takes ``scan_in`` from the tester half a period after the
+rising edge.
+
+The end latch of a top segment would change ``scan_out[k]`` about 6 ns after the rising edge, after the tester's
+5 ns output budget. Each chain therefore ends on a rising-edge retiming flop after that latch, which gives
+``scan_out`` a full cycle. Every top chain is one flop longer for it.
+
+.. list-table:: Scan-out retiming flop of chain k
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - cell
+     - ``scan_top_K_retime``, SDFHx1
+   * - ``CLK``
+     - the cal_clk root, which carries scan_clk in shift
+   * - ``SI``
+     - the end latch of the top's segment k
+   * - ``SE``
+     - ``scan_en``
+   * - ``D``
+     - tied high, so that ``scan_out[k]`` stays 0 in the functional mode
+   * - ``QN``
+     - ``scan_out[k]``
 
 Clock trees
 -----------
@@ -720,8 +745,8 @@ pin and 60 ps from a partition's north pin across the strip to a north port. Set
 Finding R5 of the design review sets the corrected-word figures. At 250 ps insertion an RVT scan flop's 97 ps and an
 output buffer's 47 ps take 144 of the 160 ps, so the S5 flops and the output buffers use low-threshold cells to keep
 a margin against insertion above its target. The top's own ports keep the requirement's budgets: ``adc_data`` input
-400 ps, ``corr_data`` output 500 ps, ``dec_data`` input 900 ps and ring 4.5 ns each way. Its scan ports take 4.0 ns
-in and 3.5 ns out, since lane 7's latched output reaches the east edge an estimated 5.5 ns after the clock edge.
+400 ps, ``corr_data`` output 500 ps, ``dec_data`` input 900 ps and ring 4.5 ns each way. Its scan ports take the
+tester's 5 ns in and out, and the retiming flops launch ``scan_out`` on the rising edge, well inside it.
 Asynchronous inputs (resets and ``cdr_lock``) are bounded by one period of the fastest clock that samples them. The
 first clock-tree run reports the insertion at the S5 flops, and flat timing over both levels reports the
 ``corr_data`` paths at SS.

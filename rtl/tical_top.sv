@@ -106,7 +106,7 @@ module tical_top
     .rst_n(ring_rst_sync_n)
   );
 
-  // chains are stitched after synthesis, through the top's own segment ahead of lane 0
+  // chains run through lanes 0 to 7, and placement stitches the top's own segment after lane 7
   logic [7:0] scan_chain [N_LANE];
 
   assign scan_out = scan_chain[N_LANE-1];

@@ -203,6 +203,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,245
      - 0
      - 0 (router); 55,257 DRC markers in 370 of 1,848 windows
+   * - top 9
+     - placement (chains through lanes 0 to 7 ahead of the top's segments)
+     - 763.3 x 230.0
+     - +321.1
+     - -112.5 / -4,990.4 (128 endpoints)
+     - not read
+     - 5,061
+     - not run
+     - not run
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

@@ -71,3 +71,62 @@ Unmet and unchecked
   inside each lane controller would remove the long wire from ``u_top_regs``.
 - Clock tree, routing, hold, IR drop and the top's scan swap and chain stitching were not run. The lane views carry
   no scan arcs, so shift timing through the partitions is not checked.
+
+Run 9, chains through the lanes first
+-------------------------------------
+
+Up to run 8 each top chain ran from ``scan_in`` through the top's own segment into lane 0, so placement moved
+``u_lane_0``'s scan inputs from the ports to the segments' end latches. Sign-off's ``equiv`` and ``rtl`` checks
+compare macro inputs with the RTL, and both counted those 8 inputs as differences in top run 8::
+
+    fail macros: 8 of 4272 macro inputs differ from the synthesised netlist: u_lane_0/scan_in[0], ...
+
+Run 9 reverses the order. Chain k now enters lane 0 from ``scan_in[k]`` and passes lanes 0 to 7 as the RTL connects
+them, and ``flow/tical_top/scan.tcl`` stitches the top's segment k between lane 7's ``scan_out[k]`` and the port.
+The segment's end latch drives the rising-edge retiming flop in front of ``scan_out[k]``, which before took lane
+7's output. Only the top's ``scan_out`` is rewired. The run went from synthesis through placement on 4 threads,
+with the lane's views of lane run 16, and its stitching printed::
+
+    scan: chain 0, 412 flops, 0 lockup latches inside, first u_lane_ctl_2/passed\[13\]$_SDFFE_PP0P_, last u_lane_ctl_5/passed\[12\]$_SDFFE_PP0P_
+    scan: chain 7, 413 flops, 1 lockup latches inside, first u_lane_ctl_0/debug_data\[43\]$_DFFE_PP_, last u_ring_node/address\[0\]$_SDFFE_PN0P_
+    scan: 8 retiming flops between the segments' end latches and scan_out
+
+The same run tried the constraints by mode, in which the chain ports of both levels carry a budget in shift only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8 (routed, whole sign-off run)
+     - Run 9 (placement)
+   * - ``equiv``, macro inputs that differ
+     - 8 of 4,272
+     - 0 (6 of 6 items pass)
+   * - ``rtl``, macro inputs that differ
+     - 8 of 4,272
+     - 0
+   * - ``rtl``, undecided registers
+     - 29 of 3,251
+     - 0
+   * - ``crossings`` and ``structure``
+     - pass
+     - pass (64 scan hops, 9 latches listed)
+   * - ``sdc``, ``constrained``, ``exceptions``
+     - ``sdc`` fails on ``scan_in`` and ``scan_out`` in func
+     - pass in the early run (38 of 38 ``sdc`` items)
+   * - scan shift, ``scripts/scan_shift.py``
+     - 8 chains of 8,069 to 8,078 flops pass
+     - 8 chains of 8,069 to 8,078 flops pass (64,598 of 64,598 flops)
+   * - cal_clk setup WNS / TNS at placement
+     - -33.0 / -360.8 ps (22 endpoints)
+     - -112.5 / -4,990.4 ps (128 endpoints)
+
+The ``equiv``, ``rtl``, ``crossings`` and ``structure`` figures of run 9 come from ``signoff run --only`` on the
+placed database, and the constraint checks from ``signoff run --early`` on it. The synthesized netlist equals run
+8's, and the scan stitching comes after global placement, so the wider cal_clk miss at placement is a different
+global placement. Its worst paths are functional broadcasts from ``u_top_regs`` to ``u_lane_ctl_2``, not scan
+paths, and they were not looked into.
+
+Unchecked: the clock tree, routing, hold repair and a whole sign-off run of this order. In shift the top's
+``scan_in`` now reaches only ``u_lane_0``, whose Liberty checks its scan inputs against rx_clk, which the top holds in
+shift, so that hop is timed by the lane's scan budget and by flat timing only, not by the top's own shift timing.

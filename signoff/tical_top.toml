@@ -20,11 +20,14 @@ sdc = ["constraints/tical_top.sdc", "constraints/tical_top_shift.sdc"]
 # port drivers and loads, and the scan budget; the locked entries give the functional budgets
 [[timing.port]]
 name = "*"
+modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# the chains carry data only in shift
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
@@ -61,9 +64,9 @@ lib = { slow = "build/tical_lane/views/tical_lane_slow.lib", typical = "build/ti
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and chains are stitched at placement, so u_lane_0's scan inputs take the top's segments; the RTL passes lane 7's scan_out, which the lane's RTL ties low, and the layout retimes it"
+reason = "scan flops are swapped in after synthesis, and at placement each top segment is stitched between u_lane_7's scan_out and a retiming flop at the scan_out port; the RTL passes lane 7's scan_out, which the lane's RTL ties low, to the port, and every partition scan pin is connected as in the RTL"
 
 # coverage
 [[coverage.exclude]]
@@ -120,12 +123,5 @@ reason = "asynchronous pins passed to the partitions, which take each through a 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_top_*_lockup_end", "u_lane_*.scan_out"]
-to = ["u_lane_*.scan_in"]
-reason = "scan hops: with scan_en low every scan flop takes D and ignores SI, and in shift every domain runs on scan_clk; a lockup latch ends each segment"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_top_*_retime"]
-to = ["scan_out"]
-reason = "the scan-out retiming flops hold scan_out at 0 with scan_en low, and scan_out is timed against scan_clk in shift"
+from = ["scan_in", "u_lane_*.scan_out"]
+reason = "scan hops into the partitions: with scan_en low every scan flop takes D and ignores SI, and in shift every domain runs on scan_clk; each hop leaves a partition's end latch, or scan_in, which the tester drives half a period after the rising edge"

@@ -1,33 +1,8 @@
 # scan chains
-# The RTL wires scan_in straight to lane 0. Each lane 0 scan input moves to a net of its own, which
-# the end latch of the top's segment then drives, and the port side stays the head of the chain.
+# The RTL runs chain k from scan_in[k] through lanes 0 to 7 to scan_out[k]. Lane 7's scan_out moves
+# to a net of its own, which heads the top's segment k, and the segment's end latch drives a
+# retiming flop in front of the port.
 source [file join [file dirname [info script]] .. scan_chains.tcl]
-
-set block [ord::get_db_block]
-set lane [$block findInst u_lane_0]
-set heads {}
-set tails {}
-for {set k 0} {$k < 8} {incr k} {
-  set lane_input [$lane findITerm "scan_in\[$k\]"]
-  set head [$lane_input getNet]
-  if {$head eq "NULL"} {
-    error "scan: u_lane_0/scan_in\[$k\] is not connected"
-  }
-  $lane_input disconnect
-  set tail [odb::dbNet_create $block "scan_top_${k}_out"]
-  $lane_input connect $tail
-  lappend heads $head
-  lappend tails $tail
-}
-stitch_scan_chains $heads $tails scan_top_
-
-# scan-out retiming flops
-# Each lane chain ends on a lockup latch, which opens on scan_clk's falling edge, so lane 7's scan_out
-# changes about 5.5 ns into the 10 ns shift cycle, after the 5 ns that the tester's output budget
-# leaves. A rising-edge scan flop on each chain's last hop, clocked from the cal_clk root (scan_clk in
-# shift), gives scan_out[k] a full cycle. It goes between the lane pin and the port buffer. Its D is
-# tied high, so that with scan_en low it holds scan_out at 0, as the RTL's lane ties it; with scan_en
-# high it takes lane 7's scan_out on SI.
 
 # the net behind an output port's buffers
 proc scan_port_source {port} {
@@ -47,7 +22,36 @@ proc scan_port_source {port} {
   return NULL
 }
 
-proc scan_retime_flops {block} {
+set block [ord::get_db_block]
+set last_lane [$block findInst u_lane_7]
+if {$last_lane eq "NULL"} {
+  error "scan: u_lane_7 not found"
+}
+set heads {}
+set tails {}
+set port_nets {}
+for {set k 0} {$k < 8} {incr k} {
+  set lane_output [$last_lane findITerm "scan_out\[$k\]"]
+  set port_net [scan_port_source [$block findBTerm "scan_out\[$k\]"]]
+  if {$port_net eq "NULL" || [$lane_output getNet] ne $port_net} {
+    error "scan: scan_out\[$k\] is not driven by u_lane_7/scan_out\[$k\]"
+  }
+  $lane_output disconnect
+  set head [odb::dbNet_create $block "scan_top_${k}_in"]
+  $lane_output connect $head
+  lappend heads $head
+  lappend tails [odb::dbNet_create $block "scan_top_${k}_retime_in"]
+  lappend port_nets $port_net
+}
+stitch_scan_chains $heads $tails scan_top_
+
+# scan-out retiming flops
+# Each segment ends on a lockup latch, which opens on scan_clk's falling edge, so scan_out would
+# change about 6 ns into the 10 ns shift cycle, after the 5 ns that the tester's output budget
+# leaves. A rising-edge scan flop after the latch, clocked from the cal_clk root (scan_clk in shift),
+# gives scan_out[k] a full cycle. Its D is tied high, so that with scan_en low it holds scan_out at 0,
+# as the RTL's lane ties it; with scan_en high it takes the latch output on SI.
+proc scan_retime_flops {block tails port_nets} {
   set db [ord::get_db]
   set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
   set tie_master [$db findMaster TIEHIx1_ASAP7_75t_L]
@@ -56,18 +60,16 @@ proc scan_retime_flops {block} {
   }
   set clock [$block findNet cal_clk_root]
   set enable [[$block findBTerm scan_en] getNet]
-  set last_lane [$block findInst u_lane_7]
-  if {$clock eq "NULL" || $enable eq "NULL" || $last_lane eq "NULL"} {
-    error "scan: cal_clk_root, the scan_en net or u_lane_7 not found"
+  if {$clock eq "NULL" || $enable eq "NULL"} {
+    error "scan: cal_clk_root or the scan_en net not found"
   }
   for {set k 0} {$k < 8} {incr k} {
-    set port [$block findBTerm "scan_out\[$k\]"]
-    set lane_output [$last_lane findITerm "scan_out\[$k\]"]
-    set port_net [scan_port_source $port]
-    if {$port_net eq "NULL" || [$lane_output getNet] ne $port_net} {
-      error "scan: scan_out\[$k\] is not driven by u_lane_7/scan_out\[$k\]"
+    set hop [lindex $tails $k]
+    set latch [$block findInst "scan_top_${k}_lockup_end"]
+    if {$latch eq "NULL" || [[$latch findITerm Q] getNet] ne $hop} {
+      error "scan: [$hop getName] is not driven by the end latch scan_top_${k}_lockup_end"
     }
-    set box [$port getBBox]
+    set box [[$block findBTerm "scan_out\[$k\]"] getBBox]
     set x [expr {[$box xMin] - [ord::microns_to_dbu 6.0]}]
     set y [$box yMin]
 
@@ -80,16 +82,13 @@ proc scan_retime_flops {block} {
     set flop [odb::dbInst_create $block $flop_master "scan_top_${k}_retime"]
     $flop setLocation $x $y
     $flop setPlacementStatus PLACED
-    set hop [odb::dbNet_create $block "scan_top_${k}_retime_in"]
-    $lane_output disconnect
-    $lane_output connect $hop
     [$flop findITerm SI] connect $hop
     [$flop findITerm D] connect $high
     [$flop findITerm SE] connect $enable
     [$flop findITerm CLK] connect $clock
-    [$flop findITerm QN] connect $port_net
+    [$flop findITerm QN] connect [lindex $port_nets $k]
   }
-  puts "scan: 8 retiming flops between u_lane_7/scan_out and scan_out"
+  puts "scan: 8 retiming flops between the segments' end latches and scan_out"
 }
-scan_retime_flops $block
+scan_retime_flops $block $tails $port_nets
 global_connect

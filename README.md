@@ -101,11 +101,9 @@ The own scripts stand in for what `signoff` does not measure: a scan shift throu
 reset check, flat timing over both levels, insertion and skew through the hierarchy, utilization and channel
 widths, the SLVT share and the hold-repair account. `signoff` itself is never wrapped or repeated by them.
 
-One item is open because `signoff` cannot be told about it: its `[[inserted]]` table names only ports, so the
-top's `equiv` and `rtl` checks count the eight scan inputs of `u_lane_0`, which the top's scan segments drive as the
-chain order of the specification asks, as differing macro inputs. Those rows in `signoff/pending` start with
-'tool:', and the scan shift simulation (`scripts/scan_shift.py`), which shifts every top chain through the top's
-segment and all eight lanes, stands in for them.
+Each top chain passes lanes 0 to 7 before the top's own segment, so every partition scan pin is connected as in
+the RTL and only the top's `scan_out` is rewired at placement. On top run 9's placement the top's `equiv` and `rtl`
+checks find no differing macro input; top run 8's routed layout still has the earlier order.
 
 ## Repository
 
