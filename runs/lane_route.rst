@@ -214,3 +214,36 @@ GDS lie at the router's unresolved violations. The gate-level failure from rando
 controller's assertion on ``sum_wait``, which is RTL of the top; it was not diagnosed, nor was the final netlist's
 ``scan_modes`` failure, nor the cause of the widespread V1 enclosure markers. A timing and slew ECO on the routed
 lane, and a routing fix for the two hot spots, were not attempted.
+
+Constraints by mode on run 16
+-----------------------------
+
+Run 16's ``sdc`` failure had one cause at both levels. The chain ports' budgets counted from scan_clk, which
+reaches no register in the functional mode, and in shift the data ports counted from lane clocks that the root
+muxes hold, so the ports that carry nothing in a mode were budgeted and untimed there. The four functional
+exceptions on the chain ports matched no path for the same reason.
+
+Each port budget in ``signoff/tical_lane.toml`` now names its mode: the data and crossing ports ``func``, the chain
+ports ``shift``. ``constraints/tical_lane.sdc`` sets each port's delay only in its budget's mode, as sign-off names
+the mode in ``SIGNOFF_MODE``, and the flow and the views still take every delay. A port without a budget in a mode is
+bounded by the scan_clk period there, with no hold relation: ``scan_in`` in func, the data and crossing ports in
+shift. The exceptions on ``scan_out`` in func went, since the lockup latch bound already covers its paths.
+
+``signoff run signoff/tical_lane.toml --only sdc,exceptions`` on run 16's routed database, one session at a time
+(28 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``sdc``
+     - 20 of 24 items pass; ``input_delay`` and ``output_delay`` fail in both modes
+     - 24 of 24 items pass
+   * - ``exceptions``
+     - 4 of 22 exceptions match no path
+     - 0 of 24 match no path
+
+The early run on run 16's placement passes ``sdc``, ``constrained`` and ``exceptions`` too. Slack in the new
+bounds was not read, and no whole run followed.
