@@ -154,15 +154,15 @@ N is the lane, 0 to 7.
      - 8
      - scan_clk
      - west
-     - input 0.0, 4.0 ns
-     - input of chain k in bit k
+     - input 5.0, 5.0 ns in shift
+     - input of chain k in bit k, to lane 0
    * - ``scan_out``
      - out
      - 8
      - scan_clk
      - east
-     - output 0.0, 3.5 ns
-     - output of chain k in bit k
+     - output 0.0, 5.0 ns in shift
+     - output of chain k in bit k, from a rising-edge retiming flop after the top's segment k
 
 Ports of tical_lane
 -------------------
