@@ -122,7 +122,10 @@ The same run tried the constraints by mode, in which the chain ports of both lev
      - -112.5 / -4,990.4 ps (128 endpoints)
 
 The ``equiv``, ``rtl``, ``crossings`` and ``structure`` figures of run 9 come from ``signoff run --only`` on the
-placed database, and the constraint checks from ``signoff run --early`` on it. The synthesized netlist equals run
+placed database, and the constraint checks from ``signoff run --early`` on it. With the same constraints,
+``signoff run --only sdc,exceptions`` on run 8's routed database (54 minutes, one session at a time) passes 38 of
+38 ``sdc`` items, where run 8 failed ``input_delay`` and ``output_delay`` in func, and each of the 26 exceptions
+matches a path. The synthesized netlist equals run
 8's, and the scan stitching comes after global placement, so the wider cal_clk miss at placement is a different
 global placement. Its worst paths are functional broadcasts from ``u_top_regs`` to ``u_lane_ctl_2``, not scan
 paths, and they were not looked into.
