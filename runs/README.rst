@@ -212,6 +212,14 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - +10.1
      - 
      - 0
+   * - top 10
+     - placement (chains through lanes 0 to 7 ahead of the top's segments)
+     - 763.3 x 230.0
+     - +321.1
+     - -112.5 / -4,990.4 (128 endpoints)
+     - not read
+     - 5,061
+     - not run
      - not run
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
