@@ -2,7 +2,8 @@ Hawkmoth-TICAL design review
 ============================
 
 The architecture plan was checked before design work by working concrete cases through it. Rows R1 to R9 are the
-faults found in the first plan, and rows C1 to C3 those found in the revised plan. Each row gives the failing case,
+faults found in the first plan, rows C1 to C3 those found in the revised plan, and rows C4 to C6 those found in the
+review of the changes to scan order and cal_clk balance. Each row gives the failing case,
 its severity, the change made and the run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -104,6 +105,33 @@ its severity, the change made and the run that covers it. Bench runs are named b
        and timeout return an error status. The first three change nothing. A timeout cannot occur at the
        specified clocks, and its access stays outstanding until the target clock runs or its domain is reset.
      - ``+test=ring_access``
+   * - C4
+     - With the top's segment last in each chain, ``scan_out`` is driven by the segment's lockup latch, which
+       opens on scan_clk's falling edge and changes the port about 6 ns after the rising edge, against the 5 ns
+       output budget.
+     - high
+     - One rising-edge retiming flop per chain after the latch (D tied high, so ``scan_out`` stays 0 in
+       ``func``), and the stitching check looks at the latch.
+     - ``make scan-shift-top`` on top run 10's placed netlist (8 chains pass) and ``sdc`` on top run 8's routed
+       database (38 of 38). The shift timing of a routed top with this order has not run.
+   * - C5
+     - A partition's cal_clk pin led by the lane clocks' 250 ps insertion puts its sinks 165 to 200 ps early,
+       since the partition's own cal_clk insertion is about 75 ps (83 sinks), and the strip's sinks then past
+       595 ps.
+     - high
+     - Each partition pin hangs directly on its column's tap, and the strip's local trees are balanced to the
+       tap plus the 75.9 ps read from the partition's slow Liberty view.
+     - ``scripts/clock_insertion.py`` on top run 9 at the tree: 96.5 ps of skew at SS, insertion 475.1 to
+       571.6 ps. Not yet measured on a routed top.
+   * - C6
+     - If the balance moves the controllers' flops later, an SRAM clocked more than about 170 ps ahead of them
+       loses the hold of its read data at SS (218 ps clock-to-output, typical view only), and one clocked less
+       than about 40 ps ahead loses its input hold at FF.
+     - medium
+     - Each SRAM is held about 45 ps ahead of its controller's earliest flop, within the 40 to 170 ps window,
+       and a delay stage that takes it under 40 ps is dropped.
+     - top run 9 at the tree: leads of 36.8 to 84.6 ps at SS, ``u_lane_ctl_5``'s below 40 ps, with hold met at
+       FF by repair. The read-data hold rests on the typical-only SRAM view and is an estimate.
 
 The 595 ps cal_clk insertion across the die was not checked, for want of wire parasitics in the views read. The
 first clock-tree run at the top covers it.
