@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
 
+include mk/eco.mk
 include mk/lane.mk
 include mk/top.mk
 include mk/verify.mk

@@ -19,7 +19,7 @@ lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(lane_dont_use)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-route-eco lane-vt-recover lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-route-eco lane-vt-recover lane-timing-eco lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
 	lane-check-floorplan-bad
 
 lane-synth:
@@ -48,6 +48,7 @@ lane-route: lane-cts
 	$(lane_flow) NUM_CORES=$(lane_route_cores) $(CURDIR)/$(lane_build)/results/5_2_route.odb
 	$(MAKE) --no-print-directory lane-route-eco
 	$(MAKE) --no-print-directory lane-vt-recover
+	$(MAKE) --no-print-directory lane-timing-eco
 	$(lane_flow) route
 
 lane-route-eco:
@@ -60,6 +61,10 @@ lane-vt-recover:
 	$(lane_flow) NUM_CORES=$(lane_route_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/vt_recover.tcl \
 	  RUN_LOG_NAME_STEM=5_2_vt_recover
 	grep -Eq '^vt_recover: (wrote|nothing)' $(lane_build)/logs/5_2_vt_recover.log
+
+# slew, setup and hold on the routed lane (mk/eco.mk)
+lane-timing-eco:
+	$(call timing_eco,$(lane_build),$(lane_flow),$(lane_config))
 
 lane-final: lane-route
 	$(lane_flow) finish

@@ -23,7 +23,7 @@ top_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 TOP_THREADS ?= 4
 
-.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-final top-route-image
+.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-timing-eco top-final top-route-image
 
 # the netlist is copied to the name that sign-off reads
 top-synth:
@@ -52,7 +52,13 @@ top-cts: top-place
 # Routing runs on eight threads; the thread count is fixed, since the router's result depends on it.
 top_route_cores := 8
 top-route: top-cts
+	$(top_flow) NUM_CORES=$(top_route_cores) $(CURDIR)/$(top_build)/results/5_2_route.odb
+	$(MAKE) --no-print-directory top-timing-eco
 	$(top_flow) NUM_CORES=$(top_route_cores) route
+
+# slew, setup and hold on the routed top (mk/eco.mk)
+top-timing-eco:
+	$(call timing_eco,$(top_build),$(top_flow),$(top_config))
 
 top-final: top-route
 	$(top_flow) finish

@@ -1,0 +1,177 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed wires at every corner
+proc read_extraction {name} {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# setup at the slow corner, hold at the fast corner, slew at both
+proc report_corners {stage} {
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  foreach {corner delay check} [list $slow max setup $fast min hold] {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+    set total 0.0
+    foreach end $ends {
+      set total [expr {$total + [get_property $end slack]}]
+    }
+    set worst [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+    set path ""
+    if {[llength $worst]} {
+      set end [lindex $worst 0]
+      set path "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+      set slack [get_property $end slack]
+    } else {
+      set slack INF
+    }
+    puts [format "timing_eco: %s %s %s worst %s ps, %d failing endpoints, total %.1f ps, %s" \
+      $stage $corner $check $slack [llength $ends] $total $path]
+  }
+  foreach corner [list $slow $fast] {
+    set file $::env(REPORTS_DIR)/timing_eco_${stage}_slew_$corner.rpt
+    report_check_types -max_slew -violators -scenes $corner > $file
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {\(VIOLATED\)} $line]} {
+        incr count
+      }
+    }
+    close $channel
+    puts "timing_eco: $stage $corner slew $count pins over the limit"
+  }
+}
+
+# each net's pins with their cells' masters and places, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+read_extraction 5_2_timing_eco_before
+report_corners before
+
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fillers
+  }
+}
+remove_fillers
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set signatures_before [net_signatures $block]
+global_route -start_incremental
+
+# electrical limits first, then setup at the slow corner and hold at the fast one
+set setup_margin [expr {[info exists ::env(TIMING_ECO_SETUP_MARGIN)] ? $::env(TIMING_ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(TIMING_ECO_HOLD_MARGIN)] ? $::env(TIMING_ECO_HOLD_MARGIN) : 10}]
+set slew_margin [expr {[info exists ::env(TIMING_ECO_SLEW_MARGIN)] ? $::env(TIMING_ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+# Cells that the repair left alone are locked, so that legalizing moves only new and resized cells
+# and the wires of every other net stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set hold_area 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "timing_eco: %d cells added, %.2f um2 of them hold buffers named hold*" \
+  $added [expr {double($hold_area) / $dbu / $dbu}]]
+
+# new and changed nets lose their wires, and the router takes them from the new guides
+set rerouted 0
+set signatures_after [net_signatures $block]
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "timing_eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set start [clock seconds]
+detailed_route {*}$route_args
+set violations [llength [regexp -all -inline -line {^violation type:} \
+  [read [set channel [open $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt]]][close $channel]]]
+puts [format "timing_eco: detailed routing took %.1f min and left %d violations" \
+  [expr {([clock seconds] - $start) / 60.0}] $violations]
+
+if {$fillers > 0} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+
+read_extraction 5_2_timing_eco_after
+report_corners after
+
+if {![design_is_routed]} {
+  error "timing_eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "timing_eco: wrote 5_2_route.odb"

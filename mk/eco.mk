@@ -1,0 +1,29 @@
+# The timing ECO (flow/timing_eco.tcl) repairs slew, setup and hold on a level's detailed-routed
+# 5_2_route.odb and writes it back, so the flow's fill, final, GDS and views steps take the repaired
+# database. The database from before is kept as 5_2_route_pre_timing.odb. A stamp holds the digests of
+# the script, the level's settings and both databases, and the stage runs again only when one of them
+# changes: from the kept database when only the script or settings changed, from the routed one when
+# the router or an earlier stage wrote a new one.
+timing_eco_script := $(CURDIR)/flow/timing_eco.tcl
+
+# Detailed routing of the ECO runs on four threads, as in the runs that measured it.
+timing_eco_cores := 4
+
+# timing_eco: build folder, flow command, level settings
+define timing_eco
+	cd $(1)/results && stamp=5_2_timing_eco.sha256 && \
+	if [ -f $$stamp ] && sha256sum --status -c $$stamp; then \
+	  echo "timing_eco: $(1)/results/5_2_route.odb is up to date"; \
+	else \
+	  if [ -f $$stamp ] && [ -f 5_2_route_pre_timing.odb ] && \
+	      grep -q "^$$(sha256sum 5_2_route.odb | cut -d' ' -f1)  5_2_route.odb$$" $$stamp; then \
+	    cp 5_2_route_pre_timing.odb 5_2_route.odb; \
+	  else \
+	    cp 5_2_route.odb 5_2_route_pre_timing.odb; \
+	  fi && \
+	  rm -f $$stamp && \
+	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_script) RUN_LOG_NAME_STEM=5_2_timing_eco && \
+	  grep -q '^timing_eco: wrote 5_2_route.odb' $(CURDIR)/$(1)/logs/5_2_timing_eco.log && \
+	  sha256sum $(timing_eco_script) $(3) 5_2_route_pre_timing.odb 5_2_route.odb > $$stamp; \
+	fi
+endef
