@@ -151,6 +151,17 @@ dict for {name pins} $signatures_after {
 puts "timing_eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
+# Track assignment lays every guided net again, over wires that the router then keeps, so only the
+# nets to route keep their guides.
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    [$block findNet $name] clearGuides
+  }
+}
+
+# repaired placement, kept for a rerun of the routing alone
+orfs_write_db $::env(RESULTS_DIR)/5_2_timing_eco_placed.odb
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

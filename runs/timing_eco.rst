@@ -1,0 +1,124 @@
+Timing ECO on the routed lane
+=============================
+
+The sign-off run of lane run 16 missed setup by 20.0 ps at SS, hold by 7.5 ps at FF and the 320 ps slew limit on
+134 pins at SS. Routing had taken the lane's parasitics from the global-route estimate, and no repair had run on the
+detailed-routed wires. The timing ECO (``flow/timing_eco.tcl``) is a stage of its own that make runs on each level's
+``5_2_route.odb``, after the routing ECO and the threshold recovery and ahead of the flow's fill and final steps
+(``make lane-timing-eco``, ``make top-timing-eco``, and part of ``lane-route`` and ``top-route``).
+
+Stage
+-----
+
+The stage extracts the routed wires with the platform's RC rules and reads the result at the slow and the fast
+corner. It then runs ``repair_design`` with a 10 % slew and capacitance margin, ``repair_timing -setup`` with a
+10 ps margin and ``repair_timing -hold`` with a 10 ps margin, all in the flow's merged timing at both corners.
+Every cell that the repair left alone is locked during legalization. Nets whose pins, cells or cell places changed
+lose their wires and get new guides from incremental global routing, and the detailed router routes them again.
+Fillers go back where the database had them. A second extraction closes the stage with the same report as the first.
+The database from before is kept as ``5_2_route_pre_timing.odb``, and a stamp of digests lets make skip the stage
+until the routed database, the script or the level's settings change.
+
+Trial on lane run 16
+--------------------
+
+The stage ran on a copy of lane run 16's ``5_2_route.odb`` (after threshold recovery) with 4 threads. Its report
+before repair reads sign-off's figures::
+
+    timing_eco: before slow setup worst -20.032532 ps, 5 failing endpoints, total -67.9 ps, u_regs/view_index[0]$_SDFFE_PN0P_/QN -> u_coef_bank/view_offset[1]$_DFFE_PP_/D
+    timing_eco: before fast hold worst -7.474618 ps, 4 failing endpoints, total -28.9 ps, u_coef_bank/offset_shadow[29][4]$_DFFE_PP_/QN -> u_coef_bank/skew_active[1][66]$_DFFE_PP_/SI
+    timing_eco: before slow slew 134 pins over the limit
+    timing_eco: before fast slew 40 pins over the limit
+
+A separate OpenSTA session in sign-off's functional mode (the lane's constraints with the functional file, every
+threshold's SS or FF Liberty and the fakeram, ``6_final.spef``) gave the same: setup -20.0 ps on 5 endpoints
+(TNS -67.9 ps), FF hold -7.5 ps on 2 endpoints (TNS -14.5 ps), 134 slew violators at SS and 40 at FF. The
+merged timing counts 4 hold endpoints where the functional mode counts 2.
+
+The repair::
+
+    [INFO RSZ-0034] Found 40 slew violations.
+    [INFO RSZ-0038] Inserted 52 buffers in 40 nets.
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0046] Found 57 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 60 hold buffers.
+    timing_eco: 112 cells added, 4.16 um2 of them hold buffers named hold*
+    timing_eco: 252 nets to route again
+
+The 40 slew nets each drive several of the 134 pins, so 52 buffers cover them. Setup closed by sizing alone in the
+repair's own estimate, from -20.0 ps to +15.3 ps. Hold repair counts 57 endpoints because of its 10 ps margin. The 60
+hold buffers take 4.16 um2, 0.05 % of the lane's 8,737 um2 of cells, which raises the hold-repair account from
+1.10 % to about 1.15 % against the 8 % limit.
+
+The read-back select
+--------------------
+
+``view_index`` is the index field of the coefficient select register, which the register ring writes. It picks one
+of the 32 sub-ADCs' offset, gain and skew entries through the shadow-index mux and a 32-to-1 select, and the
+result is loaded into ``view_offset``, ``view_gain`` and ``view_skew``, which the ring reads back at the three
+coefficient addresses. The failing path is therefore the register read-back select, not part of the correction
+datapath. Sizing five cells on it (two larger cells and three to a lower threshold) closed it in the repair's
+estimate, so no pipeline stage is needed on present figures.
+
+Detailed routing
+----------------
+
+The first trial kept the guides of every net. Pin access took 8 minutes, and track assignment then laid every net
+again over wires that the router keeps in its first iterations::
+
+    [INFO DRT-0157] Number of guides:     680642
+    [INFO DRT-0184] Done with 318653 vertical wires in 4 frboxes and 219342 horizontal wires in 7 frboxes.
+        Completing 30% with 1104552 violations.
+
+The lane's first full routing had 7,694 violations at the same point, so the trial was stopped. The stage now clears
+the guides of every net that keeps its wires, and only the 252 changed nets are assigned and routed::
+
+    [INFO DRT-0157] Number of guides:     7746
+    [INFO DRT-0184] Done with 2795 vertical wires in 4 frboxes and 2471 horizontal wires in 7 frboxes.
+        Completing 10% with 0 violations.
+        elapsed time = 00:03:16, memory = 12400.04 (MB).
+
+In the second trial, pin access took 16.5 minutes on a machine loaded with other jobs (load average 20 on
+15 cores). The kernel's out-of-memory killer then ended the router at 15.5 GB resident, 3 minutes into its first
+iteration, while other jobs held most of the machine's 47 GB. No repaired database was written, so the figures
+after repair are the repair's own estimates and no extraction after routing exists. The router's time and its
+violation count for the ECO are still unmeasured. The database placed by the repair is kept as
+``5_2_timing_eco_placed.odb`` for the next trial.
+
+Figures
+-------
+
+Before repair, the figures are sign-off's and the OpenSTA session's, which agree. After repair, they are the repair's
+own estimate, with the routed parasitics on unchanged nets and no wire estimate on new ones, and the extraction
+after routing was never reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane run 16, functional mode
+     - Before (sign-off, OpenSTA)
+     - After repair (estimate, unrouted)
+   * - Setup at SS
+     - -20.0 ps, 5 endpoints, TNS -67.9 ps
+     - +15.3 ps
+   * - Hold at FF
+     - -7.5 ps, 2 endpoints, TNS -14.5 ps
+     - 60 hold buffers for 57 endpoints under the 10 ps margin
+   * - Slew over 320 ps
+     - 134 pins at SS, 40 at FF, worst 382.9 ps
+     - 52 buffers on the 40 driving nets
+   * - Hold-repair account
+     - 1.10 %
+     - about 1.15 %
+   * - Detailed routing
+     - 28 violations
+     - not finished
+
+Not run
+-------
+
+The top's timing ECO (top run 8, setup -4.6 ps and FF hold -1.8 ps) was not run. The fill, final, GDS and view
+steps after the stage, and ``signoff run`` on the repaired database, were not run either. The stage's margins were
+not tuned.
