@@ -168,8 +168,9 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 set start [clock seconds]
 detailed_route {*}$route_args
-set violations [llength [regexp -all -inline -line {^violation type:} \
-  [read [set channel [open $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt]]][close $channel]]]
+set channel [open $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 puts [format "timing_eco: detailed routing took %.1f min and left %d violations" \
   [expr {([clock seconds] - $start) / 60.0}] $violations]
 

@@ -8,7 +8,7 @@ flow's own after its last repair, with placement or global-route parasitics as t
 top run 8 were run whole through ``signoff run --record``, and their figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
-``size.rst`` and ``bench.rst``.
+``size.rst``, ``bench.rst`` and ``timing_eco.rst``.
 
 .. list-table::
    :header-rows: 1

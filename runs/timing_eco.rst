@@ -82,9 +82,43 @@ the guides of every net that keeps its wires, and only the 252 changed nets are 
 In the second trial, pin access took 16.5 minutes on a machine loaded with other jobs (load average 20 on
 15 cores). The kernel's out-of-memory killer then ended the router at 15.5 GB resident, 3 minutes into its first
 iteration, while other jobs held most of the machine's 47 GB. No repaired database was written, so the figures
-after repair are the repair's own estimates and no extraction after routing exists. The router's time and its
-violation count for the ECO are still unmeasured. The database placed by the repair is kept as
+after repair are the repair's own estimates and no extraction after routing exists. The database placed by the repair is kept as
 ``5_2_timing_eco_placed.odb`` for the next trial.
+
+The top's trial below shows that clearing the guides is not enough. With 293 guides and 12 wires in track
+assignment, the top's first iteration still stood at 224,972 violations after its first batch, 3 minutes 20 seconds
+in, at 15.1 GB. The router reads the kept wires back and counts violations on them, or routes against them, in
+numbers that its own run had not reported (the top's routing ended with none). The cause was not found. The
+fallback that is known to work is to destroy every signal wire, keep the guides, and route the whole level again,
+which costs a full detailed routing (about 50 minutes on the top at 8 threads, and over 100 minutes on the lane at
+12). Until one of the two is shown to work, the stage does not produce a routed database, and ``make lane-route``
+and ``make top-route`` stop in it.
+
+Trial on top run 8
+------------------
+
+The stage ran on a copy of top run 8's ``5_2_route.odb`` with lane run 16's views::
+
+    timing_eco: before slow setup worst 11.673773 ps, 0 failing endpoints, total 0.0 ps, u_lane_1/corr_data[29] -> corr_data_1[29]
+    timing_eco: before fast hold worst 3.938738 ps, 0 failing endpoints, total 0.0 ps, u_ring_node/out_data[5]$_SDFF_PN0_/QN -> u_lane_0/ring_in_data[5]
+    timing_eco: before slow slew 0 pins over the limit
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 19 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    timing_eco: 21 cells added, 1.24 um2 of them hold buffers named hold*
+    timing_eco: 42 nets to route again
+
+The stage times the flow's merged constraints, in which both modes run in one pass. There the top has no setup
+miss, while sign-off's functional mode misses by 4.6 ps at ``u_lane_ctl_6/sram_wdata[60]``, so a 10 ps setup
+margin leaves that path alone. Sign-off's FF hold miss of 1.8 ps is on a scan hop (``u_lane_ctl_4/debug_done`` to
+the SI of ``u_lane_ctl_4/passes``), and whether one of the 19 hold buffers went on it was not checked. The database
+of top run 8 also names three cal_clk trunk nets after their driving buffers, so the extraction's internal nodes of
+those nets (``cal_clk_half_0:65``) read back as pins of the buffers, with over 1,000 STA-1652 warnings, and those
+nets lose part of their parasitics. A top built after the renaming of those nets does not have this fault. Repair
+against sign-off's own modes, one constraint set a mode, would close both gaps and was not written.
+
+The router's pin access took 3 minutes 25 seconds, and the run was stopped in its first iteration.
 
 Figures
 -------
@@ -119,6 +153,7 @@ after routing was never reached.
 Not run
 -------
 
-The top's timing ECO (top run 8, setup -4.6 ps and FF hold -1.8 ps) was not run. The fill, final, GDS and view
-steps after the stage, and ``signoff run`` on the repaired database, were not run either. The stage's margins were
-not tuned.
+No detailed routing of either trial finished, so neither the router's time and violation count nor the timing
+after a second extraction was measured. The fill, final, GDS and view steps after the stage, and ``signoff run`` on a
+repaired database, were not run. The stage's margins were not tuned, and the top's figures before repair were not
+measured in a separate OpenSTA session.
