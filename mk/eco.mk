@@ -6,13 +6,19 @@
 # the router or an earlier stage wrote a new one.
 timing_eco_script := $(CURDIR)/flow/timing_eco.tcl
 
-# Detailed routing of the ECO runs on four threads, as in the runs that measured it.
+# Detailed routing of the ECO runs on four threads, as in the trials.
 timing_eco_cores := 4
+
+# The router has not yet routed the changed nets around the kept wires in a trial (runs/timing_eco.rst), so
+# the stage runs only with TIMING_ECO=1 and otherwise leaves the routed database as it is.
+TIMING_ECO ?= 0
 
 # timing_eco: build folder, flow command, level settings
 define timing_eco
 	cd $(1)/results && stamp=5_2_timing_eco.sha256 && \
-	if [ -f $$stamp ] && sha256sum --status -c $$stamp; then \
+	if [ "$(TIMING_ECO)" != 1 ]; then \
+	  echo "timing_eco: off, $(1)/results/5_2_route.odb is left as routed"; \
+	elif [ -f $$stamp ] && sha256sum --status -c $$stamp; then \
 	  echo "timing_eco: $(1)/results/5_2_route.odb is up to date"; \
 	else \
 	  if [ -f $$stamp ] && [ -f 5_2_route_pre_timing.odb ] && \

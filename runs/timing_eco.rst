@@ -5,7 +5,8 @@ The sign-off run of lane run 16 missed setup by 20.0 ps at SS, hold by 7.5 ps at
 134 pins at SS. Routing had taken the lane's parasitics from the global-route estimate, and no repair had run on the
 detailed-routed wires. The timing ECO (``flow/timing_eco.tcl``) is a stage of its own that make runs on each level's
 ``5_2_route.odb``, after the routing ECO and the threshold recovery and ahead of the flow's fill and final steps
-(``make lane-timing-eco``, ``make top-timing-eco``, and part of ``lane-route`` and ``top-route``).
+(``make lane-timing-eco``, ``make top-timing-eco``, and part of ``lane-route`` and ``top-route`` when
+``TIMING_ECO=1`` is given).
 
 Stage
 -----
@@ -91,8 +92,8 @@ in, at 15.1 GB. The router reads the kept wires back and counts violations on th
 numbers that its own run had not reported (the top's routing ended with none). The cause was not found. The
 fallback that is known to work is to destroy every signal wire, keep the guides, and route the whole level again,
 which costs a full detailed routing (about 50 minutes on the top at 8 threads, and over 100 minutes on the lane at
-12). Until one of the two is shown to work, the stage does not produce a routed database, and ``make lane-route``
-and ``make top-route`` stop in it.
+12). Until one of the two is shown to work, make runs the stage only with ``TIMING_ECO=1``, and by default the
+routed database passes to the fill step as before.
 
 Trial on top run 8
 ------------------
