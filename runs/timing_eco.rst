@@ -1,5 +1,5 @@
-Timing ECO on the routed lane
-=============================
+Timing ECO on the routed levels
+===============================
 
 The sign-off run of lane run 16 missed setup by 20.0 ps at SS, hold by 7.5 ps at FF and the 320 ps slew limit on
 134 pins at SS. Routing had taken the lane's parasitics from the global-route estimate, and no repair had run on the
@@ -83,8 +83,8 @@ the guides of every net that keeps its wires, and only the 252 changed nets are 
 In the second trial, pin access took 16.5 minutes on a machine loaded with other jobs (load average 20 on
 15 cores). The kernel's out-of-memory killer then ended the router at 15.5 GB resident, 3 minutes into its first
 iteration, while other jobs held most of the machine's 47 GB. No repaired database was written, so the figures
-after repair are the repair's own estimates and no extraction after routing exists. The database placed by the repair is kept as
-``5_2_timing_eco_placed.odb`` for the next trial.
+after repair are the repair's own estimates and no extraction after routing exists. The database placed by
+the repair is kept as ``5_2_timing_eco_placed.odb`` for the next trial.
 
 The top's trial below shows that clearing the guides is not enough. With 293 guides and 12 wires in track
 assignment, the top's first iteration still stood at 224,972 violations after its first batch, 3 minutes 20 seconds
@@ -114,8 +114,8 @@ The stage times the flow's merged constraints, in which both modes run in one pa
 miss, while sign-off's functional mode misses by 4.6 ps at ``u_lane_ctl_6/sram_wdata[60]``, so a 10 ps setup
 margin leaves that path alone. Sign-off's FF hold miss of 1.8 ps is on a scan hop (``u_lane_ctl_4/debug_done`` to
 the SI of ``u_lane_ctl_4/passes``), and whether one of the 19 hold buffers went on it was not checked. The database
-of top run 8 also names three cal_clk trunk nets after their driving buffers, so the extraction's internal nodes of
-those nets (``cal_clk_half_0:65``) read back as pins of the buffers, with over 1,000 STA-1652 warnings, and those
+of top run 8 also names the cal_clk trunk nets after their driving buffers, so the extraction's internal nodes of
+those nets (``cal_clk_half_0:65``, ``cal_clk_tap_6:71``) read back as pins of the buffers, with over 1,000 STA-1652 warnings, and those
 nets lose part of their parasitics. A top built after the renaming of those nets does not have this fault. Repair
 against sign-off's own modes, one constraint set a mode, would close both gaps and was not written.
 
