@@ -179,11 +179,13 @@ if {$fillers > 0} {
 }
 global_connect
 
-read_extraction 5_2_timing_eco_after
-report_corners after
-
 if {![design_is_routed]} {
   error "timing_eco: the design has unrouted nets"
 }
+
+# Extraction reorders the wires, and the router then reads them back with violations all over the
+# level, so the database is written before it.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+read_extraction 5_2_timing_eco_after
+report_corners after
 puts "timing_eco: wrote 5_2_route.odb"

@@ -88,12 +88,14 @@ the repair is kept as ``5_2_timing_eco_placed.odb`` for the next trial.
 
 The top's trial below shows that clearing the guides is not enough. With 293 guides and 12 wires in track
 assignment, the top's first iteration still stood at 224,972 violations after its first batch, 3 minutes 20 seconds
-in, at 15.1 GB. The router reads the kept wires back and counts violations on them, or routes against them, in
-numbers that its own run had not reported (the top's routing ended with none). The cause was not found. The
-fallback that is known to work is to destroy every signal wire, keep the guides, and route the whole level again,
-which costs a full detailed routing (about 50 minutes on the top at 8 threads, and over 100 minutes on the lane at
-12). Until one of the two is shown to work, make runs the stage only with ``TIMING_ECO=1``, and by default the
-routed database passes to the fill step as before.
+in, at 15.1 GB. Two short runs of the router on top run 8's unchanged database, each with one two-pin net's wire removed and only
+that net guided, found the cause. Without extraction the first batch ended at 25 violations. With
+``extract_parasitics`` run first in the same session, it ended at 225,136, as in the trial. Extraction reorders the
+routed wires in the database, and the router reads them back with violations all over the level. The stage now
+writes its database before the closing extraction, but its first extraction still runs in the routing session and
+must move to a session of its own, whose parasitics the stage then reads with ``read_spef -corner``. That change
+was not made or tried. Until it is, make runs the stage only with ``TIMING_ECO=1``, and by default the routed
+database passes to the fill step as before.
 
 Trial on top run 8
 ------------------
