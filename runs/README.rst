@@ -9,7 +9,7 @@ top run 8 were run whole through ``signoff run --record``, and their figures mar
 with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
-``drc_v1.rst`` and ``lane_congestion.rst``.
+``drc_v1.rst``, ``lane_congestion.rst`` and ``timing_eco.rst``.
 
 .. list-table::
    :header-rows: 1
