@@ -6,10 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # parasitics of the routed wires at every corner
-proc read_extraction {name} {
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -73,7 +70,11 @@ proc net_signatures {block} {
   return $signatures
 }
 
-read_extraction 5_2_timing_eco_before
+set spef_before $::env(OBJECTS_DIR)/5_2_timing_eco_before.spef
+if {![file exists $spef_before] || [file mtime $spef_before] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
+  error "timing_eco: 5_2_timing_eco_before.spef is missing or older than 5_2_route.odb"
+}
+read_parasitics $spef_before
 report_corners before
 
 set fillers 0
@@ -183,9 +184,10 @@ if {![design_is_routed]} {
   error "timing_eco: the design has unrouted nets"
 }
 
-# Extraction reorders the wires, and the router then reads them back with violations all over the
-# level, so the database is written before it.
+# Extraction re-encodes the wires, so the database is written before it and never after.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-read_extraction 5_2_timing_eco_after
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_2_timing_eco_after.spef
+read_parasitics $::env(OBJECTS_DIR)/5_2_timing_eco_after.spef
 report_corners after
 puts "timing_eco: wrote 5_2_route.odb"

@@ -5,6 +5,7 @@
 # changes: from the kept database when only the script or settings changed, from the routed one when
 # the router or an earlier stage wrote a new one.
 timing_eco_script := $(CURDIR)/flow/timing_eco.tcl
+timing_eco_parasitics := $(CURDIR)/flow/timing_eco_parasitics.tcl
 
 # Detailed routing of the ECO runs on four threads, as in the trials.
 timing_eco_cores := 4
@@ -28,8 +29,10 @@ define timing_eco
 	    cp 5_2_route.odb 5_2_route_pre_timing.odb; \
 	  fi && \
 	  rm -f $$stamp && \
+	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_parasitics) RUN_LOG_NAME_STEM=5_2_timing_eco_parasitics && \
+	  grep -q '^timing_eco_parasitics: wrote' $(CURDIR)/$(1)/logs/5_2_timing_eco_parasitics.log && \
 	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_script) RUN_LOG_NAME_STEM=5_2_timing_eco && \
 	  grep -q '^timing_eco: wrote 5_2_route.odb' $(CURDIR)/$(1)/logs/5_2_timing_eco.log && \
-	  sha256sum $(timing_eco_script) $(3) 5_2_route_pre_timing.odb 5_2_route.odb > $$stamp; \
+	  sha256sum $(timing_eco_script) $(timing_eco_parasitics) $(3) 5_2_route_pre_timing.odb 5_2_route.odb > $$stamp; \
 	fi
 endef
