@@ -150,5 +150,5 @@ checks find no differing macro input; top run 8's routed layout still has the ea
 | `signoff/`, `designs/` | sign-off configurations, locked limits, the open items (`signoff/pending`) and design descriptions |
 | `scripts/` | the project's own checks |
 | `tests/` | the model's self-test, the reset-check bench and the bad inputs of every own check (`tests/cases/`) |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, design review and integration notes |
 | `runs/` | the run table, run records, layout pictures, report excerpts and `signoff.csv` |
