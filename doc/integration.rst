@@ -15,7 +15,7 @@ Outline and placement
 ---------------------
 
 The die of ``tical_top`` is 763.344 by 230.04 um, read from top run 8's routed database. The core is inset 1.08 um
-on every side. The partitions sit in R0 in a row along the south edge, and the SRAMs with the lane controllers
+on every side. The partitions sit in a row along the south edge, and the SRAMs with the lane controllers
 form a strip along the north edge. Every partition and SRAM is placed in R0, so one abstract serves all eight
 copies.
 
