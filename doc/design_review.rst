@@ -96,8 +96,9 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - The top's IR analysis loads each ``tical_lane`` at its M6 pins with the partition power measured in the
        sustained workload, and the top grid is sized for it. The 1.0 % and 2.0 % split stands.
      - the top's ``ir`` check. Top run 8's whole sign-off run loaded each ``tical_lane`` with 0.0 W, since only
-       the SRAMs had a power entry. Each partition is now loaded with lane run 16's 37.3 mW, and the top's drop
-       on top run 8 is 0.996 % (6.97 mV, ``--only ir``)
+       the SRAMs had a power entry. Each partition is now loaded with lane run 16's 37.3 mW. On top run 8
+       (``--only ir``) VDD drops 0.88 % with the load (0.85 % without), and VSS stays at 0.996 % (6.97 mV at a
+       clock buffer of the top registers)
    * - C3
      - The ring had no defined outcome for an access to a busy node or to a domain in reset.
      - medium
@@ -133,5 +134,5 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - top run 9 at the tree: leads of 36.8 to 84.6 ps at SS, ``u_lane_ctl_5``'s below 40 ps, with hold met at
        FF by repair. The read-data hold rests on the typical-only SRAM view and is an estimate.
 
-The 595 ps cal_clk insertion across the die was not checked, for want of wire parasitics in the views read. The
-first clock-tree run at the top covers it.
+The 595 ps cal_clk insertion across the die was first measured at the clock-tree run of the top and then through
+the hierarchy on top run 8 (389.1 to 579.4 ps) and top run 9 (475.1 to 571.6 ps at the tree).

@@ -638,8 +638,8 @@ Each domain root is the output of its ``tical_clock_mux``, and each root gets a 
 builds its trees from SLVT BUFx12, BUFx8 and BUFx4 cells with the clock wires estimated on M5. Its rx_hclk tree has
 a fortieth of the rx_clk tree's sinks and would reach them about 70 ps earlier at SS, so BUFx4 delay stages at the
 rx_hclk root bring its mean insertion within 15 ps of rx_clk's. The partition's own lane-clock insertion at SS is
-then about 265 ps at every sink, with rx_clk and rx_hclk sinks within 62 ps of each other (lane run 15 of the run
-records), and it is counted into the partition's Liberty arcs.
+then 194.9 to 234.4 ps at the rx_clk sinks of the routed partition, with rx_clk and rx_hclk sinks within 39.6 ps of
+each other (lane run 16 of the run records), and it is counted into the partition's Liberty arcs.
 
 The top's cal_clk tree starts with a buffered trunk from the mux at the strip's west end to the middle of the
 strip and an H-tree from there to one tap in each lane's column, one for the top registers and one for the

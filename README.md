@@ -55,8 +55,8 @@ uncertainty.
 | top detailed routing | no violation | 0 | top run 8 |
 | DRC | no class of error beyond a stock block's | lane 13,161 markers in 36 of 162 windows, top 55,257 in 370 of 1,848, unmet; the threshold recovery stage had dropped the router's patch shapes, and with it fixed four 10 um windows of lane run 16 read 0 V1.M2.EN.2 and 0 M3.S.6 (from 1,402 and 165) | both sign-off runs; `runs/drc_v1.rst` |
 | LVS | clean | lane 3 shorts and 6 missing shapes, top clean | both sign-off runs |
-| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.996 % with each partition loaded with its 37.3 mW (1.00 % in the whole run, which loaded them with nothing) | lane run 16; top run 8 with `--only ir` |
-| power | 3 mW an SRAM | lane 37.3 mW; top 54.1 mW with the SRAMs at 3 mW and the lanes by their Liberty (estimate, typical-only SRAM model) | both sign-off runs (`power`) |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.996 % on VSS at a clock buffer of the top registers, the same with or without the partitions' load; VDD 0.85 % unloaded (whole run) and 0.88 % with each partition loaded with its 37.3 mW | lane run 16; top run 8 with `--only ir` |
+| power | 3 mW an SRAM | lane 37.3 mW; top 54.1 mW for its own cells and the SRAMs at 3 mW each, with the partitions drawing nothing in that run (estimate, typical-only SRAM model) | both sign-off runs (`power`) |
 | lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py` on lane run 16 |
 | top hold-repair account | at most 8 % of cell area | 1,224 buffers inserted, 1.56 %; needed at SS / TT / FF 0.13 / 0.26 / 0.44 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py` on top run 8 |
 | partition outline | 1:2 | 86.4 x 172.8 um | lane run 10 |
