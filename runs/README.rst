@@ -132,6 +132,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 8,737 (sign-off)
      - 0
      - 28 after 40 router iterations; 13,161 DRC markers in 36 of 162 windows
+   * - lane trial A
+     - global routing, stopped (one fence a sub-ADC from input word to correlator)
+     - 86.4 x 172.8
+     - +0.16 after the tree
+     - 
+     - 
+     - 
+     - not cleared after 30 extra iterations
+     - not run
+   * - lane trial B
+     - detailed placement failed (FIR and correlator fences a sub-ADC, DPL-0017)
+     - 86.4 x 172.8
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - not run
    * - top 1
      - placement
      - 600.9 x 189.3
