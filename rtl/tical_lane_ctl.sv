@@ -468,6 +468,10 @@ module tical_lane_ctl
   end
 
   // The synchronized reset and the counter start at unknown levels, so the check waits for the pin as well.
-  assert property (@(posedge clk) disable iff (!rst_n_pin || !rst_n) sum_wait < 5'(SUM_WAIT_LIMIT));
+  always_ff @(posedge clk) begin
+    if (rst_n_pin && rst_n) begin
+      assert (sum_wait < 5'(SUM_WAIT_LIMIT));
+    end
+  end
 
 endmodule
