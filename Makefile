@@ -8,6 +8,7 @@ include mk/top.mk
 include mk/verify.mk
 include mk/scan.mk
 include mk/measure.mk
+include mk/handoff.mk
 
 .PHONY: help test ci-sim ci-lane ci-top ci-checks test-model test-bench lane-early top-early signoff-lock signoff
 

@@ -14,7 +14,9 @@ read_sdc $sdc_dir/tical_lane_func.sdc
 
 set stage [string index [file tail $::env(VIEW_ODB)] 0]
 set spef [file rootname $::env(VIEW_ODB)].spef
-if {[file exists $spef]} {
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement

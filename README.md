@@ -114,6 +114,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make scan-shift-lane`, `scan-shift-top` | the scan shift simulation of every chain (`scripts/scan_shift.py`) |
 | `make reset-xcheck` | the four-state Icarus reset check of both levels (`scripts/reset_xcheck.py`) |
 | `make measure-lane`, `measure-top`, `flat-timing` | utilization and channels, SLVT share, clock insertion and skew, hold-repair account, and flat timing over both levels |
+| `make handoff` | the delivery of both levels from their final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (partition), netlists, SPEF by corner and SDC for `func` and `shift`; `make handoff-check-gds` streams the top's GDS into KLayout and finds each partition instance at its place |
 
 `make test` runs, with the lane's placement beside the simulations:
 
