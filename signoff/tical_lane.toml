@@ -11,6 +11,16 @@ synth = "build/tical_lane/results/1_2_yosys.v"
 odb = "build/tical_lane/results/6_final.odb"
 gds = "build/tical_lane/results/6_final.gds"
 
+# The committed abstract and Liberty models, which the top is built and timed on, are copies of the
+# ones that make handoff writes from the final database.
+[[rebuilt]]
+committed = "views/tical_lane/tical_lane.lef"
+built = "build/handoff/tical_lane/tical_lane.lef"
+
+[[rebuilt]]
+committed = "views/tical_lane/tical_lane_*.lib"
+built = "build/handoff/tical_lane/tical_lane_*.lib"
+
 # modes
 [[mode]]
 name = "func"
