@@ -141,6 +141,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 
      - not cleared after 30 extra iterations
      - not run
+   * - lane trial C
+     - global routing, stopped (FIR fences from 11 % of the height, capture band spread)
+     - 86.4 x 172.8
+     - +56.9 after the tree
+     - 
+     - 
+     - 
+     - not cleared after 29 extra iterations
+     - not run
    * - lane trial B
      - detailed placement failed (FIR and correlator fences a sub-ADC, DPL-0017)
      - 86.4 x 172.8

@@ -45,10 +45,12 @@ and the slope history sits in the channels and across the columns' north edge, w
 Trials
 ------
 
-Both trials start from lane run 16's synthesis and change only ``flow/tical_lane/floorplan.tcl``. The slope
+The three trials start from lane run 16's synthesis and change only ``flow/tical_lane/floorplan.tcl``. The slope
 history flops are given to a sub-ADC by tracing each shift chain back through D to the FIR that feeds its head,
-since synthesis renames the entry array. Both trials ran on 4 and 3 threads beside other work. Neither reached
-detailed routing, and neither is in the committed flow.
+since synthesis renames the entry array. They ran on 4, 3 and 6 threads beside other work, while lane run 15's placement and global route, which lane
+run 16 took over, ran on 8. Placement and global routing repeat exactly only at one thread count, so no control
+run of the committed fences at the trials' thread counts stands beside them, and the comparison of extra
+iterations is not exact. None reached detailed routing, and none is in the committed flow.
 
 Trial A put each sub-ADC's input word, FIR, coefficients, slope history slice and correlator (47,711 cells) into
 one fence from 8 % to 90 % of the core's height, with channels of six sites. At the clock tree the coefficient
@@ -60,6 +62,11 @@ then did not clear its overflow in 30 extra iterations, and began to drop the cl
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_rx_clock
 
 The run was stopped there. Lane run 16's global route cleared its overflow after 13 extra iterations.
+
+Trial C kept lane run 16's fences and spread the capture band instead: the FIR fences start at 11 % of the
+core's height instead of 8 %, which leaves the coefficient bank and the input word 18.8 um instead of 13.6 um, and
+end at 66 % instead of 64 %. Setup after the tree was +56.9 ps, but global routing was still clearing overflow at
+its 29th extra iteration when the run was stopped.
 
 Trial B split each column in two fences, the FIR side from 8 % to 56 % and the correlator with its slope history
 slice from 56 % to 90 %. Detailed placement failed with ``DPL-0017 cannot place instance
@@ -84,6 +91,10 @@ corr[9].u_corr/offset_sum[17]``, since the upper fences were about 72 % full bef
      - FIR fence 8 % to 56 %, correlator fence 56 % to 90 %
      - not reached
      - not reached (DPL-0017)
+   * - trial C
+     - lane run 16's fences from 11 % to 66 %
+     - +56.9
+     - overflow not cleared after 29 extra iterations, stopped
 
 Finding
 -------
