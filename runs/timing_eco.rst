@@ -153,6 +153,40 @@ after routing was never reached.
      - 28 violations
      - not finished
 
+Extraction in a session of its own
+----------------------------------
+
+Both trials above extracted the routed wires in the session that then routed again. Extraction re-encodes the
+routed wires and drops the router's patch shapes (the same cause as the lane's V1 enclosure markers), and the
+router then read violations all over the level. The stage now extracts in ``flow/timing_eco_parasitics.tcl``,
+which writes only ``5_2_timing_eco_before.spef``, and ``flow/timing_eco.tcl`` reads that file at each corner and
+refuses one older than the routed database. The closing extraction follows the database's last write.
+
+With that change the stage ran again on a copy of top run 8's ``5_2_route.odb`` (``make top-timing-eco
+TIMING_ECO=1``, 4 threads, beside other runs)::
+
+    timing_eco: before slow setup worst 11.673773 ps, 0 failing endpoints, total 0.0 ps, u_lane_1/corr_data[29] -> corr_data_1[29]
+    timing_eco: before fast hold worst 3.938738 ps, 0 failing endpoints, total 0.0 ps, u_ring_node/out_data[5]$_SDFF_PN0_/QN -> u_lane_0/ring_in_data[5]
+    timing_eco: 21 cells added, 1.24 um2 of them hold buffers named hold*
+    timing_eco: 42 nets to route again
+    [INFO DRT-0199]   Number of violations = 172.
+
+.. list-table:: First detailed-routing iteration of the top's ECO
+   :header-rows: 1
+
+   * - Extraction
+     - Violations
+     - Time
+   * - in the routing session
+     - 224,972 in the first batch, stopped
+     - 
+   * - in a session of its own
+     - 172 after the whole iteration
+     - 29.8 min on 4 threads
+
+The later iterations had not ended when this record was written, so the router's final count, the timing after
+the closing extraction and a sign-off run of the repaired top were not measured. The stage stays off by default.
+
 Not run
 -------
 
