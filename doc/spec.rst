@@ -793,13 +793,13 @@ applies to a copy, and a sign-off configuration of its own with the same limits 
 
    * - Change
      - Reason
-   * - none yet
-     -
-
-One change to ``rtl/`` follows the freeze and changes no logic. The lane controller's ``sum_wait`` assertion is
-disabled while the ``cal_rst_n`` pin, which the controller now receives as ``rst_n_pin``, or its synchronized reset
-is asserted. From a random start state the synchronized reset and the counter both begin at unknown levels, and
-the lane's gate-level simulation failed the assertion at the first cal_clk edge.
+   * - The lane controller receives the ``cal_rst_n`` pin as ``rst_n_pin``, and its ``sum_wait`` assertion is
+       checked only while both that pin and the synchronized reset are released. No logic changes.
+     - From a random start state the synchronized reset and the counter both begin at unknown levels, and the
+       lane's gate-level simulation failed the assertion at the first cal_clk edge. The check is an immediate
+       assertion, since Icarus, which the reset check uses, does not compile the concurrent form.
+   * - The comment on the top's chain order in ``rtl/tical_top.sv``. No logic changes.
+     - The chains pass lanes 0 to 7 ahead of the top's own segment, as the RTL connects them.
 
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).
