@@ -203,8 +203,3 @@ from = ["u_sum_fifo.storage"]
 to = ["sum_data"]
 reason = "the sum FIFO shows its head entry, written on rx_clk, at the sum_data pins, selected by the cal_clk read pointer; the lane controller loads it only while sum_valid, which follows from the write pointer synchronized through u_sum_fifo.u_wr_gray_at_rd; the load lies outside the partition, where the top's crossing check lists it"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_*_lockup_end"]
-to = ["scan_out"]
-reason = "chain ends: with scan_en low every scan flop takes D, and scan_out is timed against scan_clk in shift"
