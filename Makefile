@@ -71,41 +71,7 @@ test:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-sim ci-top
 
 # Every level from RTL to GDS, the sign-off command on each level with its figures recorded in
-# runs/signoff.csv, the project's own checks and the delivery. Every step runs, and the target fails at
-# the end if any of them failed.
-#
-# The lane and the top's flow up to detailed routing run side by side: the top is placed, clocked and
-# routed on the committed partition views (views/tical_lane), which are copies of the views that make
-# handoff writes from the lane's final database, and the lane's sign-off holds those copies to the ones
-# rebuilt in this run (its rebuilt check). The top's final stage merges the lane's GDS, so it waits
-# for the lane. Each stage logs its start and end in build/signoff_stages.log.
-SIGNOFF_TOP_VIEWS ?= views/tical_lane
-stage_log = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff_stages.log
-
+# runs/signoff.csv, the project's own checks and the delivery (scripts/make_signoff.sh, which says how
+# the steps run side by side). It takes hours.
 signoff:
-	@mkdir -p build; rm -f build/signoff_stages.log; failed=""; \
-	$(call stage_log,commit $$(git rev-parse HEAD 2>/dev/null)); \
-	( $(call stage_log,lane-final start); \
-	  $(MAKE) --no-print-directory lane-final && $(call stage_log,lane-final end) && \
-	  $(MAKE) --no-print-directory lane-views && $(call stage_log,lane-views end) && \
-	  $(MAKE) --no-print-directory handoff-lane && $(call stage_log,handoff-lane end) ) & lane=$$!; \
-	$(call stage_log,top-route start); \
-	$(MAKE) --no-print-directory top-route LANE_VIEWS=$(SIGNOFF_TOP_VIEWS) && $(call stage_log,top-route end) \
-	  || failed="$$failed top-route"; \
-	wait $$lane || failed="$$failed lane"; \
-	( $(call stage_log,signoff tical_lane start); \
-	  signoff run signoff/tical_lane.toml --record -j 8; rc=$$?; \
-	  $(call stage_log,signoff tical_lane end rc $$rc); exit $$rc ) & lane_signoff=$$!; \
-	if [ -z "$$failed" ]; then \
-	  $(MAKE) --no-print-directory top-final LANE_VIEWS=$(SIGNOFF_TOP_VIEWS) && $(call stage_log,top-final end) \
-	    || failed="$$failed top-final"; \
-	fi; \
-	$(call stage_log,signoff tical_top start); \
-	signoff run signoff/tical_top.toml --record -j 8 || failed="$$failed tical_top"; \
-	$(call stage_log,signoff tical_top end); \
-	wait $$lane_signoff || failed="$$failed tical_lane"; \
-	for target in scan-shift-lane scan-shift-top reset-xcheck measure-lane measure-top flat-timing handoff handoff-check-gds; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	  $(call stage_log,$$target end); \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	MAKE="$(MAKE)" bash scripts/make_signoff.sh
