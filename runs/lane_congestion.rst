@@ -96,6 +96,47 @@ corr[9].u_corr/offset_sum[17]``, since the upper fences were about 72 % full bef
      - +56.9
      - overflow not cleared after 29 extra iterations, stopped
 
+Trial D: fewer supply via stacks on M3
+--------------------------------------
+
+Most of lane run 16's last router violations are M3 wires against the supply's via stacks under the M5 stripes
+(``Metal Spacing`` and corner spacing to VDD and VSS at x = 58.025 um, y = 13 to 15 um, in sign-off's routing
+report). Every M5 stripe joins the M2 rails of every row through a V2-V3-V4 stack, which takes M3 and M4 tracks
+at each stripe. Trial D keeps the fences and settings of lane run 16 and halves the M5 stripes (pitch 10.8 um
+instead of 5.4 um in ``flow/tical_lane/pdn.tcl``), so that half of those stacks go. The M6 straps and the
+partition's pins stay as they are. Placement, the clock tree and global routing ran on lane run 16's thread
+counts (8), from lane run 16's synthesis:
+
+.. list-table:: Trial D against lane run 16 at global route
+   :header-rows: 1
+
+   * - Figure
+     - lane run 16
+     - trial D
+   * - M3 resource / demand (usage)
+     - 605,983 / 415,573 (68.58 %)
+     - 620,987 / 416,356 (67.05 %)
+   * - M5 resource / demand (usage)
+     - 429,309 / 219,621 (51.16 %)
+     - 440,105 / 218,244 (49.59 %)
+   * - extra iterations to clear overflow
+     - 13
+     - 10
+   * - wire length, vias
+     - 653,264 um, 628,545
+     - 647,742 um, 623,729
+   * - global route time
+     - 7.7 min
+     - 8.1 min (beside other runs)
+
+Global routing is only slightly easier: the stacks are a small share of the M3 resource that global routing
+counts, while the detailed router meets them as fixed shapes in the crowded bands. Detailed routing is the test.
+On lane run 16's 12 threads, beside the closing run's sign-off, its first iteration ended at 32,774 violations
+against lane run 16's 35,859 (8.6 % fewer) after 9.3 min (8.1 min in lane run 16), and the out-of-memory killer then ended the trial's router,
+which had been set to go first (21.8 GB), during the closing run's sign-off. Whether the two hot spots clear was
+therefore not seen. The partition's IR drop with half the stripes was not measured; lane run 16 read 0.49 % against
+the 1.0 % share. Trial D is not in the committed flow.
+
 Finding
 -------
 

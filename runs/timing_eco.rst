@@ -187,6 +187,48 @@ TIMING_ECO=1``, 4 threads, beside other runs)::
 The later iterations had not ended when this record was written, so the router's final count, the timing after
 the closing extraction and a sign-off run of the repaired top were not measured. The stage stays off by default.
 
+Lane, with extraction in its own session
+----------------------------------------
+
+The stage ran on lane run 16's router output after the threshold recovery with its parasitics in a session of its
+own (``make lane-vt-recover``, then ``make lane-timing-eco TIMING_ECO=1``, 4 threads, beside the closing run). The
+recovery repeated lane run 16's figures exactly (4,000 cells to LVT, 23.37 % SLVT, setup -20.0 ps), so this
+database is the one that the closing run's lane reached before its final stage. The stage's own lines::
+
+    timing_eco: before slow setup worst -20.032532 ps, 5 failing endpoints, total -67.9 ps, u_regs/view_index[0]$_SDFFE_PN0P_/QN -> u_coef_bank/view_offset[1]$_DFFE_PP_/D
+    timing_eco: before fast hold worst -7.474618 ps, 4 failing endpoints, total -28.9 ps, u_coef_bank/offset_shadow[29][4]$_DFFE_PP_/QN -> u_coef_bank/skew_active[1][66]$_DFFE_PP_/SI
+    timing_eco: before slow slew 134 pins over the limit
+    timing_eco: before fast slew 40 pins over the limit
+    timing_eco: 112 cells added, 4.16 um2 of them hold buffers named hold*
+    timing_eco: 252 nets to route again
+
+The router read 3,090 violations after its first iteration (12.4 min) and 104 after the fourteenth, then rose
+each time its schedule widened the repair boxes, the same way that the lane's own routing rose from 171 to 782 at
+its seventeenth iteration, but without coming down again:
+
+.. list-table:: Violations after each detailed-routing iteration of the lane's ECO (iterations 0 to 39)
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+   * - 0 to 7
+     - 3,090, 334, 229, 159, 126, 122, 113, 111
+   * - 8 to 16
+     - 111, 111, 111, 109, 107, 106, 104, 104, 104
+   * - 17 to 24
+     - 413, 406, 399, 398, 398, 398, 189, 187
+   * - 25 to 32
+     - 1,027, 989, 989, 989, 989, 801, 797, 797
+   * - 33 to 39
+     - 2,858, 2,807, 2,804, 2,804, 2,173, 2,168, 2,168
+
+The run was stopped in its fortieth iteration at 2,168 violations, against the 28 of the database it started
+from, 2 h 11 min after the stage started. The worst slew pins (``u_coef_bank/place3411/A``) and the setup
+endpoints (``u_coef_bank/view_offset``) lie in the coefficient bank, whose band at y = 12 to 17 um is one of the two
+spots where lane run 16's router already ended with violations; where the 112 added cells were placed was not
+read. The stage did not close the lane's timing on a routed database in this trial; it stays off by default, and
+the lane's setup, hold and slew misses stand in ``signoff/pending``.
+
 Not run
 -------
 
