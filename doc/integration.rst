@@ -7,8 +7,13 @@ a chip team needs to place it: the outline and pins, the layers and supplies, th
 resets, scan and the register ring. The function, derivations and port behaviour are in the Hawkmoth-TICAL
 specification and the Hawkmoth-TICAL interface specification.
 
-The block is not signed off. The last whole sign-off runs are lane run 16 and top run 8, and both ended in SIGNOFF
-FAIL. Every figure below names the run that made it. Figures that rest on the typical-only SRAM model or on the
+The block is not signed off. The last whole sign-off runs are the closing ``make signoff`` of release 1.0 (lane
+run 17 and top run 11, commit e453f90), and both ended in SIGNOFF FAIL; their verdicts, open rows and figures are
+in the README and in the release record in ``runs/``. The lane of that run repeats lane run 16 up to its threshold
+recovery, so the partition figures of lane run 16 below still hold for it, except that its DRC is clean. The top
+of that run differs from top run 8 in its chain order and its cal_clk tree: its setup reads -17.5 ps, hold -0.5 ps
+at FF, cal_clk skew 111.2 ps over both levels, IR drop 0.87 % on VSS, and it has 4 pins over the slew limit. The
+sections below were not yet brought to top run 11's figures, and every figure names the run that made it. Figures that rest on the typical-only SRAM model or on the
 partition's abstract views are marked as estimates. What was not checked is listed at the end.
 
 Outline and placement

@@ -777,6 +777,78 @@ Asynchronous inputs (resets and ``cdr_lock``) are bounded by one period of the f
 first clock-tree run reports the insertion at the S5 flops, and flat timing over both levels reports the
 ``corr_data`` paths at SS.
 
+Hold repair
+-----------
+
+Hold is met at SS, TT and FF with 8 ps of uncertainty and 5 % derate in both modes. Each level's flow repairs
+hold once after its clock tree, with the slow and fast corners loaded together, ``scan_en`` and ``test_mode`` free
+and a margin of 10 ps, and again after global routing. The repair's buffers are named ``hold<n>``. The
+specification's limit is at most 8 % of each level's cell area for hold-repair buffers.
+
+The account by corner and path class comes from ``scripts/hold_account.py`` on each level's routed database with
+its extracted parasitics, timed in func and in shift as sign-off times them, one corner at a time. At each corner
+the worst hold path through every hold buffer is found with the delay of every hold buffer on it. Where the
+path's slack less those delays would be negative, the buffers are counted from the largest delay down until they
+cover the shortfall, and each counted buffer goes to the class of that path at that corner; a buffer whose path
+meets hold in both modes without it is not counted at that corner. The classes are: lane-clock crossings (rx_clk
+to rx_hclk of one lane, or the reverse), SRAM pins (ending on an SRAM pin), scan (ending on a scan flop's SI, a
+lockup latch's D, a partition's ``scan_in`` or a ``scan_out`` port) and other. Loads are not re-timed with the
+buffers removed, so the figures by corner are estimates, and those at SRAM pins rest on the typical-only SRAM
+model as well.
+
+.. list-table:: Hold-repair account of the closing run (lane run 17, top run 11): area needed by path class, share of the level's cell area, and the class's worst hold slack with and without the hold buffers
+   :header-rows: 1
+   :widths: 12 22 22 22 22 10
+
+   * - Level, corner
+     - Lane-clock crossings
+     - SRAM pins
+     - Scan
+     - Other
+     - Total
+   * - lane SS
+     - 12.68 um2, 0.14 %, +109.1 / -29.4 ps
+     - none
+     - 0.87 um2, 0.01 %, +20.6 / -61.0 ps
+     - 0, +21.2 / +21.2 ps
+     - 0.15 %
+   * - lane TT
+     - 20.41 um2, 0.23 %, +63.9 / -29.4 ps
+     - none
+     - 1.31 um2, 0.01 %, +4.3 / -49.3 ps
+     - 0, +20.1 / +10.2 ps
+     - 0.25 %
+   * - lane FF
+     - 29.01 um2, 0.33 %, +33.7 / -34.1 ps
+     - none
+     - 4.52 um2, 0.05 %, -7.5 / -43.5 ps
+     - 0, +9.4 / +4.2 ps
+     - 0.38 %
+   * - top SS
+     - none
+     - 0, +70.3 / +70.3 ps
+     - 0.87 um2, 0.02 %, +31.8 / -12.8 ps
+     - 6.42 um2, 0.11 %, +44.0 / -302.2 ps
+     - 0.13 %
+   * - top TT
+     - none
+     - 0, +35.1 / +35.1 ps
+     - 1.17 um2, 0.02 %, +15.5 / -18.4 ps
+     - 9.40 um2, 0.16 %, +25.0 / -277.6 ps
+     - 0.18 %
+   * - top FF
+     - none
+     - 0, +14.6 / +14.6 ps
+     - 1.82 um2, 0.03 %, -0.5 / -22.8 ps
+     - 13.12 um2, 0.23 %, +13.1 / -265.7 ps
+     - 0.26 %
+
+The flows inserted more buffers than any one corner needs: the lane 1,328 (96.8 um2, 1.10 % of 8,801.6 um2) and
+the top 829 (60.4 um2, 1.05 % of 5,731.9 um2, its own cells without partitions, SRAMs, fill and decap), since
+they repair with ``scan_en`` free and the merged timing puts buffers on paths that no mode captures. Both levels
+stay far inside the 8 % limit at every corner. The lane's scan hop at FF (-7.5 ps) and the top's (-0.5 ps) are the
+hold misses that sign-off reports.
+
 RTL freeze
 ----------
 

@@ -4,12 +4,13 @@ Run table
 Placement figures (lane runs 1 to 10, top runs 1 to 4) use ideal clocks. Setup is timed at SS (0.63 V, 100 C)
 with 5 % derate and 3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en``
 free). From lane run 11 and top run 5 on, clocks are propagated through the built trees, and the figures are the
-flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane run 16 and
-top run 8 were run whole through ``signoff run --record``, and their figures marked 'sign-off' are that command's,
+flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16 and 17
+and top runs 8 and 11 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
+``make signoff`` of ``release_1.0.rst``, and their figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
-``drc_v1.rst``, ``lane_congestion.rst`` and ``timing_eco.rst``.
+``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst`` and ``release_1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 
      - not run
      - not run
+   * - lane trial D
+     - detailed routing, first iteration (half the M5 stripes; stopped by the memory limit)
+     - 86.4 x 172.8
+     - 
+     - 
+     - 
+     - 
+     - 0 after 10 extra iterations (13 in lane run 16)
+     - 32,774 after the router's first iteration (35,859 in lane run 16)
+   * - lane 17
+     - GDS, the closing ``make signoff`` on e453f90 (SIGNOFF FAIL: only the stale drc row fails; routing, lvs, slack, electrical open)
+     - 86.4 x 172.8
+     - -20.0 / -67.9 (5 endpoints, sign-off)
+     - 
+     - -7.5 (2 endpoints, sign-off)
+     - 8,737 (sign-off)
+     - 0
+     - 28 after 40 router iterations; 0 DRC markers in 36 of 162 windows
    * - top 1
      - placement
      - 600.9 x 189.3

@@ -10,84 +10,87 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 ![the top routed, with its eight lane partitions and eight SRAMs](runs/tical_top_route.png)
 
-The lane partition is shown placed in `runs/tical_lane_place.png`.
+The lane partition is shown routed in `runs/tical_lane_route.png`.
 
-The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`, recorded in
-`runs/signoff.csv`: the lane partition in lane run 16 and the top, on that lane's GDS and views, in top run 8. Both
-runs end in SIGNOFF FAIL. No whole run has been made since, so the verdicts below are still those of lane run 16
-and top run 8.
+The design is **not signed off**. Release 1.0 (`runs/release_1.0.rst`) rests on one `make signoff` from a clean
+clone of commit e453f90 with an empty `build/` (the closing run: lane run 17 and top run 11), which took both levels
+from RTL to GDS, ran `signoff run --record` on each, the project's own checks and `make handoff`. Both levels end in
+SIGNOFF FAIL:
 
-Several of their failures have been traced and fixed in the sources since, each checked by a partial run named in
-the table: the gate-level simulation failures were bench faults (both levels now pass `gatesim` on the run 16 and
-run 8 netlists), the lane's mutant bars are met, the scan ports and their exceptions are constrained by mode (`sdc`
-and `exceptions` pass on both routed databases), the top's chains pass the lanes first (so `equiv` and `rtl` find no
-rewired macro input), the cause of most DRC markers at both levels was found in the threshold recovery stage, and
-the cal_clk tree was rebalanced at the top. Still open are the lane's timing, slew, router violations, LVS and DRC,
-the top's small setup and hold misses, and the cal_clk skew on a routed top. Every open item stands in
-`signoff/pending` with its figure. The RTL changes after its freeze are listed in the specification's section RTL
-freeze.
+- `tical_lane`: 23 checks pass; routing, lvs, slack and electrical are open with their rows in `signoff/pending`;
+  drc fails only because its pending row no longer matches anything (the deck found no marker outside the stock
+  classes), and the row is removed since.
+- `tical_top`: 25 checks pass; slack and levels are open; electrical fails on 4 pins over the slew limit, a miss that is new in this run and now stands in `signoff/pending`; drc fails only because its pending row no longer matches anything, and the row is removed since.
+
+Open at the lane are 28 router violations in two crowded spots with the 3 shorts that LVS finds there, setup
+-20.0 ps on 5 endpoints, hold -7.5 ps on a scan hop at FF and 134 pins over the slew limit. Open at the top are
+setup -17.5 ps on 7 broadcast paths into the SRAM write data, hold -0.5 ps on a scan hop at FF, 4 pins over the
+slew limit, the levels check (the lane has not passed a whole run) and the cal_clk skew of 111.2 ps over both levels (limit 100 ps). Each open item stands in
+`signoff/pending` with its figure and its attempts. The RTL changes after its freeze are listed in the
+specification's section RTL freeze.
 
 ## Targets and measured results
 
-Every figure names the run that made it. Run records are in `runs/`, and `runs/signoff.csv` holds the figures of
-the recorded sign-off runs. Setup is timed at SS (0.63 V, 100 C) and hold at FF with 5 % derate and 3 % setup
-uncertainty.
+Every figure comes from the closing run on commit e453f90 unless the run column names another. Run records are in
+`runs/`, and `runs/signoff.csv` holds the figures that the closing run recorded. Setup is timed at SS (0.63 V,
+100 C) and hold at SS, TT and FF, with 5 % derate, 3 % setup uncertainty and 8 ps hold uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass; mutants, gatesim, routing, drc, lvs, slack, electrical, sdc, exceptions fail | lane run 16 (`runs/lane_route.rst`) |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, equiv, rtl, drc, slack, sdc, levels fail | top run 8 (`runs/top_route.rst`) |
-| throughput | 256 GS/s | 256.0 GS/s | bench workload, both sign-off runs |
-| ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both sign-off runs |
-| coverage | 90 % of lines and branches | top 98.8 / 98.2 %, lane 97.7 / 95.7 % | both sign-off runs |
-| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 16 of 20 (80 %) in top run 8; lane 30 of 30 (100 %), control 17 of 20 (85 %) with the lane_registers and bank_limits runs (`runs/bench.rst`) | top run 8, lane mutants run |
-| gate-level simulation | every bench run passes on the netlists | both levels pass from seeds 1 to 3 and all ones, on lane run 16's and top run 8's synthesized and final netlists, after three bench faults and the sum_wait assertion's reset were fixed | `signoff run --only gatesim` (`runs/gatesim.rst`) |
-| lane setup, SS | met | -20.0 ps on 5 of 15,325 endpoints, unmet | lane run 16, sign-off |
-| lane hold, SS / TT / FF | met | +20.7 / +4.3 / -7.5 ps (2 endpoints), unmet at FF | lane run 16, sign-off |
-| top setup, SS | met | -4.6 ps on 1 of 10,805 endpoints, unmet | top run 8, sign-off |
-| top hold, SS / TT / FF | met | +32.0 / +12.8 / -1.8 ps (1 endpoint), unmet at FF | top run 8, sign-off |
-| lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 194.9 to 234.4 ps, S5 flops 203.3 to 216.4 ps | `scripts/clock_insertion.py` on lane run 16 |
-| rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps | lane run 16 |
-| corr_data at the top, SS (R5) | met | +13.3 ps worst over the eight lanes, S5 clock pins at 288 to 291 ps | `scripts/flat_timing.py`, top run 8 with lane run 16 |
-| cal_clk over both levels | within 595 ps, 100 ps skew | 389.1 to 579.4 ps, 190.3 ps skew over 3,919 sinks, skew unmet (top run 8, routed); 475.1 to 571.6 ps, 96.5 ps skew at SS (66.7 TT, 56.2 FF) at the tree of top run 9, on placement parasitics, not yet routed | `scripts/clock_insertion.py`, top runs 8 and 9 with lane run 16 (`runs/cal_clk_skew.rst`) |
-| flat timing over both levels | met | rx_clk setup -20.0 ps and cal_clk -4.5 ps at SS, shift hold -7.5 ps at FF on 17 SI pins, each as in the levels' own runs; the earlier -272.3 ps and -4.7 ns came from the script's mode handling, now fixed | `scripts/flat_timing.py`, top run 8 with lane run 16 (`runs/flat_timing.rst`) |
-| lane detailed routing | no violation | 28 router violations after 40 iterations, unmet | lane run 16 |
-| top detailed routing | no violation | 0 | top run 8 |
-| DRC | no class of error beyond a stock block's | lane 13,161 markers in 36 of 162 windows, top 55,257 in 370 of 1,848, unmet; the threshold recovery stage had dropped the router's patch shapes, and with it fixed four 10 um windows of lane run 16 read 0 V1.M2.EN.2 and 0 M3.S.6 (from 1,402 and 165) | both sign-off runs; `runs/drc_v1.rst` |
-| LVS | clean | lane 3 shorts and 6 missing shapes, top clean | both sign-off runs |
-| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.996 % on VSS at a clock buffer of the top registers, the same with or without the partitions' load; VDD 0.85 % unloaded (whole run) and 0.88 % with each partition loaded with its 37.3 mW | lane run 16; top run 8 with `--only ir` |
-| power | 3 mW an SRAM | lane 37.3 mW; top 54.1 mW for its own cells and the SRAMs at 3 mW each, with the partitions drawing nothing in that run (estimate, typical-only SRAM model) | both sign-off runs (`power`) |
-| lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py` on lane run 16 |
-| top hold-repair account | at most 8 % of cell area | 1,224 buffers inserted, 1.56 %; needed at SS / TT / FF 0.13 / 0.26 / 0.44 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py` on top run 8 |
-| partition outline | 1:2 | 86.4 x 172.8 um | lane run 10 |
-| partition utilization | 62 % | 61.23 % | `scripts/utilization.py` on lane run 16 |
-| SLVT share | at most 25 % of cells | lane 23.37 % after threshold recovery; top 19.72 % | `scripts/slvt_share.py` on lane run 16 and top run 8 |
-| scan chains | 8 a level, every chain shifts | lane 8 of 957 or 958 flops pass; top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py` on lane run 16's routed netlist, and on top run 8's with lane run 15's global-route netlist |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs, slack, electrical open; drc fails on its stale pending row only | lane run 17, `signoff run --record` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, levels open; electrical (4 slew pins) fails; drc fails on its stale pending row only | top run 11, `signoff run --record` |
+| release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (24 checks pass; routing, drc, lvs, slack, electrical fail, since the release bars take no pending row; drc on the row that was stale at its start); top not run for lack of time | `signoff run --release` on the closing run's databases |
+| throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
+| ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
+| coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.4 % | both levels |
+| mutants | 85 % caught, 70 % in control logic | lane 100 %, control 85 %; top 29 of 30 (96.7 %), control 16 of 20 (80 %) | both levels |
+| gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 | both levels (`gatesim`) |
+| lane setup, SS | met | -20.0 ps on 5 of 15,333 endpoints, unmet | lane run 17 |
+| lane hold, SS / TT / FF | met | +20.7 / +4.3 / -7.5 ps (2 endpoints), unmet at FF | lane run 17 |
+| top setup, SS | met | -17.5 ps on 7 of 10,813 endpoints (`u_top_regs/deadband_skew` to `u_lane_ctl_3/sram_wdata`), unmet | top run 11 |
+| top hold, SS / TT / FF | met | +31.8 / +15.5 / -0.5 ps (1 endpoint, a scan hop), unmet at FF | top run 11 |
+| slew | 320 ps | lane 134 pins over at SS (worst 382.9 ps); top 4 pins over at SS (worst 405.0 ps at `u_ring_node/u_handshake/place12643/A`), unmet | both levels (`electrical`) |
+| lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 194.9 to 234.4 ps, S5 flops 203.3 to 216.4 ps | `scripts/clock_insertion.py`, lane run 17 |
+| rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps in the lane, 39.5 ps in each lane of the top | `scripts/clock_insertion.py`, lane run 17 and flat over top run 11 |
+| cal_clk over both levels | within 595 ps, 100 ps skew | 462.9 to 574.1 ps, 111.2 ps skew over 3,919 sinks at SS, skew unmet (190.3 ps in top run 8) | `scripts/clock_insertion.py` flat over top run 11 with lane run 17 |
+| corr_data at the top, SS (R5) | met | +15.5 ps worst over the eight lanes, S5 clock pins at 280.5 to 291.2 ps | `scripts/flat_timing.py`, top run 11 with lane run 17 |
+| flat timing over both levels | met | SS: rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps, each as in the level's own run; hold +44.0 ps (func) and +20.6 ps (shift) at SS, unmet in setup; TT and FF below | `scripts/flat_timing.py`, top run 11 with lane run 17 |
+| lane detailed routing | no violation | 28 router violations after 40 iterations in 3 h 19 min, unmet | lane run 17 |
+| top detailed routing | no violation | 0 after 52 min | top run 11 |
+| DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | both levels |
+| LVS | clean | lane 3 shorts at the router's violations; top clean | both levels |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.87 % on VSS and 0.85 % on VDD, at an SRAM, with each partition loaded with its 37.3 mW | both levels (`ir`) |
+| power | 3 mW an SRAM | lane 37.3 mW; top 54.0 mW in the workload at TT, 42.4 mW of it in the macros as the power check accounts them (estimate, typical-only SRAM model) | both levels (`power`) |
+| lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py`, lane run 17 |
+| top hold-repair account | at most 8 % of cell area | 829 buffers inserted, 1.05 %; needed at SS / TT / FF 0.13 / 0.18 / 0.26 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py`, top run 11 |
+| partition outline | 1:2, at most 14,930 um2 | 86.4 x 172.8 um, 14,929.9 um2 | lane run 17 |
+| partition utilization | 62 % | 61.23 % | `scripts/utilization.py`, lane run 17 |
+| SLVT share | at most 25 % of cells | lane 23.37 % after threshold recovery; top 20.56 % | `scripts/slvt_share.py`, both levels |
+| scan chains | 8 a level, every chain shifts | lane 8 chains of 957 or 958 flops pass; top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py` on both routed netlists |
 | reset check | no control output unknown after reset | pass at both levels | `scripts/reset_xcheck.py` |
-| channels | at most 10 um | 8.016 um between partitions and at both ends | `scripts/utilization.py` on top run 8 |
-| lane cells | about 64,000 planned, 52,000 ceiling checked at 1.5 times | 63,768 at synthesis; sign-off's size check passes | lane run 16 |
-| top cells | about 37,000 planned, 28,000 ceiling checked at 1.5 times | 37,101 at synthesis, 45,002 placed; sign-off's size check passes | top run 8 |
+| channels | at most 10 um | 8.016 um | `scripts/utilization.py`, top run 11 |
+| lane cells | about 64,000 planned | 63,768 at synthesis, 64,565 placed | lane run 17 |
+| top cells | about 37,000 planned | 37,101 at synthesis, 44,975 placed | top run 11 |
 
 ### Hold-repair account by corner
 
 Hold-buffer area each corner needs, by the class of the path that needs it, as area in um2 and share of the
 level's cell area, with the class's worst hold slack with the buffers and without them. A buffer counts at a corner
-when its worst hold path would fail there without the hold buffers on it (`runs/hold_account.rst`). Lane run 16 and
-top run 8, func and shift. Load changes are not re-timed, so these figures are estimates, and the SRAM-pin figures
-also rest on the typical-only SRAM model.
+when its worst hold path would fail there without the hold buffers on it (`runs/hold_account.rst`, and the
+specification's section Hold repair). Closing run (lane run 17, top run 11), func and shift. Load changes are not
+re-timed, so these figures are estimates, and the SRAM-pin figures also rest on the typical-only SRAM model.
 
 | level, corner | lane-clock crossings | SRAM pins | scan | other | total (limit 8 %) |
 | --- | --- | --- | --- | --- | --- |
 | lane SS | 12.68 um2, 0.14 %, +109.1 / -29.4 ps | none | 0.87 um2, 0.01 %, +20.6 / -61.0 ps | 0, +21.2 / +21.2 ps | 0.15 % |
 | lane TT | 20.41 um2, 0.23 %, +63.9 / -29.4 ps | none | 1.31 um2, 0.01 %, +4.3 / -49.3 ps | 0, +20.1 / +10.2 ps | 0.25 % |
 | lane FF | 29.01 um2, 0.33 %, +33.7 / -34.1 ps | none | 4.52 um2, 0.05 %, -7.5 / -43.5 ps | 0, +9.4 / +4.2 ps | 0.38 % |
-| top SS | none | 0, +123.0 / +31.1 ps | 1.24 um2, 0.02 %, +32.0 / -33.1 ps | 6.05 um2, 0.11 %, +54.4 / -304.9 ps | 0.13 % |
-| top TT | none | 3.43 um2, 0.06 %, +58.1 / -9.9 ps | 2.62 um2, 0.05 %, +12.8 / -43.3 ps | 9.04 um2, 0.16 %, +35.3 / -276.6 ps | 0.26 % |
-| top FF | none | 7.58 um2, 0.13 %, +22.7 / -32.3 ps | 4.88 um2, 0.09 %, -1.8 / -51.7 ps | 12.83 um2, 0.22 %, +3.9 / -263.5 ps | 0.44 % |
+| top SS | none | 0, +70.3 / +70.3 ps | 0.87 um2, 0.02 %, +31.8 / -12.8 ps | 6.42 um2, 0.11 %, +44.0 / -302.2 ps | 0.13 % |
+| top TT | none | 0, +35.1 / +35.1 ps | 1.17 um2, 0.02 %, +15.5 / -18.4 ps | 9.40 um2, 0.16 %, +25.0 / -277.6 ps | 0.18 % |
+| top FF | none | 0, +14.6 / +14.6 ps | 1.82 um2, 0.03 %, -0.5 / -22.8 ps | 13.12 um2, 0.23 %, +13.1 / -265.7 ps | 0.26 % |
 
-The flow inserted more buffers than any one corner needs (lane 1,328 buffers, 1.10 %; top 1,224, 1.56 %), since it
-repaired with scan_en free and its merged timing put many of them on D paths clocked by scan_clk, which no mode
-captures.
+The flows inserted more buffers than any one corner needs (lane 1,328 buffers, 1.10 %; top 829, 1.05 %), since
+they repair with scan_en free and the merged timing puts many of them on paths that no mode captures.
 
 ## RTL freeze
 
