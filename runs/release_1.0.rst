@@ -64,10 +64,10 @@ From ``build/signoff_stages.log`` and the flow's logs, on this machine's 15 core
      - 60.8 min (drc 3,640 s on 10 jobs)
    * - project checks and delivery
      - 23:02:40
-     - CHECKS_TIME
+     - 1 h 22 min 25 s, ending at 00:25:05 (waits for both final databases first)
    * - whole run
      - 19:00:38
-     - WHOLE_TIME
+     - 5 h 24 min 27 s; ``make signoff`` exits 1 with ``make signoff failed: lane top checks``
 
 Lane detailed routing is two thirds of the run. The top waited 2 h 27 min for the lane after its routing ended at 20:26:15.
 
@@ -111,7 +111,32 @@ run 8 read -4.6 ps on one such path), hold -0.5 ps at FF on a scan hop (``u_lane
 Project checks
 ~~~~~~~~~~~~~~
 
-CHECKS_BLOCK
+From ``build/signoff_checks.log`` and ``build/measure/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_shift.py``, lane and top
+     - PASS: lane 8 chains of 957 or 958 flops, top 8 chains of 8,069 to 8,078 flops
+   * - ``scripts/reset_xcheck.py``
+     - PASS at both levels
+   * - ``scripts/utilization.py``
+     - PASS: lane 61.23 % (plan 62 % +- 3); top channels 8.016 um (limit 10 um)
+   * - ``scripts/slvt_share.py``
+     - PASS: lane 23.37 %, top 20.56 % (limit 25 %)
+   * - ``scripts/clock_insertion.py``, lane
+     - PASS: rx_clk and rx_hclk 39.6 ps together, at most 234.5 ps
+   * - ``scripts/clock_insertion.py``, flat over both levels
+     - FAIL: cal_clk skew 111.2 ps over 3,919 sinks (limit 100 ps), insertion 462.9 to 574.1 ps (limit 595 ps);
+       each lane's rx_clk and rx_hclk pass (39.5 ps, at most 236.1 ps)
+   * - ``scripts/hold_account.py``
+     - PASS at SS, TT and FF at both levels (table in the README and the specification's section Hold repair)
+   * - ``scripts/flat_timing.py``
+     - FAIL: rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps at SS; shift hold -7.5 ps on 17 SI pins at FF; func hold +9.4 ps at FF; each miss is the levels' own; corr_data (R5) +15.5 ps worst at SS
+   * - ``make handoff``, ``make handoff-check-gds``
+     - PASS: 23 files in ``build/handoff`` (lane GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC for func and shift; top GDS with the partitions merged, LEF, hierarchical and flat powered netlists, SPEF at three corners, SDC for both modes); KLayout finds the top cell and each of the eight partition instances at its place
 
 Release runs
 ~~~~~~~~~~~~
@@ -169,8 +194,8 @@ Open rows
      - 190.3 ps
      - 111.2 ps
    * - ``flat_timing``
-     - FLAT_BEFORE
-     - FLAT_AFTER
+     - rx_clk setup -20.0 ps, cal_clk -4.5 ps at SS; shift hold -7.5 ps on 17 SI pins at FF
+     - rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps at SS; shift hold -7.5 ps on 17 SI pins at FF; func hold +9.4 ps at FF, each as in the levels' own runs
 
 The two 'tool:' rows of earlier runs (a rewired macro input at ``u_lane_0``'s scan inputs) closed with the chain
 order that passes the lanes first: equiv and rtl pass at the top. The lane's crossings check failed on lane run

@@ -12,7 +12,7 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 The lane partition is shown routed in `runs/tical_lane_route.png`.
 
-The design is **not signed off**. Release 1.0 (`runs/release_1.0.rst`) rests on one `make signoff` from a clean
+The design is **not signed off**. Release 1.0 is the commit whose message begins `Release 1.0:` (tag `release-1.0`); against commit e453f90 it changes only documents, run records, `runs/signoff.csv` and `signoff/pending`. It rests (`runs/release_1.0.rst`) on one `make signoff` from a clean
 clone of commit e453f90 with an empty `build/` (the closing run: lane run 17 and top run 11), which took both levels
 from RTL to GDS, ran `signoff run --record` on each, the project's own checks and `make handoff`. Both levels end in
 SIGNOFF FAIL:
@@ -54,7 +54,7 @@ Every figure comes from the closing run on commit e453f90 unless the run column 
 | rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps in the lane, 39.5 ps in each lane of the top | `scripts/clock_insertion.py`, lane run 17 and flat over top run 11 |
 | cal_clk over both levels | within 595 ps, 100 ps skew | 462.9 to 574.1 ps, 111.2 ps skew over 3,919 sinks at SS, skew unmet (190.3 ps in top run 8) | `scripts/clock_insertion.py` flat over top run 11 with lane run 17 |
 | corr_data at the top, SS (R5) | met | +15.5 ps worst over the eight lanes, S5 clock pins at 280.5 to 291.2 ps | `scripts/flat_timing.py`, top run 11 with lane run 17 |
-| flat timing over both levels | met | SS: rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps, each as in the level's own run; hold +44.0 ps (func) and +20.6 ps (shift) at SS, unmet in setup; TT and FF below | `scripts/flat_timing.py`, top run 11 with lane run 17 |
+| flat timing over both levels | met | rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps at SS, shift hold -7.5 ps on 17 SI pins at FF, each as in the levels' own runs; func hold +44.0 / +25.0 / +9.4 ps at SS / TT / FF; unmet | `scripts/flat_timing.py`, top run 11 with lane run 17 |
 | lane detailed routing | no violation | 28 router violations after 40 iterations in 3 h 19 min, unmet | lane run 17 |
 | top detailed routing | no violation | 0 after 52 min | top run 11 |
 | DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | both levels |
