@@ -98,7 +98,9 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - the top's ``ir`` check. Top run 8's whole sign-off run loaded each ``tical_lane`` with 0.0 W, since only
        the SRAMs had a power entry. Each partition is now loaded with lane run 16's 37.3 mW. On top run 8
        (``--only ir``) VDD drops 0.88 % with the load (0.85 % without), and VSS stays at 0.996 % (6.97 mV at a
-       clock buffer of the top registers)
+       clock buffer of the top registers). The entry was lost from the configuration in a merge, so top run 11,
+       the closing run of release 1.0, loaded the partitions with 0.0 W again. With the entry back (lane run
+       17's 37.3 mW), ``--only ir,power`` on top run 11 reads 0.87 % on VSS and 0.88 % on VDD
    * - C3
      - The ring had no defined outcome for an access to a busy node or to a domain in reset.
      - medium

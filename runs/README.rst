@@ -267,6 +267,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,061
      - not run
      - not run
+   * - top 11
+     - GDS, the closing ``make signoff`` on e453f90, on the committed lane views (SIGNOFF FAIL: the stale drc row, slack, electrical and levels)
+     - 763.3 x 230.0
+     - +15.5 (corr_data, flat timing)
+     - -17.5 / -63.9 (7 endpoints, sign-off)
+     - -0.5 (1 endpoint, sign-off)
+     - 5,259 (sign-off)
+     - 0
+     - 0 (router); 0 DRC markers in 370 windows
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

@@ -106,7 +106,10 @@ It now stands in ``signoff/pending``; its cause was not looked into. Open are se
 run 8 read -4.6 ps on one such path), hold -0.5 ps at FF on a scan hop (``u_lane_ctl_4/debug_data`` to the SI of
 ``u_lane_ctl_5/debug_data``), and levels, since the lane has not passed a whole run. equiv (6 of 6) and rtl (6 of
 6) pass with the chain order that passes the lanes first, routing reads 0 violations, LVS is clean, and IR drop is
-0.87 % on VSS and 0.85 % on VDD at an SRAM, with each partition loaded with its 37.3 mW.
+0.87 % on VSS and 0.85 % on VDD at an SRAM. That run loaded each partition with 0.0 W, since the entry that
+gives each ``tical_lane`` its 37.3 mW had been lost from the top's configuration in a merge. With the entry back,
+``signoff run signoff/tical_top.toml --only ir,power -j 2`` on the same databases read 0.87 % (6.09 mV) on VSS
+and 0.88 % (6.17 mV) on VDD, both passing, and 352.4 mW in the block with the partitions counted.
 
 Project checks
 ~~~~~~~~~~~~~~

@@ -48,6 +48,8 @@ output_ns = [0.0, 5.0]
 # The SRAM has no power model, so each is counted at the plan's 3 mW.
 [power]
 macro_mw.fakeram7_128x64 = 3.0
+# each partition draws its own power in the sustained workload (lane run 17, the closing make signoff)
+macro_mw.tical_lane = 37.3
 
 # memories
 [[macro]]

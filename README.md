@@ -59,7 +59,7 @@ Every figure comes from the closing run on commit e453f90 unless the run column 
 | top detailed routing | no violation | 0 after 52 min | top run 11 |
 | DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | both levels |
 | LVS | clean | lane 3 shorts at the router's violations; top clean | both levels |
-| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.87 % on VSS and 0.85 % on VDD, at an SRAM, with each partition loaded with its 37.3 mW | both levels (`ir`) |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.87 % on VSS and 0.88 % on VDD with each partition loaded with its 37.3 mW (`--only ir,power` on top run 11; the closing run itself loaded the partitions with 0.0 W and read 0.87 % and 0.85 %) | both levels (`ir`) |
 | power | 3 mW an SRAM | lane 37.3 mW; top 54.0 mW in the workload at TT, 42.4 mW of it in the macros as the power check accounts them (estimate, typical-only SRAM model) | both levels (`power`) |
 | lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py`, lane run 17 |
 | top hold-repair account | at most 8 % of cell area | 829 buffers inserted, 1.05 %; needed at SS / TT / FF 0.13 / 0.18 / 0.26 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py`, top run 11 |
