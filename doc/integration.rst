@@ -7,24 +7,22 @@ a chip team needs to place it: the outline and pins, the layers and supplies, th
 resets, scan and the register ring. The function, derivations and port behaviour are in the Hawkmoth-TICAL
 specification and the Hawkmoth-TICAL interface specification.
 
-The block is not signed off. The last whole sign-off runs are the closing ``make signoff`` of release 1.0 (lane
-run 17 and top run 11, commit e453f90), and both ended in SIGNOFF FAIL; their verdicts, open rows and figures are
-in the README and in the release record in ``runs/``. The lane of that run repeats lane run 16 up to its threshold
-recovery, so the partition figures of lane run 16 below still hold for it, except that its DRC is clean. The top
-of that run differs from top run 8 in its chain order and its cal_clk tree: its setup reads -17.5 ps, hold -0.5 ps
-at FF, cal_clk skew 111.2 ps over both levels, IR drop 0.87 % on VSS, and it has 4 pins over the slew limit. The
-sections below were not yet brought to top run 11's figures, and every figure names the run that made it. Figures that rest on the typical-only SRAM model or on the
-partition's abstract views are marked as estimates. What was not checked is listed at the end.
+The block is not signed off. Its last whole sign-off is the closing ``make signoff`` of release 1.0 on commit
+e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. Its verdicts and open rows are
+in the README and in the release record in ``runs/``. The figures below were read from that run's reports,
+databases and delivery, and each names the run that made it. The few that the closing run does not contain are
+kept from an earlier run, which is named beside them, and are listed at the end with what was not checked.
+Figures that rest on the typical-only SRAM model or on the partition's abstract views are marked as estimates.
 
 Outline and placement
 ---------------------
 
-The die of ``tical_top`` is 763.344 by 230.04 um, read from top run 8's routed database. The core is inset 1.08 um
-on every side. The partitions sit in a row along the south edge, and the SRAMs with the lane controllers
+The die of ``tical_top`` is 763.344 by 230.04 um, read from top run 11's routed database. The core is inset 1.08
+um on every side. The partitions sit in a row along the south edge, and the SRAMs with the lane controllers
 form a strip along the north edge. Every partition and SRAM is placed in R0, so one abstract serves all eight
 copies.
 
-.. list-table:: Macros, as placed in top run 8
+.. list-table:: Macros, as placed in top run 11
    :header-rows: 1
    :widths: 22 20 18 40
 
@@ -44,18 +42,20 @@ copies.
 The lane pitch of 94.416 um is the partition width plus an 8.016 um channel. The same channel separates lane 0
 and lane 7 from the west and east die edges. A band of 15 rows (6.24 um from the die edge to the partitions) holds
 the south port buffers. The strip starts at y = 180.36 um and holds 165 rows for the lane controllers, followed
-by 15 rows for the north port buffers.
+by 15 rows for the north port buffers. The rows, channels and macro positions are those of top run 11's routed
+database, and its channel measurement (``scripts/utilization.py``) reads 8.016 um on both sides of every
+partition.
 
 Pins
 ----
 
 Every signal pin lies on a routing track of its layer (48 nm pitch), 0.024 um wide and 0.192 um deep from the die
 edge. Pins on the north and south edges are on M5, and pins on the west and east edges are on M4. Each lane pin
-sits straight across the die edge from the partition pin that it feeds, so a lane's buses keep their sub-ADC order under and over its
-column. The positions below are pin centres, read from top run 8's routed database. Budgets are given under
-Constraints.
+sits straight across the die edge from the partition pin that it feeds, so a lane's buses keep their sub-ADC
+order under and over its column. The positions below are pin centres, read from top run 11's routed database,
+and the partition pins facing them from lane run 17's abstract. Budgets are given under Constraints.
 
-.. list-table:: Signal pins of tical_top
+.. list-table:: Signal pins of tical_top, top run 11
    :header-rows: 1
    :widths: 16 24 8 10 12 30
 
@@ -120,7 +120,8 @@ Constraints.
      - east, M4
      - chain k at y = 17.052 + 21.6 k
 
-The block has 5,449 signal pins: 5,408 on the south and north edges, 24 on the west edge and 17 on the east edge.
+The block has 5,449 signal pins in top run 11: 5,408 on the south and north edges, 24 on the west edge and 17 on
+the east edge. The abstract LEF that the closing run delivers carries the same pins.
 Each lane's 224 ADC inputs, 256 corrected outputs and 192 decision inputs span 48 um of its column, so the chip's
 front end and equalizer must connect to them in the same sub-ADC order (sub-ADC i in ``adc_data_N[7i+6:7i]``,
 ``corr_data_N[8i+7:8i]`` and ``dec_data_N`` bits 3i+2 to 3i and 96+3i+2 to 96+3i).
@@ -129,10 +130,10 @@ Layers and keep-outs
 --------------------
 
 The block owns every layer from M1 to M7 over its whole outline. The top routes signals on M2 to M7 and runs its
-M7 power straps across the whole die. The chip may route over the block only on M8 and above. No chip-level route
-over the block has been tried.
+M7 power straps across the whole die (top run 11 has no signal wire on M1 and 13,955 um on M7). The chip may route
+over the block only on M8 and above. No chip-level route over the block has been tried.
 
-.. list-table:: Layers by level
+.. list-table:: Layers by level, lane run 17 and top run 11
    :header-rows: 1
    :widths: 18 20 30 32
 
@@ -151,13 +152,13 @@ over the block has been tried.
    * - ``tical_top``
      - M2 to M7
      - M1 and M2 rails, M5, M6 and M7 straps
-     - VDD and VSS pins on M7 (73 shapes each)
+     - abstract blocks M1 to M7 over the whole outline; VDD and VSS pins on M7 (73 shapes each)
 
 The top routes over the partitions on M7 only and over the SRAMs on M5 to M7. Keep-outs inside the block are a
 1.08 um halo of rows around every partition and SRAM, the 8.016 um channels, and the 1.08 um core inset on each
 edge. The chip must keep its own cells and its wires on M1 to M7 outside the die outline.
 
-.. list-table:: Power straps of tical_top
+.. list-table:: Power straps of tical_top, top run 11
    :header-rows: 1
    :widths: 12 16 18 18 36
 
@@ -188,11 +189,15 @@ edge. The chip must keep its own cells and its wires on M1 to M7 outside the die
      - whole die; lands on the partitions' M6 pins with V6 cuts at 78 nm pitch; these straps are the block's
        supply pins
 
+Offsets count from the core's lower-left corner. The widths, pitches and offsets were read from the special nets
+of top run 11's routed database.
+
 Supply and IR drop
 ------------------
 
 The block has one supply pair, VDD and VSS, in one voltage domain at the kit's 0.7 V nominal. It has no power
-switches, level shifters or isolation. The chip connects its grid to the 73 VDD and 73 VSS straps on M7.
+switches, level shifters or isolation. The chip connects its grid to the 73 VDD and 73 VSS straps on M7 (top run
+11).
 
 The specification's static IR-drop limit is 3 % a rail, at 3 mW for each SRAM. Because the drops of the two levels
 add, the limit is shared between them (Hawkmoth-TICAL specification, section Power grid). A partition holds 1.0 %
@@ -211,23 +216,30 @@ chip outside this limit.
      - Run
    * - ``tical_lane``
      - 1.0 %
-     - VDD 0.49 % (3.43 mV), VSS 0.48 % (3.34 mV)
-     - lane run 16, sign-off ``ir`` check
-   * - ``tical_top``
+     - VDD 0.49 % (3.43 mV), VSS 0.48 % (3.34 mV), both at rx_clk tree buffers
+     - lane run 17, sign-off ``ir`` check
+   * - ``tical_top``, partitions unloaded
+     - 2.0 %
+     - VDD 0.85 % (5.92 mV), VSS 0.87 % (6.09 mV), both at ``u_lane_ctl_2``'s SRAM, with each SRAM loaded
+       with 5.3 mW and each partition with 0 W (estimate)
+     - top run 11, sign-off ``ir`` check
+   * - ``tical_top``, partitions loaded
      - 2.0 %
      - VDD 0.88 % (6.17 mV at ``u_lane_6``), VSS 0.996 % (6.97 mV at a clock buffer of the top registers),
        with each partition loaded with 37.3 mW and each SRAM with 3 mW (estimate)
      - top run 8, ``signoff run --only ir``
-   * - ``tical_top``, partitions unloaded
-     - 2.0 %
-     - VDD 0.85 % (5.92 mV at ``u_lane_ctl_2``'s SRAM), VSS 0.996 % (6.97 mV)
-     - top run 8, whole sign-off run
 
-The sum of the two levels' worst drops is about 1.5 % of the 3 % limit. The partition load of 37.3 mW is lane run
-16's power in the sustained workload at TT. The top's own power is 54.1 mW in the same workload (top run 8), with
-each SRAM counted at 3 mW because the SRAM model has no power data, so this figure is an estimate. It does not
-include the partitions, whose Liberty views carry no power. The block's total of about 352 mW (54.1 mW plus eight
-times 37.3 mW) is an estimate and was not measured in one run.
+The top's ``ir`` check of top run 11 loaded every partition with 0 W, because the closing run's sign-off
+configuration of the top gives ``tical_lane`` no power entry. Its figure therefore leaves the partitions' current
+out of the top's grid, and the loaded figure is still that of top run 8. The closing run's figures add to 1.36 % of
+the 3 % limit, and with top run 8's loaded figure the sum is about 1.5 %.
+
+The top draws 53.96 mW in the sustained workload at TT (top run 11, sign-off ``power`` check). Of this, 11.6 mW is
+in its own cells and 42.4 mW in the eight SRAMs. Each SRAM counts 5.3 mW: 2.3 mW from the internal and leakage
+figures of its typical view and the 3 mW that the sign-off configuration adds for it. The SRAM figures are
+estimates, since the SRAM has no characterized power model. The 53.96 mW does not include the partitions, whose
+Liberty views carry no power. A partition draws 37.26 mW in the same workload (lane run 17), so the block's total
+is about 352 mW (53.96 mW plus eight times 37.26 mW). That total is an estimate and was not measured in one run.
 
 Clocks
 ------
@@ -235,8 +247,9 @@ Clocks
 Every clock enters at a pin of its own and reaches a ``tical_clock_mux`` at its domain root, which passes
 scan_clk instead in shift mode. The lane clocks go straight from their south pins to the partition under them.
 cal_clk, ring_clk and scan_clk enter on the west edge at the strip. cal_clk runs on a buffered trunk along the
-strip and an H-tree to one tap per lane column, and each partition's cal_clk pin hangs directly on its column's
-tap (Hawkmoth-TICAL specification, section Clock trees).
+strip and an H-tree to one tap per lane column, one for the top registers and one for the scan-out retiming flops.
+Each partition's cal_clk pin and each SRAM's clock pin hang directly on their column's tap (Hawkmoth-TICAL
+specification, section Clock trees). Top run 11 was built with this tree.
 
 .. list-table:: Clocks at the pins of tical_top
    :header-rows: 1
@@ -271,6 +284,11 @@ The 25 ps relation between ``rx_hclk_N`` and ``rx_clk_N`` is the chip's to meet.
 as a source latency of -25 to +25 ps on ``rx_hclk_N`` and time the paths between the two clocks in both
 directions.
 
+Insertion and skew were measured on the routed databases with extracted parasitics by
+``scripts/clock_insertion.py``, once on the partition alone (``make measure-lane``) and once flat over both levels
+from the top's clock pins (``make flat-timing``), with the routed netlist and parasitics of lane run 17 in every
+partition. Neither measurement uses an abstract view.
+
 .. list-table:: Insertion and skew at SS
    :header-rows: 1
    :widths: 22 22 30 26
@@ -281,53 +299,95 @@ directions.
      - Run
    * - ``rx_clk``, inside a partition
      - insertion 350 ps (250 ps aimed)
-     - 194.9 to 234.4 ps; S5 flops 203.3 to 216.4 ps
-     - lane run 16, routed (``make measure-lane``)
+     - 194.9 to 234.4 ps over 7,323 sinks; S5 flops 203.3 to 216.4 ps
+     - lane run 17, partition alone
    * - ``rx_hclk``, inside a partition
      - insertion 350 ps
-     - 227.6 to 234.5 ps
-     - lane run 16, routed
+     - 227.6 to 234.5 ps over 196 sinks
+     - lane run 17, partition alone
    * - ``rx_clk`` and ``rx_hclk`` sinks together
      - skew 80 ps
-     - 39.6 ps inside a partition; 39.5 ps from the top's pins with insertion up to 236.1 ps
-     - lane run 16; top run 8 with lane run 16, routed
+     - 39.6 ps inside a partition
+     - lane run 17, partition alone
+   * - ``rx_clk_N`` and ``rx_hclk_N`` from the top's pins
+     - skew 80 ps, insertion 350 ps
+     - 39.5 ps over 7,519 sinks in each lane, insertion 196.6 to 236.1 ps; S5 flops 205.0 to 218.1 ps
+     - top run 11 with lane run 17, flat
    * - ``rx_clk`` and ``rx_hclk`` at TT and FF
      - 
      - skew 36.8 ps, insertion up to 190.1 ps at TT; 35.8 ps and 164.5 ps at FF
      - top run 9 at the clock tree with lane run 16 (placement parasitics at the top, estimate)
    * - ``cal_clk`` over both levels
      - insertion 595 ps, skew 100 ps
-     - 389.1 to 579.4 ps, skew 190.3 ps over 3,919 sinks, unmet
-     - top run 8 with lane run 16, routed
-   * - ``cal_clk`` over both levels, balanced tree
-     - insertion 595 ps, skew 100 ps
-     - 475.1 to 571.6 ps, skew 96.5 ps (66.7 ps at TT, 56.2 ps at FF)
+     - 462.9 to 574.1 ps, skew 111.2 ps over 3,919 sinks, skew unmet
+     - top run 11 with lane run 17, flat
+   * - ``cal_clk`` over both levels at TT and FF
+     - skew 100 ps
+     - skew 66.7 ps at TT, 56.2 ps at FF
      - top run 9 at the clock tree with lane run 16 (placement parasitics at the top, estimate)
    * - ``cal_clk`` inside a partition
      - 
-     - 73.3 to 75.9 ps from the partition pin
-     - lane run 16, routed
+     - 73.3 to 75.9 ps from the partition pin over 83 sinks
+     - lane run 17, partition alone
    * - ``ring_clk``
      - none
-     - 100.5 to 110.1 ps inside a partition; 471.9 ps of spread over the top
-     - lane run 16; top run 9 at the clock tree
+     - 100.5 to 110.1 ps inside a partition; 109.4 to 552.8 ps over both levels (443.4 ps over 632 sinks)
+     - lane run 17; top run 11 with lane run 17, flat
    * - ``scan_clk``
      - none
-     - not measured
+     - not measured by the project's scripts
      - 
 
-The routed block of top run 8 misses the cal_clk skew limit. The tree that meets it (top run 9) was taken through
-global routing only, and its skew was read at the tree with placement parasitics, so the 96.5 ps figure is an
-estimate until a routed top is measured. The cal_clk figures inside the top count the partitions' own insertion
-from their slow Liberty view (75.9 ps), which is an abstract view. The SRAMs are clocked 40 to 170 ps ahead of
-their controllers' flops on purpose, and top run 9 leads them by 36.8 to 84.6 ps at SS. The upper bound rests on
-the SRAM's typical-only view and is an estimate.
+The cal_clk sinks of the flat measurement fall into the groups below. The ranges are the ``measure: sink`` lines of
+cal_clk in the measurement's timing log (rise arrival at SS).
+
+.. list-table:: cal_clk arrival at SS by group, top run 11 with lane run 17
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Sinks
+     - Count
+     - Arrival (ps)
+   * - lane controllers' flops
+     - 3,152
+     - 512.2 to 574.1
+   * - sinks inside the partitions
+     - 664
+     - 516.5 to 573.2
+   * - ring node, cal_clk side
+     - 31
+     - 563.6 to 565.5
+   * - end latches of the top's scan segments
+     - 8
+     - 529.3 to 569.6
+   * - cal_rst_n synchronizer
+     - 2
+     - 546.5 to 552.7
+   * - top registers
+     - 46
+     - 502.4 to 506.8
+   * - scan-out retiming flops
+     - 8
+     - 513.7 to 516.8
+   * - SRAM clock pins
+     - 8
+     - 462.9 to 517.0
+
+The routed block misses the cal_clk skew limit by 11.2 ps. The SRAM clock pins set the low end (``u_lane_ctl_4``'s
+at 462.9 ps), since the tree clocks each SRAM ahead of its controller's flops on purpose. Without them the sinks
+span 502.4 to 574.1 ps (71.7 ps). The top run 9 estimate of 96.5 ps at the clock tree, with placement parasitics,
+did not hold after routing. An SRAM must be clocked 40 to 170 ps ahead of its controller's flops at SS
+(Hawkmoth-TICAL specification, section Clock trees). In top run 11 each SRAM leads its controller's earliest flop
+by 33.4 to 59.6 ps at SS, and those of ``u_lane_ctl_1`` and ``u_lane_ctl_5`` lead by only 33.5 and 33.4 ps. The
+hold account still reads +14.6 ps at the SRAM pins at FF without any hold buffer (top run 11), but that figure rests
+on the SRAM's typical-only view and is an estimate.
 
 Constraints
 -----------
 
 Each level has one constraint file for both modes and one file a mode, which sets the mode's case analysis. The
-chip reads the top's files.
+chip reads the top's files. The closing run's delivery also writes them out for each mode (``tical_top_func.sdc``
+and ``tical_top_shift.sdc`` in ``build/handoff``).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -359,7 +419,8 @@ Every clock has 8 ps of hold uncertainty and 3 % of its period as setup uncertai
 rx_hclk, 37.5 ps on cal_clk and 300 ps on ring_clk and scan_clk). Cell and net delays are derated by 5 % early and
 late, and the SRAMs by 10 %, because their model has a typical view only. Inputs are driven by a
 ``BUFx2_ASAP7_75t_R`` and outputs load 2 fF. Budgets count from the mean clock arrival at the registers of each
-port path (Hawkmoth-TICAL interface specification, section Ports of tical_top).
+port path (Hawkmoth-TICAL interface specification, section Ports of tical_top). Top run 11's sign-off timing
+applied these settings at SS, TT and FF in both modes, and its ``sdc`` check passes.
 
 .. list-table:: Port budgets of tical_top
    :header-rows: 1
@@ -402,8 +463,9 @@ port path (Hawkmoth-TICAL interface specification, section Ports of tical_top).
      - input 5.0, 5.0 ns, output 0, 5.0 ns
      - ``scan_clk``, as the tester drives and samples them in shift
 
-The timing exceptions of the top are listed below with their reasons. Sign-off's ``exceptions`` check, run alone on top run 8's routed database
-with these files, found a path for each of the 26 exceptions.
+The timing exceptions of the top are listed below with their reasons. Sign-off's ``exceptions`` check of top run
+11 found a path and a written reason for each of the 26 exceptions, and its ``constrained`` check found no
+unconstrained endpoint in either mode.
 
 .. list-table:: Timing exceptions of tical_top
    :header-rows: 1
@@ -460,26 +522,30 @@ in the functional mode each path through a lockup latch by 1.0 ns, each without 
 written from the partition's functional constraints, so they carry no shift timing. The hops between partitions in
 shift are timed only by flat timing over both levels (below).
 
-.. list-table:: Timing by mode, both levels flat, top run 8 with lane run 16
+.. list-table:: Timing by mode, both levels flat, top run 11 with lane run 17
    :header-rows: 1
    :widths: 30 70
 
    * - Mode, check, corner
      - Worst slack
    * - func, setup, SS
-     - -20.0 ps on 5 rx_clk endpoints in each lane, -4.5 ps on cal_clk at ``u_lane_ctl_6/sram_wdata[60]``
-   * - func, hold, FF
-     - +6.4 ps
+     - -20.0 ps on 5 rx_clk endpoints in each lane (``u_coef_bank/view_offset``), -17.5 ps on 7 cal_clk endpoints
+       (worst at ``u_lane_ctl_3/sram_wdata[59]``)
+   * - func, hold, SS / TT / FF
+     - +44.0 / +25.0 / +9.4 ps
    * - ``corr_data``, setup at SS and hold at FF
-     - +13.3 ps and +200.6 ps
+     - +15.5 ps (``corr_data_4``) and +200.2 ps (``corr_data_7``)
    * - shift, setup, SS
-     - +2,435.7 ps
-   * - shift, hold, FF
-     - -7.5 ps on two SI pins in each lane and -1.8 ps on ``u_lane_ctl_4/passes[0]/SI``
+     - +3,520.9 ps
+   * - shift, hold, SS / TT / FF
+     - +20.6 / +4.3 / -7.5 ps, at FF on 17 SI pins
 
-These are the figures of ``make flat-timing``, which reads the routed netlist and parasitics of both levels. The
-sign-off runs of each level give the same misses (lane run 16: setup -20.0 ps, hold -7.5 ps; top run 8: setup
--4.6 ps, hold -1.8 ps).
+These are the figures of ``make flat-timing`` (``scripts/flat_timing.py``) in the closing run, which reads the
+routed netlists and parasitics of both levels. The sign-off runs of each level give the same misses (lane run 17:
+setup -20.0 ps on 5 endpoints and hold -7.5 ps at FF on 2 SI pins; top run 11: setup -17.5 ps on 7 endpoints, from
+``u_top_regs/deadband_skew`` to ``u_lane_ctl_3/sram_wdata``, and hold -0.5 ps at FF on the SI pin of
+``u_lane_ctl_5/debug_data[24]``). The 17 SI pins of the flat shift hold are the partition's two in each lane and the
+top's one, and their slacks add up to the flat run's total of -116.2 ps.
 
 Resets
 ------
@@ -491,7 +557,9 @@ Every flop resets synchronously, so the clocks must run during reset. What a res
 given in the Hawkmoth-TICAL specification, section Resets.
 
 Every reset pin must be held low for at least 16 ring_clk periods (160 ns) with every clock running. The longest
-chain that a reset must clear needs 35 ns (``ring_rst_n``), so the minimum leaves a margin of more than four.
+chain that a reset must clear needs 35 ns (``ring_rst_n``), so the minimum leaves a margin of more than four. The
+testbench applies the resets at that length from a random start state, alone and together, and those runs passed
+on the RTL and on the routed netlist in top run 11's sign-off (``bench`` and ``gatesim``).
 
 .. list-table:: Low time each reset needs, from the specification's section Minimum length
    :header-rows: 1
@@ -542,7 +610,7 @@ top's segment, leaves a lockup latch that is transparent while its clock is low.
 so ``scan_out[k]`` stays 0 in the functional mode. It gives ``scan_out`` a full cycle after the segment's end
 latch, which would otherwise change the port about 6 ns after the rising edge.
 
-.. list-table:: Composition of each top chain, top run 10
+.. list-table:: Composition of each top chain, top run 11 with lane run 17
    :header-rows: 1
    :widths: 26 22 52
 
@@ -551,7 +619,7 @@ latch, which would otherwise change the port about 6 ns after the rising edge.
      - Lockup latches
    * - lane 0 to lane 7, each
      - 957 or 958
-     - one at the end of every chain, three more inside chain 7 where it changes clock domain (lane run 16)
+     - one at the end of every chain, three more inside chain 7 where it changes clock domain
    * - top segment k
      - 412 or 413
      - one at the end of every segment, one more inside segment 7
@@ -562,13 +630,19 @@ latch, which would otherwise change the port about 6 ns after the rising edge.
      - 8,069 to 8,078
      - 64,598 flops in the eight chains
 
-The scan shift simulation (``make scan-shift-top``) passed all eight chains on top run 10's placed netlist with
-the chain order above, and on top run 8's routed netlist with lane run 15's netlist in the partitions. Top run 8
-was routed with the earlier order, in which each chain passed the top's segment before lane 0, with the same
-lengths. A routed top with the order above has not been built, so its shift timing has not been measured. The
-``scan_out`` budget of the partition is 4.0 ns and its ``scan_in`` budget 6.0 ns, from the lockup latch that
-launches half a period late. Flat timing of top run 8 with lane run 16 reads the hops into the partitions at FF in
-shift with +5,005.1 ps of hold and +2,823.4 ps of setup.
+The scan shift simulation (``make scan-shift-top``) passed all eight chains on top run 11's routed netlist with
+lane run 17's routed netlist in the partitions, and ``make scan-shift-lane`` passed the partition's eight chains
+(7,661 flops) on lane run 17's. Top run 11 is the first routed top with the chain order above.
+
+Shift timing of the routed block, flat over both levels (top run 11 with lane run 17), reads +3,520.9 ps of setup
+at SS and -7.5 ps of hold at FF. The hold misses are the partition's own two SI pins in each lane and one SI pin in
+the strip (under Constraints), so no hop between partitions and no hop into the top's segment misses hold. The
+top's sign-off in shift (top run 11) reads ``scan_out`` with +4,627.9 ps of setup at SS and +25.3 ps of hold at
+FF against the 5 ns budget, and the retiming flops' SI with +3,631.1 ps of setup at SS. The partition's
+``scan_out`` budget is 4.0 ns and its ``scan_in`` budget 6.0 ns, from the lockup latch that launches half a period
+late. The slack of each hop into a partition was last read on its own by flat timing of top run 8 with lane run 16,
+with the earlier chain order in which each chain passed the top's segment before lane 0: +5,005.1 ps of hold at FF
+and +2,823.4 ps of setup in shift.
 
 Register ring
 -------------
@@ -594,62 +668,89 @@ Estimates
    * - Figure
      - Run
      - Model
-   * - top power, 54.1 mW
-     - top run 8
-     - SRAMs counted at 3 mW each, no power model
-   * - top IR drop with the partitions loaded
+   * - top power, 53.96 mW, and the block's total of about 352 mW
+     - top run 11, lane run 17
+     - SRAMs at 5.3 mW each from their typical view and the 3 mW added for each; partitions carry no power in
+       their Liberty views, so their 37.26 mW is added by hand
+   * - top IR drop with the partitions unloaded, 0.87 %
+     - top run 11, sign-off ``ir``
+     - SRAMs at 5.3 mW each, partitions at 0 W
+   * - top IR drop with the partitions loaded, 0.996 %
      - top run 8, ``--only ir``
      - SRAMs at 3 mW, partitions as a current of 37.3 mW at their M6 pins
-   * - SRAM clock lead and read-data hold at SS
-     - top run 9 at the tree
+   * - hold at the SRAM pins, +14.6 ps at FF, and the SRAM clock lead that it rests on
+     - top run 11
      - typical-only SRAM view (218 ps clock-to-output), with 10 % derate
-   * - hold-repair account, SRAM pins (top 0.13 % at FF)
-     - top run 8
+   * - hold-repair account, SRAM pins (top 0 buffers at every corner)
+     - top run 11
      - typical-only SRAM view; load changes not re-timed
-   * - top timing across the partition edge, top run 8's sign-off setup and hold
-     - top run 8
-     - partition Liberty views of lane run 16, written per corner from the routed lane
-   * - cal_clk insertion and skew of the balanced tree
+   * - the top's sign-off setup and hold (-17.5 ps and -0.5 ps) and every path across the partition edge in it
+     - top run 11
+     - partition Liberty views of lane run 17, written per corner from the routed lane
+   * - cal_clk skew at TT and FF
      - top run 9
-     - placement parasitics at the top, partition insertion from its slow Liberty view
+     - placement parasitics at the top
    * - lane clocks at TT and FF through the top
      - top run 9
      - placement parasitics at the top
 
-Flat timing (top run 8 with lane run 16) reads the routed netlists of both levels instead of the views, and finds
-the same worst slacks as the top's sign-off. That checks the views for the functional mode and for shift hold.
+Flat timing (top run 11 with lane run 17) reads the routed netlists of both levels instead of the views, and finds
+the same worst slacks as the sign-off of each level. That checks the views for the functional mode and for shift
+hold. The flat clock measurement of the same runs also reads the partitions' routed netlist, so the cal_clk and
+lane-clock figures at SS are not estimates. The top of the closing run was routed on the committed partition
+views, and the lane's ``rebuilt`` check in lane run 17 found the views rebuilt by that run equal to them (4 of 4
+items), so top run 11 rests on lane run 17's own views.
 
 What was not checked
 --------------------
 
-No whole sign-off run has passed at either level. Lane run 16 failed mutants, gatesim, routing, drc, lvs, slack,
-electrical, sdc and exceptions. Top run 8 failed gatesim, equiv, rtl, drc, slack, sdc and levels. Since then, partial
-runs have shown fixes for sdc and exceptions (both levels on their routed databases), gatesim (both levels on the
-run 16 and run 8 netlists), the lane's mutant score, and equiv and rtl with the new chain order (top run 10 at
-placement). None of these fixes has gone through a whole run. Still open are:
+No whole sign-off run has passed at either level. In the closing run, lane run 17 failed drc only on its stale
+pending row and left routing, lvs, slack and electrical open. Top run 11 failed drc in the same way and
+electrical on 4 pins over the slew limit, and left slack and levels open. The open items are these:
 
-- the lane's setup (-20.0 ps), hold (-7.5 ps at FF), slew (134 pins over the limit at SS), 28 router violations,
-  3 shorts and 6 missing shapes in LVS, and 13,161 DRC markers (lane run 16);
-- the top's setup (-4.6 ps) and hold (-1.8 ps at FF) and 55,257 DRC markers, most of them inside the partition
-  outlines (top run 8). The cause of the main DRC classes was found and checked in four 10 um windows only;
-- the cal_clk skew on a routed top. Top run 8 reads 190.3 ps, and the balanced tree of top run 9 was not routed;
-- shift timing of a routed top with the current chain order;
-- the timing ECO stage, whose routing has not finished at either level.
+- The lane misses setup by 20.0 ps on 5 endpoints and hold by 7.5 ps at FF on 2 SI pins. It has 134 pins over
+  the slew limit at SS (worst 382.9 ps), and 28 router violations with the 3 shorts that LVS finds at them (lane
+  run 17).
+- The top misses setup by 17.5 ps on 7 broadcast paths into the SRAM write data and hold by 0.5 ps at FF on a
+  scan hop. It has 4 pins over the slew limit at SS (worst 405 ps at ``u_ring_node/u_handshake/place12643/A``,
+  and one of them is the SI pin of ``scan_top_5_retime``). Its levels check waits for a passing lane run (top run
+  11).
+- The cal_clk skew over both levels is 111.2 ps against 100 ps (top run 11 with lane run 17).
+- The SRAMs of ``u_lane_ctl_1`` and ``u_lane_ctl_5`` lead their controllers by 33.5 and 33.4 ps at SS, less than
+  the specification's 40 ps (top run 11).
+- The release bars were not met. The lane's release run on lane run 17 failed on every open row, and the top's
+  was not made.
+- The timing ECO stage is off in the closing run, because its detailed routing diverged on the lane (run record
+  Timing ECO on the routed levels).
+
+The following figures are kept from an earlier run, because the closing run does not contain them:
+
+- The top's IR drop with each partition loaded with its power (top run 8). The closing run's ``ir`` check loaded
+  the partitions with 0 W.
+- The lane clocks and the cal_clk skew at TT and FF through the top (top run 9, at the clock tree with placement
+  parasitics). The closing run measured the clocks flat at SS only.
+- The slack of each scan hop into a partition on its own (top run 8 with lane run 16, earlier chain order). The
+  closing run's flat shift timing gives the worst slack of each corner, and no hop is among its misses, but the
+  hops' own slack was not read.
 
 The following were not run or cannot be run with what the block has:
 
-- Antenna rules. Sign-off's antenna check reports no result at both levels (lane run 16, top run 8) because the
+- DRC outside the deck's sample. The deck ran on 36 of the lane's 162 windows (lane run 17) and 370 of the top's
+  1,848 (top run 11), and its markers in the 13 and 17 rules that stock blocks also break (17,562 and 157,220) are
+  not judged.
+- Antenna rules. Sign-off's antenna check reports no result at both levels (lane run 17, top run 11) because the
   kit has no antenna rules.
 - Chip-level IR drop. The block's share covers the drop from its M7 pins, held ideal. The chip's grid up to those
   pins, dynamic IR drop and electromigration were not analysed.
 - The SRAM. ``fakeram7_128x64`` has no layout, so its cells are empty in the GDS, and DRC and LVS do not see
-  inside it. Its timing has a typical view only and no power data.
+  inside it. Its timing has a typical view only, and its power is that view's figures plus the 3 mW counted for
+  it.
 - Scan capture, which is not a mode of the block. No session times a capture cycle.
-- ``ring_clk`` skew, which has no limit. It spreads over 471.9 ps at the top (top run 9 at the tree) and was not
-  balanced.
-- The top was built on the partition views of lane run 15's global-route database and signed off with those of
-  lane run 16. The routed partition did not change outline or pins between them.
-- No abstract or timing model of ``tical_top`` is built. The hand-off is the top's routed GDS, netlist, SPEF and
-  constraints, with the partition's abstract and timing views.
+- ``ring_clk`` skew, which has no limit. It spreads over 443.4 ps over both levels (top run 11 with lane run 17) and
+  was not balanced.
+- ``scan_clk`` insertion and skew, which the project's scripts do not measure.
+- A timing model of ``tical_top``. The closing run's delivery holds the top's abstract LEF, routed GDS with the
+  partitions merged, netlists, SPEF at three corners and constraints for both modes, with the partition's
+  abstract, Liberty views and SPEF, but no Liberty view of the top.
 - No chip-level route over or around the block, and no timing against the chip's own clock sources, has been
   made.
