@@ -225,21 +225,21 @@ chip outside this limit.
      - top run 11, sign-off ``ir`` check
    * - ``tical_top``, partitions loaded
      - 2.0 %
-     - VDD 0.88 % (6.17 mV at ``u_lane_6``), VSS 0.996 % (6.97 mV at a clock buffer of the top registers),
-       with each partition loaded with 37.3 mW and each SRAM with 3 mW (estimate)
-     - top run 8, ``signoff run --only ir``
+     - VDD 0.88 % (6.17 mV), VSS 0.87 % (6.09 mV), with each partition loaded with 37.3 mW at its M6 pins
+       (estimate)
+     - top run 11, ``signoff run --only ir,power``
 
-The top's ``ir`` check of top run 11 loaded every partition with 0 W, because the closing run's sign-off
-configuration of the top gives ``tical_lane`` no power entry. Its figure therefore leaves the partitions' current
-out of the top's grid, and the loaded figure is still that of top run 8. The closing run's figures add to 1.36 % of
-the 3 % limit, and with top run 8's loaded figure the sum is about 1.5 %.
+The top's ``ir`` check in the closing run loaded every partition with 0 W, because the entry that gives
+``tical_lane`` its power had been lost from the top's sign-off configuration. With the entry back, the same
+databases read the loaded figures above. The two levels' worst drops add to 1.37 % of the 3 % limit.
 
 The top draws 53.96 mW in the sustained workload at TT (top run 11, sign-off ``power`` check). Of this, 11.6 mW is
 in its own cells and 42.4 mW in the eight SRAMs. Each SRAM counts 5.3 mW: 2.3 mW from the internal and leakage
 figures of its typical view and the 3 mW that the sign-off configuration adds for it. The SRAM figures are
 estimates, since the SRAM has no characterized power model. The 53.96 mW does not include the partitions, whose
-Liberty views carry no power. A partition draws 37.26 mW in the same workload (lane run 17), so the block's total
-is about 352 mW (53.96 mW plus eight times 37.26 mW). That total is an estimate and was not measured in one run.
+Liberty views carry no power. A partition draws 37.26 mW in the same workload (lane run 17), and the top's power
+check with each partition counted at 37.3 mW reads 352.4 mW for the block (top run 11, ``--only ir,power``), an
+estimate since it rests on the SRAM figures and on the partition's one figure.
 
 Clocks
 ------
@@ -675,9 +675,9 @@ Estimates
    * - top IR drop with the partitions unloaded, 0.87 %
      - top run 11, sign-off ``ir``
      - SRAMs at 5.3 mW each, partitions at 0 W
-   * - top IR drop with the partitions loaded, 0.996 %
-     - top run 8, ``--only ir``
-     - SRAMs at 3 mW, partitions as a current of 37.3 mW at their M6 pins
+   * - top IR drop with the partitions loaded, 0.88 %
+     - top run 11, ``--only ir,power``
+     - SRAMs at 5.3 mW, partitions as a current of 37.3 mW at their M6 pins
    * - hold at the SRAM pins, +14.6 ps at FF, and the SRAM clock lead that it rests on
      - top run 11
      - typical-only SRAM view (218 ps clock-to-output), with 10 % derate
@@ -725,8 +725,6 @@ electrical on 4 pins over the slew limit, and left slack and levels open. The op
 
 The following figures are kept from an earlier run, because the closing run does not contain them:
 
-- The top's IR drop with each partition loaded with its power (top run 8). The closing run's ``ir`` check loaded
-  the partitions with 0 W.
 - The lane clocks and the cal_clk skew at TT and FF through the top (top run 9, at the clock tree with placement
   parasitics). The closing run measured the clocks flat at SS only.
 - The slack of each scan hop into a partition on its own (top run 8 with lane run 16, earlier chain order). The
