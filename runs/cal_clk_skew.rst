@@ -166,3 +166,51 @@ Open
   ended at -0.3 ps of setup at SS, and global routing's repair at +4.5 ps.
 - The 48 delay stages are SLVT BUFx4; the SLVT share of top run 9 was not measured.
 - ring_clk, which has no skew limit, spreads over 471.9 ps at SS and was not touched.
+
+Routed: top run 11
+------------------
+
+Top run 11, the closing ``make signoff`` of release 1.0, built the tree above and routed it. Over its routed
+database and lane run 17 (``scripts/clock_insertion.py --judge-cal``, flat, SS) cal_clk read 111.2 ps of skew over
+3,919 sinks, 462.9 to 574.1 ps. The sinks by group, from the script's per-sink lines in its STA log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Arrival at SS (ps)
+   * - partition sinks, lanes 0 and 1
+     - 166
+     - 568.7 to 573.2
+   * - partition sinks, lanes 2 to 5
+     - 332
+     - 541.3 to 551.9
+   * - partition sinks, lanes 6 and 7
+     - 166
+     - 516.5 to 523.6
+   * - controller flops, columns 0 and 1
+     - 788
+     - 548.0 to 574.1
+   * - controller flops, columns 2 to 7
+     - 2,364
+     - 512.2 to 570.9
+   * - top registers
+     - 46
+     - 502.4 to 506.8
+   * - scan-out retiming flops
+     - 8
+     - 513.7 to 516.8
+   * - SRAM clock pins
+     - 8
+     - 462.9 to 517.0
+
+The tree step had the eight partitions' sinks within 19.6 ps (592.2 to 611.8 ps in its own view), and routed
+they spread over 56.7 ps, the west columns late and the east ones early. Without the SRAMs the skew is 71.7 ps,
+so the SRAM leads, which the tree step sets at 45 ps, add the rest. Two SRAMs lead their controllers' earliest
+flops by only 33.4 and 33.5 ps (columns 1 and 5), below the 40 ps that input hold at FF asks for.
+
+Global-route parasitics do not show the spread either. The tree database of top run 11, routed globally and
+read at SS with the flow's constraints, put the partitions' sinks at 610.7 to 638.0 ps, lanes 6 and 7 at 629.7
+and 620.9 ps, in the middle rather than the earliest. A balance at global routing would therefore move the
+wrong branches, and a first version of that step was stopped before it wrote a database.

@@ -137,6 +137,63 @@ which had been set to go first (21.8 GB), during the closing run's sign-off. Whe
 therefore not seen. The partition's IR drop with half the stripes was not measured; lane run 16 read 0.49 % against
 the 1.0 % share. Trial D is not in the committed flow.
 
+Trial D routed
+--------------
+
+Trial D's router was started again from its global-route database on 8 threads, with nothing else taking its
+memory first. Its violations by iteration, against lane run 17 (the closing run, 12 threads, which repeats lane
+run 16's routing):
+
+.. list-table:: Router violations by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - 8
+     - 12
+     - 17
+   * - lane run 17
+     - 35,859
+     - 11,446
+     - 11,160
+     - 3,806
+     - 1,895
+     - 492
+     - 171
+   * - trial D
+     - 32,774
+     - 9,700
+     - 8,757
+     - 2,387
+     - 1,180
+     - 363
+     - 170
+
+Trial D starts with fewer violations, and by the 17th iteration the two are level: the stripes are not what
+holds the last violations. The run ended in its 18th iteration when the machine was shut down, and its build
+was lost with it; it was not run again.
+
+Lane runs 18 and 18D: the register view's index registered
+--------------------------------------------------------------
+
+The coefficient bank's register view takes its sub-ADC index through a register of its own (5 flops), for lane run
+17's setup miss (``u_regs/view_index`` to ``u_coef_bank/view_offset``, -20.0 ps at SS). Lane run 18 rebuilt the
+lane from synthesis with that RTL and the committed flow, lane run 18D with trial D's stripes as well. Neither
+passed global routing::
+
+    lane run 18    M3 69.37 %  M5 48.34 %  overflow 7 (M3 1, M5 6)
+    lane run 18D   M3 68.08 %  M5 46.54 %  overflow 9 (M3 3, M4 1, M5 5); 11 with 60 congestion iterations
+
+Each overflow lies at y = 13.7 to 14.8 um, x = 59 to 67 um, on the slope history's entries and the coefficient
+bank's nets, the spot where lane runs 16 and 17 leave violations after detailed routing. Five more flops moved
+the placement enough to tip global routing there, so the band has no margin left, and the RTL change is not in
+the committed design until the band does. On lane run 17's global-route database with placement parasitics,
+the view path reads +118.5 ps at SS where sign-off reads -20.0 ps after routing, so the flow's estimate does not
+see this miss before detailed routing.
+
 Finding
 -------
 
