@@ -92,6 +92,11 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures $block]
 global_route -start_incremental
 
+# clock edits of the level, ahead of the repair
+if {[info exists ::env(TIMING_ECO_CLOCK_TCL)]} {
+  source $::env(TIMING_ECO_CLOCK_TCL)
+}
+
 # electrical limits first, then setup at the slow corner and hold at the fast one
 set setup_margin [expr {[info exists ::env(TIMING_ECO_SETUP_MARGIN)] ? $::env(TIMING_ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(TIMING_ECO_HOLD_MARGIN)] ? $::env(TIMING_ECO_HOLD_MARGIN) : 10}]

@@ -10,14 +10,17 @@ timing_eco_parasitics := $(CURDIR)/flow/timing_eco_parasitics.tcl
 # Detailed routing of the ECO runs on four threads, as in the trials.
 timing_eco_cores := 4
 
-# The router has not yet routed the changed nets around the kept wires in a trial (runs/timing_eco.rst), so
-# the stage runs only with TIMING_ECO=1 and otherwise leaves the routed database as it is.
-TIMING_ECO ?= 0
+# The router has not yet routed the changed nets around the kept wires in a trial at either level
+# (runs/timing_eco.rst: the lane's coefficient bank band, and the top's ECO with the cal_clk balance in
+# top run 12), so each level's stage runs only with LANE_TIMING_ECO=1 or TOP_TIMING_ECO=1 and otherwise
+# leaves the routed database as it is.
+LANE_TIMING_ECO ?= 0
+TOP_TIMING_ECO ?= 0
 
-# timing_eco: build folder, flow command, level settings
+# timing_eco: build folder, flow command, level settings, 1 to run, the level's own scripts
 define timing_eco
 	cd $(1)/results && stamp=5_2_timing_eco.sha256 && \
-	if [ "$(TIMING_ECO)" != 1 ]; then \
+	if [ "$(4)" != 1 ]; then \
 	  echo "timing_eco: off, $(1)/results/5_2_route.odb is left as routed"; \
 	elif [ -f $$stamp ] && sha256sum --status -c $$stamp; then \
 	  echo "timing_eco: $(1)/results/5_2_route.odb is up to date"; \
@@ -33,6 +36,6 @@ define timing_eco
 	  grep -q '^timing_eco_parasitics: wrote' $(CURDIR)/$(1)/logs/5_2_timing_eco_parasitics.log && \
 	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_script) RUN_LOG_NAME_STEM=5_2_timing_eco && \
 	  grep -q '^timing_eco: wrote 5_2_route.odb' $(CURDIR)/$(1)/logs/5_2_timing_eco.log && \
-	  sha256sum $(timing_eco_script) $(timing_eco_parasitics) $(3) 5_2_route_pre_timing.odb 5_2_route.odb > $$stamp; \
+	  sha256sum $(timing_eco_script) $(timing_eco_parasitics) $(3) $(5) 5_2_route_pre_timing.odb 5_2_route.odb > $$stamp; \
 	fi
 endef

@@ -67,7 +67,7 @@ lane-vt-recover:
 
 # slew, setup and hold on the routed lane (mk/eco.mk)
 lane-timing-eco:
-	$(call timing_eco,$(lane_build),$(lane_flow),$(lane_config))
+	$(call timing_eco,$(lane_build),$(lane_flow),$(lane_config),$(LANE_TIMING_ECO))
 
 lane-final: lane-route
 	$(lane_flow) finish

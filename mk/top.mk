@@ -58,7 +58,7 @@ top-route: top-cts
 
 # slew, setup and hold on the routed top (mk/eco.mk)
 top-timing-eco:
-	$(call timing_eco,$(top_build),$(top_flow),$(top_config))
+	$(call timing_eco,$(top_build),$(top_flow),$(top_config),$(TOP_TIMING_ECO),$(CURDIR)/flow/tical_top/cal_clk_balance.tcl $(CURDIR)/flow/tical_top/cal_clk_procs.tcl)
 
 top-final: top-route
 	$(top_flow) finish

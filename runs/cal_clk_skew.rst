@@ -214,3 +214,34 @@ Global-route parasitics do not show the spread either. The tree database of top 
 read at SS with the flow's constraints, put the partitions' sinks at 610.7 to 638.0 ps, lanes 6 and 7 at 629.7
 and 620.9 ps, in the middle rather than the earliest. A balance at global routing would therefore move the
 wrong branches, and a first version of that step was stopped before it wrote a database.
+
+Balance on the routed top
+-------------------------
+
+With ``TOP_TIMING_ECO=1``, the top's timing ECO sources ``flow/tical_top/cal_clk_balance.tcl`` (``TIMING_ECO_CLOCK_TCL``)
+once the extracted parasitics are read, ahead of its repair. It finds each branch under a column tap with the delay
+stages that the tree step put there, reads the branch's arrivals, and moves every column branch by whole BUFx4
+stages (about 22.5 ps at SS) to the target that leaves the column mid-points closest together, a branch giving up
+at most the stages it has and no sink ending later than the latest one does already. Each SRAM then follows its
+column to 40 to 62.5 ps ahead of the column's earliest flop, and the top registers follow 45 ps ahead. The ECO
+routes the changed nets with the rest of its repair.
+
+On top run 11's routed database and extraction (an OpenROAD run that edited the database in memory and wrote
+nothing), with the flow's constraints, the step read::
+
+    cal_clk_balance: lane_0       603.1 to 603.1 ps, 3 delay stages
+    cal_clk_balance: lane_7       548.9 to 548.9 ps, 1 delay stages
+    cal_clk_balance: target 577.1 ps, column mid-points within 19.5 ps, 9 stage moves
+    cal_clk_balance: 7 delay stages added, 5 removed
+
+Those arrivals include the constraints' clock port environment and read 32 to 35 ps over the measurement
+script's at the partitions.
+
+Top run 12 ran the step in its timing ECO, on its own routed database (``runs/timing_eco.rst``)::
+
+    cal_clk_balance: target 554.7 ps, column mid-points within 18.5 ps, 8 stage moves
+    cal_clk_balance: 3 delay stages added, 10 removed
+
+The ECO's detailed routing did not converge (130 violations from its 4th iteration, 567 from its 18th) and was
+stopped, so no balanced tree has been routed and the step's effect on the skew after routing was not measured. The
+step stays off by default with the rest of the top's timing ECO.

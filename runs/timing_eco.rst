@@ -5,8 +5,9 @@ The sign-off run of lane run 16 missed setup by 20.0 ps at SS, hold by 7.5 ps at
 134 pins at SS. Routing had taken the lane's parasitics from the global-route estimate, and no repair had run on the
 detailed-routed wires. The timing ECO (``flow/timing_eco.tcl``) is a stage of its own that make runs on each level's
 ``5_2_route.odb``, after the routing ECO and the threshold recovery and ahead of the flow's fill and final steps
-(``make lane-timing-eco``, ``make top-timing-eco``, and part of ``lane-route`` and ``top-route`` when
-``TIMING_ECO=1`` is given).
+(``make lane-timing-eco``, ``make top-timing-eco``, and part of ``lane-route`` when ``LANE_TIMING_ECO=1`` and of
+``top-route`` when ``TOP_TIMING_ECO=1`` is given; the trials below before top run 12 gave one switch for both,
+``TIMING_ECO=1``).
 
 Stage
 -----
@@ -94,8 +95,8 @@ that net guided, found the cause. Without extraction the first batch ended at 25
 routed wires in the database, and the router reads them back with violations all over the level. The stage now
 writes its database before the closing extraction, but its first extraction still runs in the routing session and
 must move to a session of its own, whose parasitics the stage then reads with ``read_spef -corner``. That change
-was not made or tried. Until it is, make runs the stage only with ``TIMING_ECO=1``, and by default the routed
-database passes to the fill step as before.
+was not made or tried. Until it is, make runs the stage only when its level's switch is given, and by default the
+routed database passes to the fill step as before.
 
 Trial on top run 8
 ------------------
@@ -228,6 +229,52 @@ endpoints (``u_coef_bank/view_offset``) lie in the coefficient bank, whose band 
 spots where lane run 16's router already ended with violations; where the 112 added cells were placed was not
 read. The stage did not close the lane's timing on a routed database in this trial; it stays off by default, and
 the lane's setup, hold and slew misses stand in ``signoff/pending``.
+
+Top run 12, with the cal_clk balance
+------------------------------------
+
+Top run 12 rebuilt the top from synthesis with the lane controller's deadband registers (see the specification's
+section RTL freeze) on the committed partition views, and ran the stage on its routed database with the cal_clk
+balance (``flow/tical_top/cal_clk_balance.tcl``, ``runs/cal_clk_skew.rst``) sourced ahead of the repair
+(``make top-route TOP_TIMING_ECO=1``, 4 threads)::
+
+    timing_eco: before slow setup worst 9.664130 ps, 0 failing endpoints, total 0.0 ps, u_lane_1/corr_data[29] -> corr_data_1[29]
+    timing_eco: before fast hold worst -1.060097 ps, 2 failing endpoints, total -2.1 ps, u_top_regs/debug_start[4]$_SDFF_PN0_/QN -> u_lane_ctl_1/passes[3]$_SDFFE_PN0P_/SI
+    timing_eco: before slow slew 0 pins over the limit
+    cal_clk_balance: target 554.7 ps, column mid-points within 18.5 ps, 8 stage moves
+    cal_clk_balance: 3 delay stages added, 10 removed
+    [INFO RSZ-0038] Inserted 7 buffers in 8 nets.
+    [INFO RSZ-0046] Found 13 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    timing_eco: 23 cells added, 0.95 um2 of them hold buffers named hold*
+    timing_eco: 57 nets to route again
+
+Its detailed routing of the 57 nets did not converge. Violations by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 4
+     - 16
+     - 17
+     - 20
+   * - Violations
+     - 347
+     - 142
+     - 130
+     - 130
+     - 573
+     - 567
+
+From the 4th to the 16th iteration the 130 stood still (metal spacing 70 on M1 and 57 on M2, 3 shorts on M2). At
+the 17th they grew to 573 on M2 to M6, mostly end-of-line keep-out. The run was stopped in its 21st iteration, about 1 h 15 min
+after the stage started. Spacing on M1 that no iteration changes points at cells placed where their own
+M1 shapes clash with a neighbour's, which the router can't move; where the 130 markers lay was not read, since
+the router writes its report only at the end. The stage therefore stays off at the top as well. Top run 12 went on
+from its routed database as the router left it, without the stage, to judge the deadband registers in sign-off.
 
 Not run
 -------

@@ -70,6 +70,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export TIMING_ECO_CLOCK_TCL = $(flow_dir)/cal_clk_balance.tcl
 export TOP_SDC = $(SDC_FILE)
 
 # routing

@@ -16,88 +16,11 @@ foreach name $::sram_clocks {
   puts "cts: $name clocked from [$tap getName]"
 }
 
+source [file join [file dirname [info script]] cal_clk_procs.tcl]
+
 # partition insertion from its slow Liberty view
-set liberty [open $::env(LANE_SLOW_LIB)]
-set text [read $liberty]
-close $liberty
-set start [string first {pin("cal_clk")} $text]
-set end [string first {pin(} $text [expr {$start + 1}]]
-if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-    [string range $text $start $end] -> lane_insertion]} {
-  error "cts: no max_clock_tree_path for cal_clk in $::env(LANE_SLOW_LIB)"
-}
-unset text
+set lane_insertion [lane_cal_insertion $::env(LANE_SLOW_LIB)]
 puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
-
-# Clock sinks below a net are found through the tree's buffers. A partition pin counts with its
-# insertion added, and the builder's dummy loads, which drive nothing, are left out.
-proc clock_sink_arrivals {net lane_insertion} {
-  set arrivals {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend arrivals {*}[clock_sink_arrivals [$output getNet] $lane_insertion]
-      }
-      continue
-    }
-    set drives 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set drives 1
-      }
-    }
-    if {!$drives} {
-      continue
-    }
-    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    if {$master eq "tical_lane"} {
-      set arrival [expr {$arrival + $lane_insertion}]
-    }
-    lappend arrivals $arrival
-  }
-  return $arrivals
-}
-
-# earliest and latest sink of a branch
-proc branch_window {loads lane_insertion} {
-  set arrivals {}
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    if {[[$inst getMaster] getName] eq "tical_lane"} {
-      lappend arrivals [expr {$arrival + $lane_insertion}]
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend arrivals {*}[clock_sink_arrivals [[$inst findITerm Y] getNet] $lane_insertion]
-    } else {
-      lappend arrivals $arrival
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-# one delay buffer ahead of a branch, beside the driver of its net
-proc delay_branch {block loads name} {
-  set net [[lindex $loads 0] getNet]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-}
 
 # branches of the cal_clk trunk
 # Every column's local tree is balanced to its partition's pin plus the partition's insertion, and

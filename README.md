@@ -110,7 +110,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | --- | --- |
 | `make test` | the checks that CI runs (below) |
 | `make signoff` | both levels from RTL to GDS, `signoff run --record` on each, the project's own checks and `make handoff` (`scripts/make_signoff.sh`); the lane and the top's flow up to routing run side by side, the top on the committed partition views, which the lane's `rebuilt` check holds to the views rebuilt in the same run; each step's start and end go to `build/signoff_stages.log`; it takes about five hours |
-| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the lane partition by stage; each stage restarts from the database that the one before saved; `lane-route` also runs the routing ECO stage (no round by default), the threshold recovery stage and the timing ECO stage (`lane-timing-eco`, and `top-timing-eco` in `top-route`), which runs only with `TIMING_ECO=1` until its routing works |
+| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the lane partition by stage; each stage restarts from the database that the one before saved; `lane-route` also runs the routing ECO stage (no round by default), the threshold recovery stage and the timing ECO stage (`lane-timing-eco`, and `top-timing-eco` in `top-route`), which runs only with `LANE_TIMING_ECO=1` (and `top-timing-eco` only with `TOP_TIMING_ECO=1`) until its routing works |
 | `make lane-views` | the lane's abstract LEF and Liberty models, one corner to an OpenROAD session |
 | `make lane-clock-report` | insertion by clock and corner at the lane's registers, its S5 flops and its capture flops |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top by stage, on the lane's views |
