@@ -404,8 +404,9 @@ bit and advances ``PASSES``.
 A pass starts only when every sub-ADC has accumulated ``UPDATE_FRAMES`` valid frames since its restart, so each
 step rests on frames taken under the coefficients of the previous commit. The passed mask drops frames of visited
 sub-ADCs, which were taken under the coefficients that the pass is replacing, and the epoch drops frames that were
-closed before the lane applied the commit. The deadband registers are read at each visit and ``UPDATE_FRAMES`` at
-each accepted entry. Clearing the top's ``CTRL.enable`` stops new passes and lets a running pass finish.
+closed before the lane applied the commit. Each lane controller takes the deadband registers into a register of
+its own one cycle after their write and reads that copy at each visit, and it reads ``UPDATE_FRAMES`` at each
+accepted entry. Clearing the top's ``CTRL.enable`` stops new passes and lets a running pass finish.
 
 SRAM port
 ~~~~~~~~~
@@ -872,6 +873,11 @@ applies to a copy, and a sign-off configuration of its own with the same limits 
        assertion, since Icarus, which the reset check uses, does not compile the concurrent form.
    * - The comment on the top's chain order in ``rtl/tical_top.sv``. No logic changes.
      - The chains pass lanes 0 to 7 ahead of the top's own segment, as the RTL connects them.
+   * - Each lane controller registers the three deadbands before its threshold shifter (15 flops a
+       controller). A deadband write reaches the pass one cal_clk cycle later.
+     - The top's setup report of top run 11 (the closing ``make signoff`` of release 1.0): -17.5 ps at SS on 7
+       endpoints from ``u_top_regs/deadband_skew`` through the shifter and the 64-bit adder to
+       ``u_lane_ctl_3/sram_wdata``, about 0.2 ns of it in the buffers and wire from the register file.
 
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

@@ -221,6 +221,21 @@ module tical_lane_ctl
     end
   end
 
+  // The broadcast deadbands are taken into each controller one cycle after the top's register
+  // write, so that the wire from the top's register file and the threshold arithmetic are not timed
+  // in one cycle (top run 11: u_top_regs/deadband_skew to u_lane_ctl_3/sram_wdata, -17.5 ps at SS).
+  // A visit reads them many cycles after any write can land, so a write still takes effect at the
+  // next visit.
+  logic [4:0] deadband_offset_q;
+  logic [4:0] deadband_gain_q;
+  logic [4:0] deadband_skew_q;
+
+  always_ff @(posedge clk) begin
+    deadband_offset_q <= deadband_offset;
+    deadband_gain_q <= deadband_gain;
+    deadband_skew_q <= deadband_skew;
+  end
+
   // one shifter serves all three thresholds: frames go left by the deadband, votes go right
   logic [39:0] shift_value;
   logic [5:0] shift_amount;
@@ -229,15 +244,15 @@ module tical_lane_ctl
     case (job_step)
       3'd2: begin
         shift_value = 40'(frames);
-        shift_amount = 6'd31 - 6'(deadband_offset);
+        shift_amount = 6'd31 - 6'(deadband_offset_q);
       end
       3'd3: begin
         shift_value = 40'(frames);
-        shift_amount = 6'd31 - 6'(deadband_gain);
+        shift_amount = 6'd31 - 6'(deadband_gain_q);
       end
       default: begin
         shift_value = votes;
-        shift_amount = 6'd31 + 6'(deadband_skew);
+        shift_amount = 6'd31 + 6'(deadband_skew_q);
       end
     endcase
   end
