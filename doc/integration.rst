@@ -718,8 +718,9 @@ electrical on 4 pins over the slew limit, and left slack and levels open. The op
 - The cal_clk skew over both levels is 111.2 ps against 100 ps (top run 11 with lane run 17).
 - The SRAMs of ``u_lane_ctl_1`` and ``u_lane_ctl_5`` lead their controllers by 33.5 and 33.4 ps at SS, less than
   the specification's 40 ps (top run 11).
-- The release bars were not met. The lane's release run on lane run 17 failed on every open row, and the top's
-  was not made.
+- The release bars were not met. The release runs of both levels, on a rebuild of the closing run's design that
+  repeated lane run 17 and top run 11, failed on every open row, and the top's also on its record of the power
+  figure (run record Release 1.0 and the closing run).
 - The timing ECO stage is off in the closing run, because its detailed routing diverged on the lane (run record
   Timing ECO on the routed levels).
 

@@ -276,6 +276,18 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,259 (sign-off)
      - 0
      - 0 (router); 0 DRC markers in 370 windows
+   * - top 12
+     - GDS, the lane controllers' deadband registers, on the committed lane views; the timing ECO with the cal_clk balance stopped, the routed database kept (``top_route.rst``; sign-off ``--only`` timing and function checks)
+     - 763.3 x 230.0
+     - +9.7 (corr_data_1, sign-off)
+     - +32.2 / 0 (sign-off)
+     - -1.1 (1 endpoint, sign-off)
+     - not read
+     - 0
+     - 0 (router); DRC deck not run
+
+The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
+(``release_1.0.rst``), and every figure read there repeated.
 
 Top runs 1 to 3 used an early abstract of the lane (its outline and pins from the lane's own pin and grid
 scripts, with estimated Liberty arcs), so their timing across the partition boundary is an estimate. Top run 2

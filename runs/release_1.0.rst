@@ -150,8 +150,36 @@ sign-off, ended::
     SIGNOFF FAIL tical_lane (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical; not applicable: frozen, macros, antenna, levels, faults
 
 The release bars take no pending row, so every open row fails; drc failed on the row that was still in
-``signoff/pending`` when the run started. The top's release run was not made: a top run takes an hour, most of it
-in drc, and it would not have ended before this record had to land.
+``signoff/pending`` when the run started.
+
+The closing run's build folder was not kept, and a first release run of the top on it was ended by the machine's
+memory limit. For the release runs below, the release's design (the flow, constraints and RTL of commit e453f90)
+was built again from synthesis in an empty ``build/`` at the makefiles' thread counts, by ``make lane-final
+lane-views`` beside ``make top-route LANE_VIEWS=views/tical_lane``, then ``make top-final`` and ``make
+handoff-lane``. The rebuild repeated the closing run: the lane's router read the same count at each of its 40
+iterations (35,859 after the first, 28 after the last; 2 h 52 min on 12 threads here), the threshold recovery again
+swapped 4,000 cells (23.37 % SLVT, setup -20.0 ps), the lane's LEF and three Liberty views equal the committed ones
+apart from their header line, and the top routed with no violation (43 min on 8 threads). Both runs used the
+sign-off configurations of this commit, in which the top loads each partition with its 37.3 mW.
+
+``signoff run signoff/tical_lane.toml --release -j 3`` on the rebuilt lane (43 min)::
+
+    SIGNOFF FAIL tical_lane (not signed off): 25 passed; failed: routing, lvs, slack, electrical; not applicable: frozen, macros, antenna, levels, faults
+
+``signoff run signoff/tical_top.toml --release -j 10`` on the rebuilt top (49 min, drc 2,924 s)::
+
+    SIGNOFF FAIL tical_top (not signed off): 26 passed; failed: slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Each failed check is an open row of ``signoff/pending`` with the closing run's figure (lane setup -20.0 ps on 5
+endpoints, hold -7.5 ps at FF, 134 slew pins at SS, 28 router violations with 3 shorts; top setup -17.5 ps on 7
+endpoints, hold -0.5 ps at FF, 4 slew pins at SS, levels), and drc passes at both levels. The top's record check
+fails on one figure::
+
+    fail power_mw: 352.36, recorded as 53.964 (within 1.08)
+
+``runs/signoff.csv`` holds the closing run's 53.964 mW, which counted the eight partitions at 0 W; with each
+partition loaded the block draws 352.36 mW. The figure is left as the closing run recorded it, since only a
+recorded run writes that file.
 
 Open rows
 ---------

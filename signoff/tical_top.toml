@@ -45,7 +45,9 @@ modes = ["shift"]
 input_ns = [5.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# The SRAM has no power model, so each is counted at the plan's 3 mW.
+# The power check counts each SRAM's typical Liberty view (internal power and leakage: 2.30 mW an SRAM
+# on the workload in the top's release run) and adds macro_mw to each instance on top of it, so each
+# SRAM counts at about 5.3 mW, above the plan's 3 mW.
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 # each partition draws its own power in the sustained workload (lane run 17, the closing make signoff)

@@ -29,6 +29,13 @@ slew limit, the levels check (the lane has not passed a whole run) and the cal_c
 `signoff/pending` with its figure and its attempts. The RTL changes after its freeze are listed in the
 specification's section RTL freeze.
 
+Since release 1.0 the top's lane controllers register the broadcast deadbands (the specification's section RTL
+freeze). Top run 12, built from synthesis with that RTL on the committed lane views and finished with lane run 17's
+GDS, meets setup at SS in sign-off (worst +9.7 ps, cal_clk +32.2 ps, against -17.5 ps in top run 11) and has no pin
+over the slew limit; hold at FF misses by 1.1 ps on one scan hop. Those figures come from `signoff run --only` of
+the timing and function checks (`runs/top_route.rst`); top run 12 has had no whole sign-off run, and the table
+below stays the closing run's. `signoff/pending` follows top run 12 at the top.
+
 ## Targets and measured results
 
 Every figure comes from the closing run on commit e453f90 unless the run column names another. Run records are in
@@ -39,7 +46,7 @@ Every figure comes from the closing run on commit e453f90 unless the run column 
 | --- | --- | --- | --- |
 | whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs, slack, electrical open; drc fails on its stale pending row only | lane run 17, `signoff run --record` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, levels open; electrical (4 slew pins) fails; drc fails on its stale pending row only | top run 11, `signoff run --record` |
-| release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (24 checks pass; routing, drc, lvs, slack, electrical fail, since the release bars take no pending row; drc on the row that was stale at its start); top not run for lack of time | `signoff run --release` on the closing run's databases |
+| release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (25 checks pass; routing, lvs, slack, electrical fail, since the release bars take no pending row); top SIGNOFF FAIL (26 checks pass; slack, electrical and levels fail on their open rows, and record on the power figure, 352.36 mW with the partitions loaded against the closing run's recorded 53.964 mW with them at 0 W) | `signoff run --release` on a rebuild of the closing run's design, which repeated lane run 17 and top run 11 (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
 | coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.4 % | both levels |
