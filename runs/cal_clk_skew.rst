@@ -245,3 +245,18 @@ Top run 12 ran the step in its timing ECO, on its own routed database (``runs/ti
 The ECO's detailed routing did not converge (130 violations from its 4th iteration, 567 from its 18th) and was
 stopped, so no balanced tree has been routed and the step's effect on the skew after routing was not measured. The
 step stays off by default with the rest of the top's timing ECO.
+
+Top run 12
+----------
+
+Top run 12 (the lane controllers' deadband registers, 120 more cal_clk flops; ``top_route.rst``) was routed
+without the balance. ``make flat-timing`` over its routed database and lane run 17 read cal_clk at SS::
+
+    cal_clk        4039    424.7    556.0    131.2
+    FAIL cal_clk skew: 131.2 ps over 4039 sinks, limit 100 ps
+
+By group, from the script's per-sink lines: the controller flops 507.6 to 556.0 ps, the partitions' sinks 515.9 to
+547.9 ps (lane 6 earliest, lane 1 latest), the top registers 496.1 to 540.1 ps and the SRAMs 424.7 to 490.2 ps.
+Without the SRAMs the spread is 59.9 ps (71.7 ps in top run 11). Each SRAM leads its column's earliest flop by 37.8
+ps (column 5) to 82.9 ps (column 7), so column 5 is again below the 40 ps that input hold at FF asks for, and the
+SRAM of column 7, at 424.7 ps, sets the skew.

@@ -229,3 +229,51 @@ crossings checks pass since this run lists the scan lockup latches and every cro
 What was not done: no timing ECO for the two endpoints that miss by 4.6 and 1.8 ps; the gate-level failure, the 29
 undecided registers and the DRC markers (which lie mostly in the lane controllers' strip, and which stock blocks
 do not show) were not diagnosed; the equiv and rtl failures on ``u_lane_0``'s scan inputs stand as 'tool:' rows.
+
+Run 12, the deadband registers
+------------------------------
+
+Top run 11's sign-off missed setup at SS by 17.5 ps on 7 endpoints from ``u_top_regs/deadband_skew`` through the
+lane controller's threshold shifter and 64-bit adder to ``u_lane_ctl_3/sram_wdata``. Each lane controller now
+takes the three deadbands into registers of its own (15 flops a controller, the specification's section RTL
+freeze), and top run 12 rebuilt the top from synthesis with that RTL and the committed flow, on the committed lane
+views (lane run 17) and with lane run 17's GDS and views for its final stage. The timing ECO with the cal_clk
+balance was tried on its routed database and stopped (``timing_eco.rst``); the run went on from the database as
+the router left it, which is what make builds with the stage off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Top run 11
+     - Top run 12
+   * - slow setup after the tree (flow, merged modes)
+     - +6.8 ps
+     - +17.8 ps
+   * - detailed routing
+     - 0 violations, 52 min 13 s
+     - 0 violations, 37 min 41 s
+   * - sign-off setup at SS, worst
+     - -17.5 ps, cal_clk, 7 endpoints
+     - +9.7 ps, ``corr_data_1[29]`` from ``u_lane_1`` (rx_clk_1)
+   * - sign-off setup at SS, cal_clk
+     - -17.5 ps
+     - +32.2 ps, ``u_lane_ctl_4/job_step[0]`` to ``u_lane_ctl_4/sram_wdata[59]``
+   * - sign-off hold at FF
+     - -0.5 ps, 1 endpoint
+     - -1.1 ps, 1 endpoint in both modes
+   * - slew over 320 ps
+     - 4 pins at SS, 3 at TT and FF
+     - none
+   * - cal_clk over both levels at SS (``scripts/clock_insertion.py``, flat)
+     - 111.2 ps skew, 462.9 to 574.1 ps
+     - 131.2 ps skew, 424.7 to 556.0 ps (``cal_clk_skew.rst``)
+
+The figures of top run 12 come from ``signoff run signoff/tical_top.toml --only slack,electrical,clocks -j 2``
+and from ``--only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings -j 2`` on the same
+build; drc, lvs, routing, power, ir and the other checks were not run on it. The hold miss is a scan hop, from
+``u_top_regs/debug_start[4]`` through one hold buffer to the SI of ``u_lane_ctl_1/passes[3]``: at FF the top
+register's clock arrives at 334.5 ps and the controller flop's at 413.0 ps, since the tree step sets the top
+registers 45 ps ahead of the columns at SS. The four slew pins of top run 11 were not diagnosed, and top run 12,
+whose placement differs from the synthesis on, has none; that does not show why run 11 had them.
