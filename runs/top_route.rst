@@ -272,7 +272,8 @@ the router left it, which is what make builds with the stage off.
 
 The figures of top run 12 come from ``signoff run signoff/tical_top.toml --only slack,electrical,clocks -j 2``
 and from ``--only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings -j 2`` on the same
-build; drc, lvs, routing, power, ir and the other checks were not run on it. The hold miss is a scan hop, from
+build, whose eleven checks all passed (bench 33 of 33, gatesim 24 of 24, mutants, coverage, equiv, rtl,
+structure, crossings); drc, lvs, routing, power, ir and the other layout and project checks were not run on it. The hold miss is a scan hop, from
 ``u_top_regs/debug_start[4]`` through one hold buffer to the SI of ``u_lane_ctl_1/passes[3]``: at FF the top
 register's clock arrives at 334.5 ps and the controller flop's at 413.0 ps, since the tree step sets the top
 registers 45 ps ahead of the columns at SS. The four slew pins of top run 11 were not diagnosed, and top run 12,

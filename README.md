@@ -32,7 +32,8 @@ specification's section RTL freeze.
 Since release 1.0 the top's lane controllers register the broadcast deadbands (the specification's section RTL
 freeze). Top run 12, built from synthesis with that RTL on the committed lane views and finished with lane run 17's
 GDS, meets setup at SS in sign-off (worst +9.7 ps, cal_clk +32.2 ps, against -17.5 ps in top run 11) and has no pin
-over the slew limit; hold at FF misses by 1.1 ps on one scan hop. Those figures come from `signoff run --only` of
+over the slew limit; hold at FF misses by 1.1 ps on one scan hop, and the cal_clk skew over both levels reads
+131.2 ps (59.9 ps without the SRAMs). Those figures come from `signoff run --only` of
 the timing and function checks (`runs/top_route.rst`); top run 12 has had no whole sign-off run, and the table
 below stays the closing run's. `signoff/pending` follows top run 12 at the top.
 
