@@ -278,3 +278,8 @@ structure, crossings); drc, lvs, routing, power, ir and the other layout and pro
 register's clock arrives at 334.5 ps and the controller flop's at 413.0 ps, since the tree step sets the top
 registers 45 ps ahead of the columns at SS. The four slew pins of top run 11 were not diagnosed, and top run 12,
 whose placement differs from the synthesis on, has none; that does not show why run 11 had them.
+
+``make flat-timing`` on top run 12 with lane run 17 read, at SS, rx_clk setup -20.0 ps on 5 endpoints in each lane
+(the lane's own ``view_offset`` miss), cal_clk setup +32.2 ps and corr_data +11.4 ps at worst; at FF, func hold
++9.4 ps and shift hold -7.5 ps on 17 SI pins (TNS -116.8 ps), the lanes' own ``skew_active`` hop. The top's own
+-1.1 ps hop of sign-off is not among the 17, and why flat timing does not show it was not looked into.
