@@ -50,17 +50,24 @@ lane-route: lane-cts
 	$(MAKE) --no-print-directory lane-post-route
 	$(lane_flow) route
 
-lane_post_route_scripts := $(lane_config) $(addprefix $(CURDIR)/flow/tical_lane/,route_eco.tcl vt_parasitics.tcl vt_recover.tcl)
+lane_post_route_scripts := $(lane_config) $(CURDIR)/mk/lane.mk \
+	$(addprefix $(CURDIR)/flow/tical_lane/,route_eco.tcl vt_parasitics.tcl vt_recover.tcl)
 lane-post-route:
 	$(call post_route,$(lane_build),$(lane_post_route_scripts),lane-route-eco lane-vt-recover lane-vt-eco lane-timing-eco lane-vt-eco-again)
 
-# The routing ECO stage (flow/tical_lane/route_eco.tcl) works on the violations in the router's report.
-# Its rounds route on eight threads, fixed like the router's.
+# The routing ECO stage (flow/tical_lane/route_eco.tcl) works on the violations in the router's report,
+# one round a session, until a round ends clean or none is left to run. Its rounds route on eight
+# threads, fixed like the router's.
 lane_route_eco_cores := 8
 lane-route-eco:
-	$(lane_flow) NUM_CORES=$(lane_route_eco_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco
-	grep -Eq '^route_eco: (wrote|nothing to repair|no round asked for)' $(lane_build)/logs/5_2_route_eco.log
+	for round in 1 2 3 4 5 6 7 8 9; do \
+	  log=$(lane_build)/logs/5_2_route_eco_$$round.log; \
+	  $(lane_flow) NUM_CORES=$(lane_route_eco_cores) ROUTE_ECO_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round; \
+	  grep -Eq '^route_eco: (wrote|nothing to repair|no round .* asked for|.*violations stand)' $$log || exit 1; \
+	  grep -Eq '^route_eco: (nothing to repair|no round .* asked for|.*violations stand|wrote 5_2_route.odb with 0 )' $$log && break; \
+	  [ $$round -lt 9 ] || { echo "route_eco: more than 9 rounds asked for"; exit 1; }; \
+	done
 
 # SLVT cells with setup slack to spare go to LVT (flow/tical_lane/vt_recover.tcl)
 lane-vt-recover:
@@ -80,7 +87,7 @@ lane-vt-eco-again:
 
 # slew, setup and hold by sizing and buffering, with the changed nets routed again (mk/eco.mk)
 lane-timing-eco:
-	$(call timing_eco,$(lane_build),$(lane_flow),$(LANE_TIMING_ECO))
+	$(call timing_eco,$(lane_build),$(lane_flow),$(LANE_TIMING_ECO),$(lane_route_eco_cores))
 
 lane-final: lane-route
 	$(lane_flow) finish

@@ -2,10 +2,16 @@
 #
 # The router stops at DETAILED_ROUTE_END_ITERATION with a few violations left in two hot spots. This
 # stage reads the router's report, removes the wires of every signal net that the report names, and
-# routes those nets again from their global-route guides. It repeats that up to ROUTE_ECO_ROUNDS
-# times while violations remain, keeps the database from before the stage as 5_2_route_pre_eco.odb,
-# and writes the result back as 5_2_route.odb. With no violation in the report it changes nothing.
-# A report that it cannot read, or a net that it cannot find, stops the stage with an error.
+# routes those nets again from their global-route guides. Each session runs one round, ROUTE_ECO_ROUND
+# (1 unless set), and make runs rounds 1 to ROUTE_ECO_ROUNDS one after another while violations remain
+# (mk/lane.mk). The first round reads the router's report and keeps the database from before the stage
+# as 5_2_route_pre_eco.odb; a later one reads the report of the round before. Each writes its result
+# back as 5_2_route.odb. With no violation in the report a round changes nothing. A report that it
+# cannot read, or a net that it cannot find, stops the stage with an error.
+#
+# A second round in the session of the first kept lane run 22's last short where it was (2 violations
+# after its first pass, 1 at its end), while the same round in a session of its own, on the first
+# round's database as written, went 24, 5, 1 and 0 (runs/lane_route.rst); hence a session a round.
 #
 # On lane run 16 one round on the 23 nets of the router's last 28 violations went from 582 violations
 # after its first pass to 192 after its third iteration, at 2.5 minutes an iteration, and was stopped.
@@ -20,18 +26,31 @@
 # The M2 rail there is fed by the stacks of the neighbouring stripes; the sign-off IR check judges the
 # drop. Removing every stack within 1.6 um across and 0.6 um along, of both nets and at every
 # violation, cleared the router's violations but raised the drop over its limit (runs/lane_route.rst).
+#
+# From round ROUTE_ECO_WIDE_ROUND on (2 unless set), a supply round works on what the narrow round
+# left: a short between two signal nets, which names no supply net. There it removes the stacks of both
+# supply nets within ROUTE_ECO_WIDE_DX um across and ROUTE_ECO_WIDE_DY um along the stripes (1.6 and
+# 0.6 unless set), the setting that cleared every violation of lane run 20, but only at those few
+# violations, so that the rest of the grid keeps its stacks.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # the router's own report, and the one that each round writes
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set round [expr {[info exists ::env(ROUTE_ECO_ROUND)] ? $::env(ROUTE_ECO_ROUND) : 1}]
 set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 0}]
+set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set report [expr {$round == 1 ? "$::env(REPORTS_DIR)/5_route_drc.rpt" : $eco_report}]
+if {$round == 1} {
+  file delete -force $eco_report
+}
 set mode [expr {[info exists ::env(ROUTE_ECO_MODE)] ? $::env(ROUTE_ECO_MODE) : "nets"}]
 if {$mode ni {nets supply}} {
   error "route_eco: ROUTE_ECO_MODE is $mode, not nets or supply"
 }
 set stack_dx [expr {[info exists ::env(ROUTE_ECO_STACK_DX)] ? $::env(ROUTE_ECO_STACK_DX) : 0.15}]
 set stack_dy [expr {[info exists ::env(ROUTE_ECO_STACK_DY)] ? $::env(ROUTE_ECO_STACK_DY) : 0.3}]
+set wide_round [expr {[info exists ::env(ROUTE_ECO_WIDE_ROUND)] ? $::env(ROUTE_ECO_WIDE_ROUND) : 2}]
+set wide_dx [expr {[info exists ::env(ROUTE_ECO_WIDE_DX)] ? $::env(ROUTE_ECO_WIDE_DX) : 1.6}]
+set wide_dy [expr {[info exists ::env(ROUTE_ECO_WIDE_DY)] ? $::env(ROUTE_ECO_WIDE_DY) : 0.6}]
 
 # violations and the signal nets among their sources, from one router report
 proc read_drc_report {path} {
@@ -88,18 +107,20 @@ proc find_net {block name} {
 }
 
 lassign [read_drc_report $report] count nets boxes
-puts "route_eco: $count violations in $report"
+puts "route_eco: round $round: $count violations in $report"
 if {$count == 0} {
   puts "route_eco: nothing to repair"
   exit 0
 }
-if {$rounds == 0} {
-  puts "route_eco: no round asked for, so the $count violations stand"
+if {$round > $rounds} {
+  puts "route_eco: no round $round asked for, so the $count violations stand"
   exit 0
 }
 
 load_design 5_2_route.odb 5_1_grt.sdc
-file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+if {$round == 1} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+}
 set block [ord::get_db_block]
 
 # The router's schedule widens its repair boxes at the 17th, 25th and 33rd iteration, where the count
@@ -112,8 +133,8 @@ if {[info exists ::env(ROUTE_ECO_END_ITERATION)]} {
 }
 
 # the shapes of the supply via stacks (cuts V2 to V4 and their M3 pads) of the supply net that a violation
-# names, within dx and dy um of its box
-proc remove_supply_stacks {block boxes dx dy} {
+# names, or of both supply nets when both is 1, within dx and dy um of its box
+proc remove_supply_stacks {block boxes dx dy both} {
   set dbu [$block getDbUnitsPerMicron]
   set doomed {}
   foreach name {VDD VSS} {
@@ -136,7 +157,7 @@ proc remove_supply_stacks {block boxes dx dy} {
         set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         foreach b $boxes {
           lassign $b x0 y0 x1 y1 layer supplies
-          if {$name ni $supplies} {
+          if {!$both && $name ni $supplies} {
             continue
           }
           if {$cx >= $x0 - $dx && $cx <= $x1 + $dx && $cy >= $y0 - $dy && $cy <= $y1 + $dy} {
@@ -153,19 +174,19 @@ proc remove_supply_stacks {block boxes dx dy} {
   return [llength $doomed]
 }
 
-for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
-  if {$mode eq "supply"} {
-    set removed [remove_supply_stacks $block $boxes $stack_dx $stack_dy]
+if {$mode eq "supply"} {
+  if {$round >= $wide_round} {
+    set removed [remove_supply_stacks $block $boxes $wide_dx $wide_dy 1]
+    puts "route_eco: round $round removes $removed supply via and M3 pad shapes of both nets within $wide_dx by $wide_dy um of the $count violations"
+  } else {
+    set removed [remove_supply_stacks $block $boxes $stack_dx $stack_dy 0]
     puts "route_eco: round $round removes $removed supply via and M3 pad shapes near the $count violations"
-    if {$removed == 0} {
-      puts "route_eco: no supply via stack lies near the remaining violations"
-      break
-    }
-    detailed_route {*}$args
-    lassign [read_drc_report $eco_report] count nets boxes
-    puts "route_eco: round $round leaves $count violations"
-    continue
   }
+  if {$removed == 0} {
+    puts "route_eco: no supply via stack lies near the remaining violations, so the $count violations stand"
+    exit 0
+  }
+} else {
   set ripped 0
   foreach name $nets {
     set net [find_net $block $name]
@@ -180,13 +201,13 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
   }
   puts "route_eco: round $round removes the wires of $ripped signal nets"
   if {$ripped == 0} {
-    puts "route_eco: the remaining violations name no signal net with wires"
-    break
+    puts "route_eco: the remaining violations name no signal net with wires, so the $count violations stand"
+    exit 0
   }
-  detailed_route {*}$args
-  lassign [read_drc_report $eco_report] count nets boxes
-  puts "route_eco: round $round leaves $count violations"
 }
+detailed_route {*}$args
+lassign [read_drc_report $eco_report] count nets boxes
+puts "route_eco: round $round leaves $count violations"
 
 if {![design_is_routed]} {
   error "route_eco: the design has unrouted nets"
