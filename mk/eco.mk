@@ -5,26 +5,31 @@
 # - the threshold ECO (flow/vt_eco.tcl), which mends slew, setup and hold by threshold swaps alone, so
 #   that no wire moves;
 # - the timing ECO (flow/timing_eco.tcl), which repairs slew, setup and hold by sizing and buffering and
-#   routes the changed nets again, and then the threshold ECO once more.
+#   routes the changed nets again, and then the threshold ECO once more;
+# - at the top, the cal_clk trim of the SRAMs by threshold swaps (flow/tical_top/cal_clk_trim.tcl).
 #
 # The chain is one step for make (post_route below). The router's database is kept as
 # 5_2_route_router.odb, and a stamp holds the digests of every script and setting of the chain, the
 # router's database and the chain's result. The chain runs again only when one of them changes: from the
-# kept database when a script or setting changed, from the new one when the router wrote a new one.
+# kept database when a script or setting changed, from the new one when the router wrote a new one. The
+# stamp names each script by its path, and a stamp written in another checkout never matches. While the
+# chain runs, 5_2_post_route.started lists the digest of each database that it has written, so that a
+# chain that was stopped starts again from the router's database, not from a stage's.
 timing_eco_script := $(CURDIR)/flow/timing_eco.tcl
 timing_eco_parasitics := $(CURDIR)/flow/timing_eco_parasitics.tcl
 vt_eco_script := $(CURDIR)/flow/vt_eco.tcl
 eco_scripts := $(timing_eco_script) $(timing_eco_parasitics) $(vt_eco_script) $(CURDIR)/flow/vt_twins.tcl \
 	$(CURDIR)/mk/eco.mk
 
-# Detailed routing of the timing ECO runs on four threads, as in the trials.
+# The threshold ECO and the top's timing ECO run on four threads, as in their trials; the lane's timing
+# ECO routes on eight, like its routing ECO (mk/lane.mk).
 timing_eco_cores := 4
 
-# The router has not yet routed the changed nets around the kept wires in a trial at either level
-# (runs/timing_eco.rst: the lane's coefficient bank band, and the top's ECO with the cal_clk balance in
-# top run 12), so each level's timing ECO runs only with LANE_TIMING_ECO=1 or TOP_TIMING_ECO=1. The
-# threshold ECO moves no wire and runs by default.
-LANE_TIMING_ECO ?= 0
+# The lane's timing ECO buffers the wire-bound slew nets that the threshold ECO leaves (lane run 22).
+# The top's, which hangs an SRAM one cal_clk stage lower (flow/tical_top/cal_clk_rehang.tcl), has not
+# routed in a trial (runs/timing_eco.rst), so it runs only with TOP_TIMING_ECO=1. The threshold ECO
+# moves no wire.
+LANE_TIMING_ECO ?= 1
 TOP_TIMING_ECO ?= 0
 LANE_VT_ECO ?= 1
 TOP_VT_ECO ?= 1
@@ -32,29 +37,35 @@ TOP_VT_ECO ?= 1
 # post_route: build folder, the level's scripts and settings, the make targets of its stages in order
 define post_route
 	cd $(1)/results && stamp=5_2_post_route.sha256 && \
-	if [ -f $$stamp ] && sha256sum --status -c $$stamp; then \
+	if [ -f $$stamp ] && sha256sum $(eco_scripts) $(2) 5_2_route_router.odb 5_2_route.odb 2> /dev/null | cmp -s - $$stamp; then \
 	  echo "post_route: $(1)/results/5_2_route.odb is up to date"; \
 	else \
-	  if [ -f $$stamp ] && [ -f 5_2_route_router.odb ] && \
-	      grep -q "^$$(sha256sum 5_2_route.odb | cut -d' ' -f1)  5_2_route.odb$$" $$stamp; then \
+	  digest=$$(sha256sum 5_2_route.odb | cut -d' ' -f1) && \
+	  if [ -f 5_2_route_router.odb ] && { grep -q "^$$digest  5_2_route.odb$$" $$stamp 2> /dev/null || \
+	      grep -qx "$$digest" 5_2_post_route.started 2> /dev/null; }; then \
 	    cp 5_2_route_router.odb 5_2_route.odb; \
 	  else \
 	    cp 5_2_route.odb 5_2_route_router.odb; \
 	  fi && \
 	  rm -f $$stamp && \
-	  for target in $(3); do $(MAKE) -C $(CURDIR) --no-print-directory $$target || exit 1; done && \
-	  sha256sum $(eco_scripts) $(2) 5_2_route_router.odb 5_2_route.odb > $$stamp; \
+	  sha256sum 5_2_route.odb | cut -d' ' -f1 > 5_2_post_route.started && \
+	  for target in $(3); do \
+	    $(MAKE) -C $(CURDIR) --no-print-directory $$target || exit 1; \
+	    sha256sum 5_2_route.odb | cut -d' ' -f1 >> 5_2_post_route.started; \
+	  done && \
+	  sha256sum $(eco_scripts) $(2) 5_2_route_router.odb 5_2_route.odb > $$stamp && \
+	  rm -f 5_2_post_route.started; \
 	fi
 endef
 
-# timing_eco: build folder, flow command, 1 to run
+# timing_eco: build folder, flow command, 1 to run, threads
 define timing_eco
 	if [ "$(3)" != 1 ]; then \
 	  echo "timing_eco: off, $(1)/results/5_2_route.odb is left as it is"; \
 	else \
-	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_parasitics) RUN_LOG_NAME_STEM=5_2_timing_eco_parasitics && \
+	  $(2) NUM_CORES=$(4) run RUN_SCRIPT=$(timing_eco_parasitics) RUN_LOG_NAME_STEM=5_2_timing_eco_parasitics && \
 	  grep -q '^timing_eco_parasitics: wrote' $(1)/logs/5_2_timing_eco_parasitics.log && \
-	  $(2) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(timing_eco_script) RUN_LOG_NAME_STEM=5_2_timing_eco && \
+	  $(2) NUM_CORES=$(4) run RUN_SCRIPT=$(timing_eco_script) RUN_LOG_NAME_STEM=5_2_timing_eco && \
 	  grep -q '^timing_eco: wrote 5_2_route.odb' $(1)/logs/5_2_timing_eco.log; \
 	fi
 endef

@@ -67,10 +67,21 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # Most of the 28 left are M3 wires against the supply's via stacks under the M5 stripes in the
 # coefficient bank's band. The routing ECO stage removes the stack of the supply net that a violation
 # names, beside the violating wire, and routes again from the routed database, for 15 iterations at the
-# most (flow/tical_lane/route_eco.tcl, runs/lane_route.rst).
+# most (flow/tical_lane/route_eco.tcl, runs/lane_route.rst). That first round left one short between two
+# signal nets in lane run 21; the second removes both supply nets' stacks within 1.6 by 0.6 um of what
+# the first left (20 shapes in lane run 22) and routes again.
 export ROUTE_ECO_MODE = supply
-export ROUTE_ECO_ROUNDS = 1
+export ROUTE_ECO_ROUNDS = 2
 export ROUTE_ECO_END_ITERATION = 15
+
+# After the threshold ECO, the slew misses left at the lane are on three nets whose SLVT drivers are
+# bound by the wire, so the timing ECO buffers them (mk/eco.mk). Setup and hold are met by then and the
+# ECO repairs only what misses its limit: every margin is zero.
+export TIMING_ECO_SETUP_MARGIN = 0
+export TIMING_ECO_HOLD_MARGIN = 0
+export TIMING_ECO_SLEW_MARGIN = 0
+export TIMING_ECO_CAP_MARGIN = 0
+export TIMING_ECO_END_ITERATION = 15
 
 # views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
