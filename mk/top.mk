@@ -23,7 +23,8 @@ top_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 TOP_THREADS ?= 4
 
-.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-post-route top-vt-eco top-vt-eco-again top-timing-eco top-final top-route-image
+.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-post-route top-vt-eco top-vt-eco-again top-timing-eco \
+	top-cal-clk-trim top-final top-route-image
 
 # the netlist is copied to the name that sign-off reads
 top-synth:
@@ -58,9 +59,24 @@ top-route: top-cts
 	$(MAKE) --no-print-directory top-post-route
 	$(top_flow) NUM_CORES=$(top_route_cores) route
 
-top_post_route_scripts := $(top_config) $(CURDIR)/flow/tical_top/cal_clk_balance.tcl $(CURDIR)/flow/tical_top/cal_clk_procs.tcl
+top_post_route_scripts := $(top_config) $(CURDIR)/mk/top.mk $(addprefix $(CURDIR)/flow/tical_top/,cal_clk_balance.tcl cal_clk_procs.tcl \
+	cal_clk_rehang.tcl cal_clk_trim.tcl)
 top-post-route:
-	$(call post_route,$(top_build),$(top_post_route_scripts),top-vt-eco top-timing-eco top-vt-eco-again)
+	$(call post_route,$(top_build),$(top_post_route_scripts),top-vt-eco top-timing-eco top-vt-eco-again top-cal-clk-trim)
+
+# the SRAMs' cal_clk arrivals by threshold swaps on their clock paths (flow/tical_top/cal_clk_trim.tcl)
+TOP_CAL_CLK_TRIM ?= 1
+top-cal-clk-trim:
+	if [ "$(TOP_CAL_CLK_TRIM)" != 1 ]; then \
+	  echo "cal_clk_trim: off, $(top_build)/results/5_2_route.odb is left as it is"; \
+	else \
+	  $(top_flow) NUM_CORES=$(timing_eco_cores) ECO_SPEF=5_2_cal_clk_trim.spef run RUN_SCRIPT=$(timing_eco_parasitics) \
+	    RUN_LOG_NAME_STEM=5_2_cal_clk_trim_parasitics && \
+	  grep -q '^timing_eco_parasitics: wrote 5_2_cal_clk_trim.spef' $(top_build)/logs/5_2_cal_clk_trim_parasitics.log && \
+	  $(top_flow) NUM_CORES=$(timing_eco_cores) run RUN_SCRIPT=$(CURDIR)/flow/tical_top/cal_clk_trim.tcl \
+	    RUN_LOG_NAME_STEM=5_2_cal_clk_trim && \
+	  grep -Eq '^cal_clk_trim: (wrote 5_2_route.odb|nothing swapped)' $(top_build)/logs/5_2_cal_clk_trim.log; \
+	fi
 
 # slew, setup and hold by threshold swaps (mk/eco.mk), again after the timing ECO when that runs
 top-vt-eco:
@@ -71,7 +87,7 @@ top-vt-eco-again:
 
 # slew, setup and hold by sizing and buffering, with the cal_clk balance ahead of the repair (mk/eco.mk)
 top-timing-eco:
-	$(call timing_eco,$(top_build),$(top_flow),$(TOP_TIMING_ECO))
+	$(call timing_eco,$(top_build),$(top_flow),$(TOP_TIMING_ECO),$(timing_eco_cores))
 
 top-final: top-route
 	$(top_flow) finish

@@ -7,33 +7,6 @@
 source [file join [file dirname [info script]] cal_clk_procs.tcl]
 set lane_insertion [lane_cal_insertion $::env(LANE_SLOW_LIB)]
 
-# Each branch is the chain of delay stages under a tap and the loads at its end. A branch without a
-# stage keeps the name that the tree step gives it.
-proc collect_branch {net branch kind} {
-  upvar branches branches stages stages
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^cal_clk_delay_((?:lane|sram|tree)_(?:[0-7]|regs|retime))_(?:eco)?[0-9]+$} [$inst getName] -> name]} {
-      dict lappend stages $name $inst
-      collect_branch [[$inst findITerm Y] getNet] $name ""
-      continue
-    }
-    if {$kind eq ""} {
-      set name $branch
-    } else {
-      switch [[$inst getMaster] getName] {
-        tical_lane {set name lane_$kind}
-        fakeram7_128x64 {set name sram_$kind}
-        default {set name tree_$kind}
-      }
-    }
-    dict lappend branches $name $iterm
-  }
-}
-
 # the last stage of a branch comes out, and its loads go back to the stage's input net
 proc remove_stage {inst} {
   set input [[$inst findITerm A] getNet]

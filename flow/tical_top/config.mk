@@ -70,7 +70,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
-export TIMING_ECO_CLOCK_TCL = $(flow_dir)/cal_clk_balance.tcl
+# On the routed top, the timing ECO hangs an SRAM that has no delay stage of its own and lies too far
+# ahead one stage lower (cal_clk_rehang.tcl), and the threshold trim after it moves the SRAMs by swaps
+# (cal_clk_trim.tcl). The whole-column balance (cal_clk_balance.tcl) did not route in top run 12.
+# Setup, hold and slew are met by then, so the ECO repairs only what misses its limit.
+export TIMING_ECO_CLOCK_TCL = $(flow_dir)/cal_clk_rehang.tcl
+export TIMING_ECO_SETUP_MARGIN = 0
+export TIMING_ECO_HOLD_MARGIN = 0
+export TIMING_ECO_SLEW_MARGIN = 0
+export TIMING_ECO_CAP_MARGIN = 0
+export TIMING_ECO_END_ITERATION = 15
 export TOP_SDC = $(SDC_FILE)
 
 # routing

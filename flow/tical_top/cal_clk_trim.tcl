@@ -1,0 +1,238 @@
+# cal_clk SRAM trim on the routed top, by threshold swaps alone.
+#
+# The tree step hangs each SRAM on its column's tap 45 ps ahead of the column's flops, with placement
+# parasitics. Routed and extracted, the SRAMs lead by 38 to 87 ps, and the earliest of them sets the
+# cal_clk skew over the top's and the partitions' sinks: 131.2 ps in top run 12, 59.9 ps without the
+# SRAMs (runs/cal_clk_skew.rst). This stage moves only the SRAMs that lie more than CAL_CLK_TRIM_SKEW ps
+# (100 unless set) ahead of the latest sink that is not an SRAM, and only as far as that, by swapping
+# cells of their clock path to a slower flavor (SLVT to LVT, LVT to RVT). A twin has the outline and
+# pins of its cell (flow/vt_twins.tcl), so no wire moves and nothing is routed again.
+#
+# The cells tried for an SRAM are, first, those on its clock path below its column's tap (its own delay
+# stages, or the column's stage that cal_clk_rehang.tcl hung it under), and then the cells that clock
+# only its column (the tap and the trunk stages above it that feed no other column), which move the
+# column's flops and partition with it. A swap is kept only if
+# - the SRAM still leads its column's earliest flop by 40 ps plus CAL_CLK_TRIM_GUARD ps (3 unless set),
+#   which input hold at FF asks for (the specification's section Clocks);
+# - no sink that is not an SRAM ends later than the latest one did before the stage;
+# - worst setup at the slow corner and worst hold at the fast one fall below neither their value before
+#   the swap nor VT_ECO_SETUP_PS and VT_ECO_HOLD_PS (3.0 and 2.0 ps unless set), as in the threshold ECO.
+# Arrivals are the flow's own, in its merged timing with the partitions' Liberty views, which read the
+# SRAMs about 6 ps further ahead of the flops than scripts/clock_insertion.py does over both levels.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. vt_twins.tcl]
+source [file join [file dirname [info script]] cal_clk_procs.tcl]
+
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set aim [env_or CAL_CLK_TRIM_SKEW 100.0]
+set guard [env_or CAL_CLK_TRIM_GUARD 3.0]
+set setup_ps [env_or VT_ECO_SETUP_PS 3.0]
+set hold_ps [env_or VT_ECO_HOLD_PS 2.0]
+
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+set spef $::env(OBJECTS_DIR)/5_2_cal_clk_trim.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
+  error "cal_clk_trim: 5_2_cal_clk_trim.spef is missing or older than 5_2_route.odb"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+set lane_insertion [lane_cal_insertion $::env(LANE_SLOW_LIB)]
+
+set branches {}
+set stages {}
+foreach k {0 1 2 3 4 5 6 7 regs retime} {
+  collect_branch [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet] "" $k
+}
+
+proc worst_ps {delay corner} {
+  set ends [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# The functional clock tree is read with the test inputs held, as in the tree step; the slack checks
+# below lift the case analysis, since the flow times both modes at once.
+proc windows {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  find_timing_paths -path_delay max -group_path_count 1
+  set result {}
+  dict for {name loads} $::branches {
+    dict set result $name [branch_window $loads $::lane_insertion]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return $result
+}
+
+proc latest_flop {windows} {
+  set latest 0.0
+  dict for {name window} $windows {
+    if {![string match sram_* $name]} {
+      set latest [expr {max($latest, [lindex $window 1])}]
+    }
+  }
+  return $latest
+}
+
+proc report_windows {stage windows} {
+  set earliest 1e9
+  set latest 0.0
+  dict for {name window} $windows {
+    set earliest [expr {min($earliest, [lindex $window 0])}]
+    set latest [expr {max($latest, [lindex $window 1])}]
+  }
+  puts [format "cal_clk_trim: %s: sinks %.1f to %.1f ps, skew %.1f ps, %.1f ps without the SRAMs" $stage \
+    $earliest $latest [expr {$latest - $earliest}] [expr {[latest_flop $windows] - [earliest_flop $windows]}]]
+  foreach k {0 1 2 3 4 5 6 7} {
+    set sram [lindex [dict get $windows sram_$k] 0]
+    set first [lindex [dict get $windows tree_$k] 0]
+    puts [format "cal_clk_trim: %s: sram_%d %.1f ps, %.1f ps ahead of its column's earliest flop" $stage $k \
+      $sram [expr {$first - $sram}]]
+  }
+}
+
+proc earliest_flop {windows} {
+  set earliest 1e9
+  dict for {name window} $windows {
+    if {![string match sram_* $name]} {
+      set earliest [expr {min($earliest, [lindex $window 0])}]
+    }
+  }
+  return $earliest
+}
+
+# The cells on SRAM k's clock path below its column's tap: its own delay stages, and a stage of the
+# column's that it hangs under (cal_clk_rehang.tcl), which moves the column's flops with it. Then the
+# cells that clock only column k: the tap and the single-fanout stages above it up to the first cell
+# that also feeds another tap.
+proc sram_cells {k} {
+  set cells {}
+  set net [[lindex [dict get $::branches sram_$k] 0] getNet]
+  set tap [$::block findInst cal_clk_tap_$k]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq [$tap getName] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc column_cells {k} {
+  set cells {}
+  set inst [$::block findInst cal_clk_tap_$k]
+  while {$inst ne "NULL"} {
+    lappend cells $inst
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$input getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+# the next slower flavor of a cell with a twin there, or an empty string
+proc slower {inst} {
+  set master [[$inst getMaster] getName]
+  foreach {from to} {SL L L R} {
+    if {[string match *_ASAP7_75t_$from $master]} {
+      set twin [vt_twin $::db [$inst getMaster] $to]
+      if {$twin ne ""} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+set before [windows]
+report_windows before $before
+set ceiling [latest_flop $before]
+set floor [expr {$ceiling - $aim}]
+set setup0 [worst_ps max $slow]
+set hold0 [worst_ps min $fast]
+puts [format "cal_clk_trim: latest sink %.1f ps, SRAMs aimed at %.1f ps or later; setup %.1f ps, hold %.1f ps" \
+  $ceiling $floor $setup0 $hold0]
+
+set swapped 0
+foreach k {0 1 2 3 4 5 6 7} {
+  foreach cell [concat [sram_cells $k] [column_cells $k]] {
+    while {1} {
+      set now [windows]
+      set sram [lindex [dict get $now sram_$k] 0]
+      if {$sram >= $floor} {
+        break
+      }
+      set twin [slower $cell]
+      if {$twin eq ""} {
+        break
+      }
+      set old [$cell getMaster]
+      set old_name [$old getName]
+      $cell swapMaster $twin
+      set after [windows]
+      set sram_after [lindex [dict get $after sram_$k] 0]
+      set lead [expr {[lindex [dict get $after tree_$k] 0] - $sram_after}]
+      set setup [worst_ps max $slow]
+      set hold [worst_ps min $fast]
+      set reason ""
+      if {$lead < 40.0 + $guard} {
+        set reason [format "lead %.1f ps" $lead]
+      } elseif {[latest_flop $after] > $ceiling + 0.05} {
+        set reason [format "latest sink %.1f ps" [latest_flop $after]]
+      } elseif {$setup < min($setup0, $setup_ps)} {
+        set reason [format "setup %.1f ps" $setup]
+      } elseif {$hold < min($hold0, $hold_ps)} {
+        set reason [format "hold %.1f ps" $hold]
+      } elseif {$sram_after <= $sram} {
+        set reason "no later"
+      }
+      if {$reason ne ""} {
+        $cell swapMaster $old
+        puts [format "cal_clk_trim: sram_%d: %s to %s taken back (%s)" $k [$cell getName] [$twin getName] $reason]
+        break
+      }
+      incr swapped
+      puts [format "cal_clk_trim: sram_%d: %s %s to %s, SRAM %.1f to %.1f ps, lead %.1f ps, setup %.1f ps, hold %.1f ps" \
+        $k [$cell getName] $old_name [$twin getName] $sram $sram_after $lead $setup $hold]
+    }
+  }
+}
+
+set after [windows]
+report_windows after $after
+if {$swapped > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  puts "cal_clk_trim: wrote 5_2_route.odb, $swapped cells swapped"
+} else {
+  puts "cal_clk_trim: nothing swapped"
+}
