@@ -159,12 +159,22 @@ puts "timing_eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
 # Track assignment lays every guided net again, over wires that the router then keeps, so only the
-# nets to route keep their guides.
+# nets to route keep their guides. The incremental global routing also routes again the nets that the
+# repair touched and then restored, and those lose their wires although their pins are as before: in lane
+# run 22, 70 such nets were left with neither wire nor guide, and the router stopped on them. A net
+# without a wire therefore keeps its guides and is routed again too.
+set unwired 0
 dict for {name pins} $signatures_after {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
-    [$block findNet $name] clearGuides
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+      continue
+    }
+    $net clearGuides
   }
 }
+puts "timing_eco: $unwired nets with unchanged pins lost their wires in the incremental global routing and are routed again"
 
 # repaired placement, kept for a rerun of the routing alone
 orfs_write_db $::env(RESULTS_DIR)/5_2_timing_eco_placed.odb

@@ -25,11 +25,12 @@ eco_scripts := $(timing_eco_script) $(timing_eco_parasitics) $(vt_eco_script) $(
 # ECO routes on eight, like its routing ECO (mk/lane.mk).
 timing_eco_cores := 4
 
-# The lane's timing ECO buffers the wire-bound slew nets that the threshold ECO leaves (lane run 22).
-# The top's, which hangs an SRAM one cal_clk stage lower (flow/tical_top/cal_clk_rehang.tcl), has not
-# routed in a trial (runs/timing_eco.rst), so it runs only with TOP_TIMING_ECO=1. The threshold ECO
-# moves no wire.
-LANE_TIMING_ECO ?= 1
+# Neither level's timing ECO has routed clean in a trial (runs/timing_eco.rst): at the lane, buffering the
+# wire-bound slew nets that the threshold ECO leaves ended on 26 spacing markers on clock nets and
+# unrouted nets (lane run 22); at the top, hanging an SRAM one cal_clk stage lower
+# (flow/tical_top/cal_clk_rehang.tcl) stood at 127 markers. So each runs only with LANE_TIMING_ECO=1 or
+# TOP_TIMING_ECO=1. The threshold ECO moves no wire and runs by default.
+LANE_TIMING_ECO ?= 0
 TOP_TIMING_ECO ?= 0
 LANE_VT_ECO ?= 1
 TOP_VT_ECO ?= 1

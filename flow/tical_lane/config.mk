@@ -75,8 +75,8 @@ export ROUTE_ECO_ROUNDS = 2
 export ROUTE_ECO_END_ITERATION = 15
 
 # After the threshold ECO, the slew misses left at the lane are on three nets whose SLVT drivers are
-# bound by the wire, so the timing ECO buffers them (mk/eco.mk). Setup and hold are met by then and the
-# ECO repairs only what misses its limit: every margin is zero.
+# bound by the wire. With LANE_TIMING_ECO=1 the timing ECO buffers them (mk/eco.mk); setup and hold are
+# met by then, so it repairs only what misses its limit: every margin is zero.
 export TIMING_ECO_SETUP_MARGIN = 0
 export TIMING_ECO_HOLD_MARGIN = 0
 export TIMING_ECO_SLEW_MARGIN = 0
