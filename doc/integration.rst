@@ -14,12 +14,12 @@ databases and delivery, and each names the run that made it. The few that the cl
 kept from an earlier run, which is named beside them, and are listed at the end with what was not checked.
 Figures that rest on the typical-only SRAM model or on the partition's abstract views are marked as estimates.
 
-Since release 1.0 the partition views in ``views/tical_lane`` are lane run 21's, written by ``make handoff`` from a
+Since release 1.0 the partition views in ``views/tical_lane`` are lane run 22's, written by ``make handoff`` from a
 lane that the routing ECO and the threshold ECO changed after routing (run records Lane partition: scan, clock
 tree and routing, and Timing ECO on the routed levels). The outline, pins and blocked layers of the abstract are
-unchanged; against lane run 17's, about 2,650 of the 3,408 tables of each Liberty model differ, by at most 0.78 ps
-at FF and 1.02 ps at SS. No whole sign-off has passed since: lane run 21 is open on one
-router short and 60 slew pins, and top run 14 (on lane run 20's views) on levels. The figures below remain the
+unchanged; against lane run 21's, about 2,630 of the 3,408 tables of each Liberty model differ, by at most 0.58 ps
+at FF and 0.83 ps at SS. No whole sign-off has passed since: lane run 22 is open on 60 slew pins alone, with
+routing and LVS clean, and the top (top run 15, on lane run 22's views and GDS) on levels. The figures below remain the
 closing run's.
 
 Outline and placement

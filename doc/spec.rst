@@ -651,6 +651,10 @@ tree while it is built and joined to their column's tap afterwards. BUFx4 delay 
 and each partition pin to the latest column's mean arrival at SS, and hold each SRAM and the top registers about
 45 ps ahead of it. An SRAM must be clocked at least 40 ps and at most 170 ps before its controller's flops at SS:
 the lower bound gives its inputs their hold at FF, and the upper bound keeps its read data's hold at SS.
+Routed and extracted, the SRAMs come out 38 to 88 ps ahead and set the cal_clk skew over both levels, so a trim on
+the routed database slows cells on an early SRAM's clock path to their slower threshold twins, which moves no wire,
+while the SRAM stays 43 ps ahead of its column and no other sink ends later (run record cal_clk skew through
+the hierarchy). An SRAM without a delay stage of its own can only move with its column this way.
 
 Floorplan
 ---------
@@ -712,7 +716,9 @@ Power grid
 The partition grid uses M1 and M2 rails with straps on M5 and M6 and brings its power pins out on M6. Each M5 strap
 joins every row's M2 rail through a via stack (V2, an M3 pad, V3 and V4). Where the router ends with an M3 wire
 against such a stack, the routing ECO removes that one stack and routes again, and the rail there is fed by the
-stacks of the neighbouring straps (run record Lane partition: scan, clock tree and routing). The top grid
+stacks of the neighbouring straps. Where a short between two signal nets is left after that, a second round removes
+both supply nets' stacks within 1.6 um across and 0.6 um along the strap around it (76 shapes in all in lane run 22,
+whose drop is 0.61 %) (run record Lane partition: scan, clock tree and routing). The top grid
 adds M7 straps over the whole die, joins every partition at its M6 pins and reaches each SRAM's M4 rails through
 straps in the strip. The SRAMs are counted at 3 mW each.
 

@@ -205,6 +205,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 8,737 (sign-off)
      - 0
      - 1 short (routing ECO); drc passes, ir 0.62 %
+   * - lane 22
+     - GDS: lane run 17's router output through the committed chain with the routing ECO's second round in a session of its own (56 and 20 shapes), the recovery and the threshold ECO, commit a87f6cd (the timing ECO tried in the chain, did not route, and is off); whole sign-off run with ``--record`` (SIGNOFF FAIL: routing and lvs pass, failing only on their pending rows, since removed; electrical open on 60 slew pins)
+     - 86.4 x 172.8
+     - +19.9 / 0 (sign-off)
+     - 
+     - +2.0 (sign-off)
+     - 8,737 (sign-off)
+     - 0
+     - 0 (routing ECO); drc passes, lvs clean, ir 0.61 %
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -330,6 +339,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,066.6 (sign-off)
      - 0
      - 0 (router); drc passes
+   * - top 15
+     - GDS: top run 12's routed database through the committed chain (threshold ECO and cal_clk trim) on lane run 22's views, with lane run 22's GDS; whole sign-off run with ``--record`` (SIGNOFF OPEN: levels open)
+     - 763.3 x 230.0
+     - +9.4 (sign-off)
+     - 
+     - +3.7 (sign-off)
+     - 5,066.6 (sign-off)
+     - 0
+     - 0 (router); drc passes, lvs clean, ir 0.88 %
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

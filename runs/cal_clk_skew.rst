@@ -260,3 +260,107 @@ By group, from the script's per-sink lines: the controller flops 507.6 to 556.0 
 Without the SRAMs the spread is 59.9 ps (71.7 ps in top run 11). Each SRAM leads its column's earliest flop by 37.8
 ps (column 5) to 82.9 ps (column 7), so column 5 is again below the 40 ps that input hold at FF asks for, and the
 SRAM of column 7, at 424.7 ps, sets the skew.
+
+Threshold trim of the SRAMs
+---------------------------
+
+``make flat-timing`` over top run 14 (top run 12's routed database after the threshold ECO, ``runs/top_route.rst``)
+and lane run 21 read the same cal_clk figures as top run 12: 131.2 ps over 4,039 sinks, 424.7 to 556.0 ps at SS.
+
+The flow's own view of the same database (its merged timing with the partitions' Liberty views, the arrivals that
+the tree step and ``flow/tical_top/cal_clk_trim.tcl`` read) puts every sink about 33 to 39 ps later, and the SRAMs
+about 6 ps further ahead of the flops than the script over both levels does. Per branch, at SS:
+
+.. list-table:: cal_clk branches of top run 14 in the flow's view (ps)
+   :header-rows: 1
+
+   * - Column
+     - Flops (tree)
+     - Partition pin plus insertion
+     - SRAM
+     - SRAM's own delay stages
+   * - 0
+     - 571.0 to 578.4
+     - 577.4
+     - 500.7
+     - 2
+   * - 1
+     - 576.2 to 595.1
+     - 579.0
+     - 526.0
+     - 3
+   * - 2
+     - 551.5 to 566.8
+     - 554.7
+     - 498.4
+     - 2
+   * - 3
+     - 563.7 to 586.6
+     - 569.7
+     - 512.4
+     - 2
+   * - 4
+     - 546.4 to 556.4
+     - 567.8
+     - 484.6
+     - 2
+   * - 5
+     - 556.6 to 570.1
+     - 561.5
+     - 506.8
+     - 3
+   * - 6
+     - 544.6 to 557.2
+     - 548.4
+     - 494.3
+     - 1
+   * - 7
+     - 544.4 to 551.3
+     - 563.9
+     - 457.3
+     - 0
+
+The top registers read 532.3 to 537.1 ps and the retiming flops 534.4 to 537.3 ps. Without the SRAMs the sinks
+spread over 62.9 ps; the SRAM of column 7, which the tree step hung on its tap with no stage of its own, lies
+137.8 ps ahead of column 1's latest flop. Skew under 100 ps therefore needs the SRAMs of columns 4, 6 and 7 later,
+and column 7's by about 38 ps, while each keeps its 40 ps lead over its column's earliest flop for input hold at
+FF.
+
+``flow/tical_top/cal_clk_trim.tcl`` does that by threshold swaps on each early SRAM's clock path, first its own
+delay stages and then the cells that clock only its column, keeping a swap only while the SRAM stays 43 ps ahead
+of its column, no other sink ends later than before, and worst setup and hold keep their values. On top run 14's
+database with lane run 20's views (a trial on a copy; OpenROAD, 4 threads, 7 minutes)::
+
+    cal_clk_trim: sram_4: cal_clk_delay_sram_4_3 BUFx4_ASAP7_75t_SL to BUFx4_ASAP7_75t_L, SRAM 484.6 to 494.7 ps, lead 51.8 ps, setup 9.6 ps, hold 3.7 ps
+    cal_clk_trim: sram_4: cal_clk_delay_sram_4_3 to BUFx4_ASAP7_75t_R taken back (lead 34.5 ps)
+    cal_clk_trim: sram_4: cal_clk_delay_sram_4_1 BUFx4_ASAP7_75t_SL to BUFx4_ASAP7_75t_L, SRAM 494.7 to 498.5 ps, lead 48.0 ps, setup 9.6 ps, hold 3.7 ps
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_1 to BUFx4_ASAP7_75t_L taken back (lead 40.3 ps)
+    cal_clk_trim: sram_6: cal_clk_tap_6 BUFx16f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_L, SRAM 494.3 to 499.3 ps, lead 50.2 ps, setup 9.6 ps, hold 3.7 ps
+    cal_clk_trim: sram_7: cal_clk_tap_7 BUFx16f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_L, SRAM 457.3 to 462.6 ps, lead 88.0 ps, setup 9.6 ps, hold 3.7 ps
+    cal_clk_trim: sram_7: cal_clk_tap_7 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, SRAM 462.6 to 471.5 ps, lead 89.6 ps, setup 9.6 ps, hold 3.7 ps
+    cal_clk_trim: after: sinks 471.5 to 595.1 ps, skew 123.6 ps, 62.9 ps without the SRAMs
+
+The swaps close columns 4 and 6. Column 7's SRAM has no stage of its own, and slowing its tap moves its column's
+flops as well (by 16.8 ps against the SRAM's 14.2 ps), so it stays 23.6 ps short of the aim. The stage is in the
+top's chain after the routed database's ECOs (``make top-cal-clk-trim``, on by default).
+
+Hanging that SRAM one stage lower needs routing. ``flow/tical_top/cal_clk_rehang.tcl``, the top's timing ECO's clock
+step, moves the clock pin of an SRAM that has no stage of its own from its tap's net to the output of its
+column's first delay stage, which stands beside the tap, so that no cell is added or moved. In the trial it moved
+the SRAM of column 7 under ``cal_clk_delay_lane_7_1`` (about 484.5 ps, 60 ps ahead of its column) and left 2 nets to
+route again. The router's first iteration over the whole top read 127 violations, spread evenly over the die
+from its first tenth on, and every later iteration read 127 again; the trial was ended by the out-of-memory killer
+in its 11th iteration, beside the lane's routing ECO and CI. Where the 127 markers lay was not read (the router
+writes its report at the end). The top's timing ECO therefore stays off (``TOP_TIMING_ECO=0``), and with it the
+rehang.
+
+Top run 15 (top run 12's routed database through the committed chain on lane run 22's views) ran the trim in its
+chain and kept the same five swaps on four cells as the trial above (the two stages of column 4's SRAM to LVT, the
+taps of columns 6 and 7 to LVT and column 7's on to RVT; the stage's last line counts swaps:
+``cal_clk_trim: wrote 5_2_route.odb, 5 cells swapped``). ``make flat-timing`` over top run 15 and lane run 22 then
+read::
+
+    cal_clk        4039    438.3    556.0    117.7
+    FAIL cal_clk skew: 117.7 ps over 4039 sinks, limit 100 ps
+
+against 131.2 ps before the trim. The row stays in ``signoff/pending``.

@@ -121,3 +121,43 @@ Scan capture is no mode of the project, so no session times it. In a capture cyc
 the partitions into the lane controllers would miss hold by up to 272 ps at FF, and those flops would capture
 wrong values. The top's sign-off still leaves the scan hops into the partitions untimed in shift, and only this
 flat session covers them.
+
+Top run 14 with lane run 21
+---------------------------
+
+``make flat-timing`` over top run 14 and lane run 21 (their ``6_final`` netlists and parasitics, 2 threads a
+session), after the threshold ECO had closed each level's own setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - func setup (ps)
+     - +11.4 (``corr_data_1[29]``); cal_clk +32.2 at ``u_lane_ctl_4/sram_wdata[59]``
+     - not timed
+     - not timed
+   * - func hold (ps)
+     - +45.9
+     - +26.4
+     - +9.4
+   * - shift setup (ps)
+     - +3,564.4
+     - not timed
+     - not timed
+   * - shift hold (ps)
+     - +25.0
+     - +13.1
+     - +2.0
+
+Each corner's session ends in PASS; the make target fails only on its clock part, the cal_clk skew of 131.2 ps
+(``cal_clk_skew.rst``). The misses of top run 11 with lane run 17 (rx_clk setup -20.0 ps in every lane, cal_clk setup
+-17.5 ps, shift hold -7.5 ps on 17 SI pins) are gone, as in the levels' own runs. Shift hold at FF, +2.0 ps, is the
+thinnest margin of the table.
+
+``make flat-timing`` over top run 15 and lane run 22 read the same except SS func setup +11.2 ps (``corr_data_1[29]``)
+and SS shift hold +20.2 ps; func hold is +45.9 / +26.4 / +9.4 ps and shift hold +20.2 / +13.1 / +2.0 ps at SS / TT /
+FF, and every corner's session ends in PASS. The ``flat_timing`` row is removed from ``signoff/pending``; the target
+still fails on the cal_clk skew, 117.7 ps (``cal_clk_skew.rst``).

@@ -365,3 +365,34 @@ flow. The trial with 120 shapes removed ran on 8 threads from the same router ou
 13.4 to 13.6 um, 1.1 to 1.4 um west of the stripe at 63.4 um, thus stays crowded while only the named net's stacks
 go. Lane run 20, which removed the other supply net's stacks there as well, ended without a violation there; whether
 those stacks are the reason was not tested.
+
+Lane run 22: a second round of the routing ECO
+----------------------------------------------
+
+Lane run 21's last short (``u_coef_bank/_00109_`` to ``u_coef_bank/_01255_`` on M3 at x = 62.32 um, y = 13.41 to
+13.63 um) names two signal nets and no supply net, so the narrow setting finds nothing to remove for it. Lane run
+20, which removed both supply nets' stacks within 1.6 by 0.6 um of every violation, had cleared that spot. The
+stage therefore got a second round (``ROUTE_ECO_ROUNDS = 2``) that uses lane run 20's setting, but only at what the
+first round left (``ROUTE_ECO_WIDE_ROUND``, ``ROUTE_ECO_WIDE_DX``, ``ROUTE_ECO_WIDE_DY``).
+
+A trial on a copy of lane run 21's build, with the first round's database and report as its input and the second
+round run in a session of its own (8 threads), removed 20 shapes and routed clean: 24, 24, 24, 5, 1 and 0
+violations. The committed chain then ran the first round and the second round in one session: the second went 2,
+2, 2, 2, 2, 2, 1, 1, 1 and 1 and kept the short where it was. The stage now runs each round in a session of its
+own (``ROUTE_ECO_ROUND``, a loop in ``mk/lane.mk``). Lane run 22 is lane run 17's router output through that chain
+(``make lane-post-route`` on a copy of the build, 8 threads for the rounds)::
+
+    route_eco: round 1: 28 violations in .../reports/5_route_drc.rpt
+    route_eco: round 1 removes 56 supply via and M3 pad shapes near the 28 violations
+    route_eco: round 1 leaves 1 violations
+    route_eco: round 2: 1 violations in .../reports/5_route_eco_drc.rpt
+    route_eco: round 2 removes 20 supply via and M3 pad shapes of both nets within 1.6 by 0.6 um of the 1 violations
+    route_eco: round 2 leaves 0 violations
+
+The first round went 56, 56, 56, 11, 11, 4, 4, 3, 3, 1, 1, 1 and 1 in 31.6 min (21.9 GB at its peak), as in lane run
+21, and the second 24, 24, 24, 5, 1 and 0 in 13.9 min (22.2 GB), as in the trial. The threshold recovery (4,000
+cells, 23.37 % SLVT) and the threshold ECO (54 swaps: setup -20.7 to +19.9 ps and hold -7.5 to +2.0 ps in the
+flow's view, 134 to 60 slew pins, 23.45 % SLVT) followed. The chain had the lane's timing ECO switched on; it did
+not route (``timing_eco.rst``), wrote no database and is off again, so lane run 22's database is the threshold
+ECO's, which is what the chain gives with it off. The fill, final report, views (one corner a session) and
+``make handoff-lane LANE_RUN=22`` followed, and the views in ``views/tical_lane`` are lane run 22's.

@@ -357,3 +357,44 @@ No detailed routing of either trial finished, so neither the router's time and v
 after a second extraction was measured. The fill, final, GDS and view steps after the stage, and ``signoff run`` on a
 repaired database, were not run. The stage's margins were not tuned, and the top's figures before repair were not
 measured in a separate OpenSTA session.
+
+The lane's timing ECO in lane run 22
+------------------------------------
+
+Lane run 22 ran the committed chain (``make lane-post-route``) on lane run 17's router output with the routing ECO's
+two rounds (``lane_route.rst``) and the lane's timing ECO switched on with every margin at zero, routing on 8
+threads for at most 15 iterations. After the threshold ECO (setup +19.9 ps, hold +2.0 ps, 60 slew pins) the stage
+read::
+
+    timing_eco: before slow slew 60 pins over the limit
+    timing_eco: before fast slew 40 pins over the limit
+    timing_eco: 4 cells added, 0.00 um2 of them hold buffers named hold*
+    timing_eco: 8 nets to route again
+    timing_eco: detailed routing took 25.6 min and left 26 violations
+    Error: timing_eco.tcl, 195 timing_eco: the design has unrouted nets
+
+The router went 404, 93, 54, 40, 40, 26 and then stood at 26 to the 15th iteration. All 26 are metal spacing
+between clock nets and the supply, at eight places (for instance x = 35.1 um, y = 141.0 um and x = 40.1 um,
+y = 168.4 um): ``ring_clock`` (10), ``clknet_0_rx_clock`` (4), ``clknet_0_ring_clock`` (4), ``clknet_0_scan_clk``
+(3), ``cal_clock`` (3) and one rx_hclk delay net. None of the eight nets to route is among them, so the stage
+disturbs clock wires that it did not mean to touch; which step does (the incremental global routing, or the
+legalization, whose largest move was 5.2 um) was not found. The stage wrote no database, the chain stopped, and
+the timing ECO is off again at both levels (``LANE_TIMING_ECO=0``). Lane run 22 goes on from the threshold ECO's
+database, which is what the chain writes with the stage off; its stamp was written for that setting. The lane's
+slew row keeps its 60 pins, with this fourth attempt added.
+
+Reading lane run 22's placed ECO database (``5_2_timing_eco_placed.odb``, which the stage writes before its detailed
+routing) showed 78 nets without a wire, where the stage's input had none: the 8 nets that it meant to route again
+and 70 whose pins had not changed, among them two rx_clk leaf nets, four ``samples_s1`` nets and nets of the
+coefficient bank. 77 of them had no guide either. The incremental global routing routes again the nets that the
+repair touched, including those it touched and then restored, and drops their wires; the stage then cleared the
+guides of every net whose pins were unchanged, so the router had nothing to route them by. The stage now keeps
+the guides of such a net and routes it again. The same trial on a copy of lane run 22's database, with that fix::
+
+    timing_eco: 4 cells added, 0.00 um2 of them hold buffers named hold*
+    timing_eco: 8 nets to route again
+    timing_eco: 70 nets with unchanged pins lost their wires in the incremental global routing and are routed again
+
+The router then had 2,745 guides and went 2,447, 895, 757, 633, 567, 538, 535, 520, 502, 486, 478, 469, 461, 450 and
+450 over its 15 iterations (8 threads, about 40 min), so the 78 nets do not route back around the kept wires in
+that many iterations either. This is the lane slew row's fifth attempt; the stage stays off.

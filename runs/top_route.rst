@@ -312,3 +312,25 @@ signoff/tical_top.toml -j 8`` whole (64 min, drc 3,846 s): SIGNOFF FAIL with 28 
 
 No top run was made on lane run 21's views, and how far they differ from lane run 20's at the partition's ports was
 not measured.
+
+Top run 15, on lane run 22's views
+----------------------------------
+
+Top run 15 is top run 12's routed database (kept as ``5_2_route_router.odb``) through the committed post-route chain
+(``make top-post-route``, commit f910e03 with the later edits of ``mk/eco.mk`` and the lane's configuration) on lane
+run 22's views: the threshold ECO (the same four hold swaps as top run 14: hold -1.1 to +3.7 ps at FF, setup
++9.4 ps) and the cal_clk trim (five swaps, ``cal_clk_skew.rst``), then the flow's route and finish steps with lane
+run 22's GDS merged, the clock report and the picture. The build was a copy of top run 14's, so the steps were run
+one by one rather than by ``make top-final``, which would have started again from synthesis on the newer views.
+
+``signoff run signoff/tical_top.toml --record -j 10`` (47 min), after lane run 22's own run::
+
+    SIGNOFF OPEN tical_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack: setup +32.2 ps at SS inside the top (``u_lane_ctl_4/job_step[0]`` to ``sram_wdata[59]``), +9.4 ps as the
+  recorded figure; hold +20.2 / +13.9 / +3.7 ps at SS / TT / FF.
+- electrical: no pin over the slew limit (worst 313 ps at ``u_top_regs/_2713_/A``), none over capacitance.
+- routing, drc, lvs: clean; ir 0.88 % on VDD at ``u_lane_6`` and 0.87 % on VSS, against 2 %; power 352.5 mW in
+  the workload at TT with each partition counted at its 37.3 mW (estimate: typical-only SRAM model).
+- levels: open, since lane run 22's own run did not pass (electrical, 60 slew pins).
+- record: its 15 figures were written to ``runs/signoff.csv``.

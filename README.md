@@ -10,7 +10,7 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 ![the top routed, with its eight lane partitions and eight SRAMs](runs/tical_top_route.png)
 
-The picture is top run 14. The lane partition is shown routed in `runs/tical_lane_route.png` (lane run 21).
+The picture is top run 15. The lane partition is shown routed in `runs/tical_lane_route.png` (lane run 22).
 
 The design is **not signed off**. Release 1.0 is the commit whose message begins `Release 1.0:` (tag `release-1.0`); against commit e453f90 it changes only documents, run records, `runs/signoff.csv` and `signoff/pending`. It rests (`runs/release_1.0.rst`) on one `make signoff` from a clean
 clone of commit e453f90 with an empty `build/` (the closing run: lane run 17 and top run 11), which took both levels
@@ -34,7 +34,8 @@ freeze), and three stages run on each level's routed database ahead of its fill 
 at the lane, which removes the supply via stacks beside the router's last violations and routes on from the routed
 database; the threshold recovery; and the threshold ECO, which mends slew, setup and hold by threshold swaps alone,
 so that no wire moves (`runs/timing_eco.rst`, `runs/lane_route.rst`). None of the runs below is a `make signoff`
-from a clean checkout, and none was a `--record` run, so the table further down stays the closing run's:
+from a clean checkout. Lane run 22 and top run 15 were `--record` runs: `runs/signoff.csv` holds their figures, and
+the rows of the table further down that they changed name them; the other rows stay the closing run's:
 
 - Lane run 19, lane run 17's routed database through the threshold ECO: setup +20.3 ps and hold +2.7 ps in
   sign-off; slack passes, and the slew pins fall from 134 to 60 on three nets whose drivers are SLVT already.
@@ -50,6 +51,18 @@ from a clean checkout, and none was a `--record` run, so the table further down 
   and setup +9.6 ps at SS in sign-off; a whole `signoff run` passes 28 checks (slack, electrical, drc, lvs, ir and
   the function checks among them), leaves levels open for want of a passing lane run, and fails record only,
   since its figures differ from the closing run's recorded ones.
+- Lane run 22, lane run 17's router output through the committed chain, whose routing ECO now runs a second round
+  in a session of its own, removing both supply nets' stacks around the one short that the first round leaves
+  (76 shapes in all): the router's 28 violations go to 0, and a whole `signoff run --record` passes routing and
+  lvs with ir at 0.61 %, slack (setup +19.9 ps, hold +2.0 ps), drc and every function check, and is open on
+  electrical alone, the 60 slew pins of three wire-bound nets (`signoff/pending`). Buffering those nets in the
+  timing ECO did not route (`runs/timing_eco.rst`).
+- Top run 15, top run 12's routed database through the committed chain on lane run 22's views (the threshold ECO
+  and a new cal_clk trim of the SRAMs by threshold swaps), merged with lane run 22's GDS: a whole `signoff run
+  --record` ends in SIGNOFF OPEN with 28 checks passed (slack with setup +9.4 ps and hold +3.7 ps, electrical with
+  no slew pin, routing, drc, lvs, ir at 0.88 %, power and every function check) and levels open, since the lane has
+  not passed. Over both levels, flat timing passes at every corner, and the cal_clk skew is 117.7 ps against
+  100 ps (`signoff/pending`).
 
 ## Targets and measured results
 
@@ -59,29 +72,29 @@ Every figure comes from the closing run on commit e453f90 unless the run column 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs, slack, electrical open; drc fails on its stale pending row only | lane run 17, `signoff run --record` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, levels open; electrical (4 slew pins) fails; drc fails on its stale pending row only | top run 11, `signoff run --record` |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and lvs pass and fail only on their pending rows, since removed; electrical open on 60 slew pins (lane run 17: 23 checks pass; routing, lvs, slack, electrical open) | lane run 22, `signoff run --record` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels open, since the lane has not passed (top run 11: SIGNOFF FAIL, 25 pass) | top run 15, `signoff run --record` |
 | release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (25 checks pass; routing, lvs, slack, electrical fail, since the release bars take no pending row); top SIGNOFF FAIL (26 checks pass; slack, electrical and levels fail on their open rows, and record on the power figure, 352.36 mW with the partitions loaded against the closing run's recorded 53.964 mW with them at 0 W) | `signoff run --release` on a rebuild of the closing run's design, which repeated lane run 17 and top run 11 (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
 | coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.4 % | both levels |
 | mutants | 85 % caught, 70 % in control logic | lane 100 %, control 85 %; top 29 of 30 (96.7 %), control 16 of 20 (80 %) | both levels |
 | gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 | both levels (`gatesim`) |
-| lane setup, SS | met | -20.0 ps on 5 of 15,333 endpoints, unmet | lane run 17 |
-| lane hold, SS / TT / FF | met | +20.7 / +4.3 / -7.5 ps (2 endpoints), unmet at FF | lane run 17 |
-| top setup, SS | met | -17.5 ps on 7 of 10,813 endpoints (`u_top_regs/deadband_skew` to `u_lane_ctl_3/sram_wdata`), unmet | top run 11 |
-| top hold, SS / TT / FF | met | +31.8 / +15.5 / -0.5 ps (1 endpoint, a scan hop), unmet at FF | top run 11 |
-| slew | 320 ps | lane 134 pins over at SS (worst 382.9 ps); top 4 pins over at SS (worst 405.0 ps at `u_ring_node/u_handshake/place12643/A`), unmet | both levels (`electrical`) |
+| lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 22, `signoff run --record` |
+| lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 22, `signoff run --record` |
+| top setup, SS | met | +9.4 ps (top run 11: -17.5 ps on 7 broadcast paths into the SRAM write data) | top run 15, `signoff run --record` |
+| top hold, SS / TT / FF | met | +20.2 / +13.9 / +3.7 ps (top run 11: -0.5 ps at FF on a scan hop) | top run 15, `signoff run --record` |
+| slew | 320 ps | lane 60 pins over at SS (worst 374.9 ps at `u_coef_bank/place3411/A`, three wire-bound nets), unmet; top 0 pins over (worst 313 ps) | lane run 22 and top run 15 (`electrical`) |
 | lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 194.9 to 234.4 ps, S5 flops 203.3 to 216.4 ps | `scripts/clock_insertion.py`, lane run 17 |
 | rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps in the lane, 39.5 ps in each lane of the top | `scripts/clock_insertion.py`, lane run 17 and flat over top run 11 |
-| cal_clk over both levels | within 595 ps, 100 ps skew | 462.9 to 574.1 ps, 111.2 ps skew over 3,919 sinks at SS, skew unmet (190.3 ps in top run 8) | `scripts/clock_insertion.py` flat over top run 11 with lane run 17 |
+| cal_clk over both levels | within 595 ps, 100 ps skew | 438.3 to 556.0 ps, 117.7 ps skew over 4,039 sinks at SS, skew unmet (111.2 ps in top run 11, 131.2 ps in top runs 12 and 14) | `scripts/clock_insertion.py` flat over top run 15 with lane run 22 |
 | corr_data at the top, SS (R5) | met | +15.5 ps worst over the eight lanes, S5 clock pins at 280.5 to 291.2 ps | `scripts/flat_timing.py`, top run 11 with lane run 17 |
-| flat timing over both levels | met | rx_clk setup -20.0 ps on 5 endpoints in each lane and cal_clk setup -17.5 ps at SS, shift hold -7.5 ps on 17 SI pins at FF, each as in the levels' own runs; func hold +44.0 / +25.0 / +9.4 ps at SS / TT / FF; unmet | `scripts/flat_timing.py`, top run 11 with lane run 17 |
-| lane detailed routing | no violation | 28 router violations after 40 iterations in 3 h 19 min, unmet | lane run 17 |
+| flat timing over both levels | met | func setup +11.2 ps (rx_clk) and +32.2 ps (cal_clk) at SS; func hold +45.9 / +26.4 / +9.4 ps and shift hold +20.2 / +13.1 / +2.0 ps at SS / TT / FF | `scripts/flat_timing.py`, top run 15 with lane run 22 |
+| lane detailed routing | no violation | 28 router violations after 40 iterations in 3 h 19 min (lane run 17), 0 after the routing ECO's two rounds (76 supply via shapes removed, 31.6 and 13.9 min); routing check passes | lane run 22 |
 | top detailed routing | no violation | 0 after 52 min | top run 11 |
 | DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | both levels |
-| LVS | clean | lane 3 shorts at the router's violations; top clean | both levels |
-| IR drop | lane 1.0 %, top 2.0 % | lane 0.49 %; top 0.87 % on VSS and 0.88 % on VDD with each partition loaded with its 37.3 mW (`--only ir,power` on top run 11; the closing run itself loaded the partitions with 0.0 W and read 0.87 % and 0.85 %) | both levels (`ir`) |
+| LVS | clean | lane clean (lane run 17: 3 shorts at the router's violations); top clean | lane run 22, top run 15 |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.61 % on VDD, 0.48 % on VSS; top 0.88 % on VDD and 0.87 % on VSS with each partition loaded with its 37.3 mW | lane run 22, top run 15 (`ir`) |
 | power | 3 mW an SRAM | lane 37.3 mW; top 54.0 mW in the workload at TT, 42.4 mW of it in the macros as the power check accounts them (estimate, typical-only SRAM model) | both levels (`power`) |
 | lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py`, lane run 17 |
 | top hold-repair account | at most 8 % of cell area | 829 buffers inserted, 1.05 %; needed at SS / TT / FF 0.13 / 0.18 / 0.26 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py`, top run 11 |
