@@ -206,7 +206,7 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0
      - 1 short (routing ECO); drc passes, ir 0.62 %
    * - lane 22
-     - GDS: lane run 17's router output through the committed chain with the routing ECO's second round in a session of its own (56 and 20 shapes), the recovery and the threshold ECO, commit a87f6cd (the timing ECO tried in the chain, did not route, and is off); whole sign-off run with ``--record`` (SIGNOFF FAIL: routing and lvs pass, failing only on their pending rows, since removed; electrical open on 60 slew pins)
+     - GDS: lane run 17's router output through the committed chain with the routing ECO's second round in a session of its own (56 and 20 shapes), the recovery and the threshold ECO, commit a87f6cd (the timing ECO tried in the chain, did not route, and is off); whole sign-off run with ``--record`` (SIGNOFF FAIL: routing and lvs pass, failing only on their pending rows; with the rows removed, a second run: SIGNOFF OPEN, 27 checks pass, electrical open on 60 slew pins)
      - 86.4 x 172.8
      - +19.9 / 0 (sign-off)
      - 

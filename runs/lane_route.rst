@@ -396,3 +396,13 @@ flow's view, 134 to 60 slew pins, 23.45 % SLVT) followed. The chain had the lane
 not route (``timing_eco.rst``), wrote no database and is off again, so lane run 22's database is the threshold
 ECO's, which is what the chain gives with it off. The fill, final report, views (one corner a session) and
 ``make handoff-lane LANE_RUN=22`` followed, and the views in ``views/tical_lane`` are lane run 22's.
+
+``signoff run signoff/tical_lane.toml --record -j 8`` on lane run 22 (14 min) passed 24 checks: routing (0 violations,
+no open or short over 64,497 signal nets), lvs, drc, ir (0.61 % on VDD at ``u_slope_history/entries[0][361]``,
+0.48 % on VSS), slack (setup +19.9 ps; hold +21.1 / +13.1 / +2.0 ps at SS / TT / FF) and every function check.
+routing and lvs failed only on their rows in ``signoff/pending`` ("nothing fails under the pending row: remove the
+row"), and electrical stayed open on the 60 slew pins. The folder it ran in had no ``../shared``, so lock read
+N/A. With the two rows removed, a second whole run in the same build with that folder present ended in::
+
+    SIGNOFF OPEN tical_lane (not signed off): 27 passed; open: electrical; not applicable: frozen, macros, antenna, levels, faults, record
+

@@ -7,26 +7,26 @@ tical_lane,die_area_um2,14929.9
 tical_lane,die_aspect,0.5
 tical_lane,excepted_endpoints,2016
 tical_lane,exceptions,24
-tical_lane,hold_slack_ns,-0.007475
+tical_lane,hold_slack_ns,0.002003
 tical_lane,max_delays_ns,11
 tical_lane,period_ns,1
-tical_lane,power_mw,37.2634
-tical_lane,setup_slack_ns,-0.020033
+tical_lane,power_mw,37.2667
+tical_lane,setup_slack_ns,0.019882
 tical_lane,synth_cells,63768
 tical_lane,timed_endpoints,31340
-tical_lane,wire_length_um,541748
+tical_lane,wire_length_um,541752
 tical_top,bench_gsps,256
 tical_top,bench_latency_cycles,5
-tical_top,cell_area_um2,5259.41
+tical_top,cell_area_um2,5066.64
 tical_top,core_area_um2,173459
 tical_top,die_area_um2,175600
 tical_top,excepted_endpoints,1342
 tical_top,exceptions,26
-tical_top,hold_slack_ns,-0.000514
+tical_top,hold_slack_ns,0.003651
 tical_top,max_delays_ns,12.25
 tical_top,period_ns,1
-tical_top,power_mw,53.9641
-tical_top,setup_slack_ns,-0.017479
-tical_top,synth_cells,37101
-tical_top,timed_endpoints,20285
-tical_top,wire_length_um,544970
+tical_top,power_mw,352.482
+tical_top,setup_slack_ns,0.009431
+tical_top,synth_cells,36570
+tical_top,timed_endpoints,20765
+tical_top,wire_length_um,552874

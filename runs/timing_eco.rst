@@ -396,5 +396,14 @@ the guides of such a net and routes it again. The same trial on a copy of lane r
     timing_eco: 70 nets with unchanged pins lost their wires in the incremental global routing and are routed again
 
 The router then had 2,745 guides and went 2,447, 895, 757, 633, 567, 538, 535, 520, 502, 486, 478, 469, 461, 450 and
-450 over its 15 iterations (8 threads, about 40 min), so the 78 nets do not route back around the kept wires in
-that many iterations either. This is the lane slew row's fifth attempt; the stage stays off.
+450 over its 15 iterations (8 threads), and the stage ended::
+
+    timing_eco: detailed routing took 44.8 min and left 438 violations
+    timing_eco: after slow setup worst -6.581291 ps, 1 failing endpoints, total -6.6 ps, u_rx_reset_sync/rst_n$_DFF_P_/QN -> u_coef_bank/gain_shadow[9][0]$_DFFE_PP_/D
+    timing_eco: after fast hold worst 1.760328 ps, 0 failing endpoints, total 0.0 ps, u_coef_bank/gain_shadow[19][2]$_DFFE_PP_/QN -> u_coef_bank/skew_shadow[20][1]$_DFFE_PP_/SI
+    timing_eco: after slow slew 23 pins over the limit
+    timing_eco: after fast slew 22 pins over the limit
+
+Every net was routed, but with 438 router violations, and the buffers took the slew pins only from 60 to 23 while
+setup fell to -6.6 ps. The 78 nets do not route back around the kept wires in 15 iterations. This is the lane slew
+row's fifth attempt; the database was not signed off, and the stage stays off.

@@ -72,7 +72,7 @@ Every figure comes from the closing run on commit e453f90 unless the run column 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing and lvs pass and fail only on their pending rows, since removed; electrical open on 60 slew pins (lane run 17: 23 checks pass; routing, lvs, slack, electrical open) | lane run 22, `signoff run --record` |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical open on 60 slew pins (lane run 17: SIGNOFF FAIL, 23 pass; routing, lvs, slack, electrical open) | lane run 22, `signoff run --record`, second run with the updated `signoff/pending` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels open, since the lane has not passed (top run 11: SIGNOFF FAIL, 25 pass) | top run 15, `signoff run --record` |
 | release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (25 checks pass; routing, lvs, slack, electrical fail, since the release bars take no pending row); top SIGNOFF FAIL (26 checks pass; slack, electrical and levels fail on their open rows, and record on the power figure, 352.36 mW with the partitions loaded against the closing run's recorded 53.964 mW with them at 0 W) | `signoff run --release` on a rebuild of the closing run's design, which repeated lane run 17 and top run 11 (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
