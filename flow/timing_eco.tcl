@@ -102,9 +102,71 @@ set setup_margin [expr {[info exists ::env(TIMING_ECO_SETUP_MARGIN)] ? $::env(TI
 set hold_margin [expr {[info exists ::env(TIMING_ECO_HOLD_MARGIN)] ? $::env(TIMING_ECO_HOLD_MARGIN) : 10}]
 set slew_margin [expr {[info exists ::env(TIMING_ECO_SLEW_MARGIN)] ? $::env(TIMING_ECO_SLEW_MARGIN) : 10}]
 set cap_margin [expr {[info exists ::env(TIMING_ECO_CAP_MARGIN)] ? $::env(TIMING_ECO_CAP_MARGIN) : 10}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+# TIMING_ECO_REPAIR = split mends only slew, by buffers placed with insert_buffer and no trial move: a net
+# with a pin over the limit at the slow corner gets a BUFx4 (SLVT) beside its driver when it has at most 12
+# loads, and one at the middle of its farther half of loads otherwise. The default, resizer, runs the
+# resizer's repair_design and repair_timing.
+set repair_mode [expr {[info exists ::env(TIMING_ECO_REPAIR)] ? $::env(TIMING_ECO_REPAIR) : "resizer"}]
+proc split_slew_nets {} {
+  set slow [lindex $::env(CORNERS) 0]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $slow
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set dinst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$dinst getLocation] dx dy
+    if {[llength $loads] <= 12} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+        -buffer_name slew_split_$count -net_name slew_split_net_$count
+      puts "timing_eco: slew net $name, [llength $loads] loads, buffer beside its driver"
+    } else {
+      set ranked {}
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach item $far {
+        lappend pins [lindex $item 1]
+        set sx [expr {$sx + [lindex $item 2]}]
+        set sy [expr {$sy + [lindex $item 3]}]
+      }
+      set cx [ord::dbu_to_microns [expr {round($sx / [llength $far])}]]
+      set cy [ord::dbu_to_microns [expr {round($sy / [llength $far])}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -load_pins $pins -location [list $cx $cy] \
+        -buffer_name slew_split_$count -net_name slew_split_net_$count
+      puts "timing_eco: slew net $name, [llength $loads] loads, buffer for the farther [llength $pins] at ($cx, $cy)"
+    }
+    incr count
+  }
+  return $count
+}
+if {$repair_mode eq "split"} {
+  puts "timing_eco: [split_slew_nets] slew nets split"
+} elseif {$repair_mode eq "resizer"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+} else {
+  error "timing_eco: TIMING_ECO_REPAIR is $repair_mode, not resizer or split"
+}
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized cells
 # and the wires of every other net stay valid.
@@ -159,10 +221,10 @@ puts "timing_eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
 # Track assignment lays every guided net again, over wires that the router then keeps, so only the
-# nets to route keep their guides. The incremental global routing also routes again the nets that the
-# repair touched and then restored, and those lose their wires although their pins are as before: in lane
-# run 22, 70 such nets were left with neither wire nor guide, and the router stopped on them. A net
-# without a wire therefore keeps its guides and is routed again too.
+# nets to route keep their guides. The incremental global routing also routes again nets whose pins are
+# as before, and those lose their wires: in lane run 22, 70 such nets with the resizer's repair and 43 with
+# four buffers put in by insert_buffer alone, which the stage had left with neither wire nor guide, so that
+# the router stopped on them. A net without a wire therefore keeps its guides and is routed again too.
 set unwired 0
 dict for {name pins} $signatures_after {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {

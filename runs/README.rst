@@ -4,10 +4,11 @@ Run table
 Placement figures (lane runs 1 to 10, top runs 1 to 4) use ideal clocks. Setup is timed at SS (0.63 V, 100 C)
 with 5 % derate and 3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en``
 free). From lane run 11 and top run 5 on, clocks are propagated through the built trees, and the figures are the
-flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16 and 17
-and top runs 8 and 11 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
+flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16, 17 and
+22 and top runs 8, 11 and 15 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and their figures marked 'sign-off' are that command's,
-with its own extraction at each corner; ``runs/signoff.csv`` holds the recorded figures. Records of the
+with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 22 and top run 15
+recorded last. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
 ``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst`` and ``release_1.0.rst``.

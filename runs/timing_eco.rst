@@ -386,9 +386,9 @@ slew row keeps its 60 pins, with this fourth attempt added.
 Reading lane run 22's placed ECO database (``5_2_timing_eco_placed.odb``, which the stage writes before its detailed
 routing) showed 78 nets without a wire, where the stage's input had none: the 8 nets that it meant to route again
 and 70 whose pins had not changed, among them two rx_clk leaf nets, four ``samples_s1`` nets and nets of the
-coefficient bank. 77 of them had no guide either. The incremental global routing routes again the nets that the
-repair touched, including those it touched and then restored, and drops their wires; the stage then cleared the
-guides of every net whose pins were unchanged, so the router had nothing to route them by. The stage now keeps
+coefficient bank. 77 of them had no guide either. The incremental global routing routes again more nets than the
+stage changed and drops their wires; the stage then cleared the guides of every net whose pins were unchanged, so
+the router had nothing to route them by. The stage now keeps
 the guides of such a net and routes it again. The same trial on a copy of lane run 22's database, with that fix::
 
     timing_eco: 4 cells added, 0.00 um2 of them hold buffers named hold*
