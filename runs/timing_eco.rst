@@ -407,3 +407,25 @@ The router then had 2,745 guides and went 2,447, 895, 757, 633, 567, 538, 535, 5
 Every net was routed, but with 438 router violations, and the buffers took the slew pins only from 60 to 23 while
 setup fell to -6.6 ps. The 78 nets do not route back around the kept wires in 15 iterations. This is the lane slew
 row's fifth attempt; the database was not signed off, and the stage stays off.
+
+A sixth attempt put the buffers in without the resizer (``TIMING_ECO_REPAIR=split``, a trial on another copy of
+lane run 22's database, 8 threads): a BUFx4 (SLVT) beside the driver of each slew net with at most 12 loads, and one
+at the middle of the farther half of the loads otherwise::
+
+    timing_eco: slew net u_coef_bank/net3414, 55 loads, buffer for the farther 28 at (50.382, 22.439)
+    timing_eco: slew net u_coef_bank/_04066_, 7 loads, buffer beside its driver
+    timing_eco: slew net u_coef_bank/_04049_, 6 loads, buffer beside its driver
+    timing_eco: slew net net4903, 29 loads, buffer for the farther 15 at (59.839, 11.862)
+    timing_eco: 8 nets to route again
+    timing_eco: 43 nets with unchanged pins lost their wires in the incremental global routing and are routed again
+    timing_eco: detailed routing took 31.3 min and left 234 violations
+    timing_eco: after slow setup worst 29.000914 ps, 0 failing endpoints, total 0.0 ps, u_rx_reset_sync/rst_n$_DFF_P_/QN -> u_coef_bank/gain_shadow[9][0]$_DFFE_PP_/D
+    timing_eco: after fast hold worst 2.063169 ps, 0 failing endpoints, total 0.0 ps, u_coef_bank/offset_active[0][134]$_SDFFCE_PN0P_/QN -> u_coef_bank/offset_shadow[26][1]$_DFFE_PP_/SI
+    timing_eco: after slow slew 6 pins over the limit
+    timing_eco: after fast slew 0 pins over the limit
+
+Even with no trial move, the incremental global routing took the wires of 43 nets whose pins had not changed. The
+router went 1,545, 604, 534, 432, 396, 322, 314, 295, 274, 271, 258, 237, 237, 234 and 234. The buffers would mend
+the slew (60 to 6 pins at SS, none at FF, in the stage's own extraction) and keep setup and hold, but the 51 nets do
+not route back into the coefficient bank's band in 15 iterations. Where the 234 markers lie was not read. The
+database was not signed off, and the stage stays off.
