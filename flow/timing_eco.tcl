@@ -90,7 +90,9 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set signatures_before [net_signatures $block]
-global_route -start_incremental
+# -allow_congestion: with congestion left, the incremental global routing would take the wires of every
+# net that runs over an overflowed GCell edge and route it again (runs/timing_eco.rst, seventh attempt).
+global_route -start_incremental -allow_congestion
 
 # clock edits of the level, ahead of the repair
 if {[info exists ::env(TIMING_ECO_CLOCK_TCL)]} {
@@ -206,6 +208,7 @@ puts [format "timing_eco: %d cells added, %.2f um2 of them hold buffers named ho
 
 # new and changed nets lose their wires, and the router takes them from the new guides
 set rerouted 0
+set to_route {}
 set signatures_after [net_signatures $block]
 dict for {name pins} $signatures_after {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
@@ -215,21 +218,23 @@ dict for {name pins} $signatures_after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set to_route $name 1
   incr rerouted
 }
 puts "timing_eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_timing_eco.rpt
 
 # Track assignment lays every guided net again, over wires that the router then keeps, so only the
-# nets to route keep their guides. The incremental global routing also routes again nets whose pins are
-# as before, and those lose their wires: in lane run 22, 70 such nets with the resizer's repair and 43 with
+# nets to route keep their guides. Without -allow_congestion, the incremental global routing also took the
+# wires of nets whose pins are as before: in lane run 22, 70 such nets with the resizer's repair and 43 with
 # four buffers put in by insert_buffer alone, which the stage had left with neither wire nor guide, so that
-# the router stopped on them. A net without a wire therefore keeps its guides and is routed again too.
+# the router stopped on them. Should a net still lose its wire, it keeps its guides and is routed again too.
 set unwired 0
 dict for {name pins} $signatures_after {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
     set net [$block findNet $name]
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set to_route $name 1
       incr unwired
       continue
     }
@@ -249,8 +254,27 @@ if {[info exists ::env(TIMING_ECO_END_ITERATION)]} {
 } elseif {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The tree's nets carry the tree builder's non-default rule (double spacing). Read back from the database,
+# their wires break it beside the cells' pins and the rails, where the routing that laid them ended with no
+# marker, and the router stands on those markers in every iteration, which it cannot mend: 127 metal
+# spacing markers on the top's clock nets (runs/timing_eco.rst). A net that is not routed again keeps its
+# wires, so it leaves its rule for this routing and gets it back after.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $to_route [$net getName]]} {
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "timing_eco: [llength $ruled] nets that are not routed again leave their non-default rule for the routing"
+
 set start [clock seconds]
 detailed_route {*}$route_args
+foreach pair $ruled {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
 set channel [open $::env(REPORTS_DIR)/5_2_timing_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
