@@ -99,8 +99,12 @@ proc collect_branch {net branch kind} {
       collect_branch [[$inst findITerm Y] getNet] $name ""
       continue
     }
+    # An SRAM is a branch of its own, also where cal_clk_rehang.tcl hung it under a stage of its column's.
     if {$kind eq ""} {
       set name $branch
+      if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        regsub {^(lane|sram|tree)_} $branch sram_ name
+      }
     } else {
       switch [[$inst getMaster] getName] {
         tical_lane {set name lane_$kind}
