@@ -25,11 +25,12 @@ eco_scripts := $(timing_eco_script) $(timing_eco_parasitics) $(vt_eco_script) $(
 # ECO routes on eight, like its routing ECO (mk/lane.mk).
 timing_eco_cores := 4
 
-# Neither level's timing ECO has routed clean in a trial (runs/timing_eco.rst): at the lane, buffering the
-# wire-bound slew nets that the threshold ECO leaves ended on 26 spacing markers on clock nets and
-# unrouted nets (lane run 22); at the top, hanging an SRAM one cal_clk stage lower
-# (flow/tical_top/cal_clk_rehang.tcl) stood at 127 markers. So each runs only with LANE_TIMING_ECO=1 or
-# TOP_TIMING_ECO=1. The threshold ECO moves no wire and runs by default.
+# Neither level's timing ECO has a trial that routed clean and met every limit (runs/timing_eco.rst,
+# runs/cal_clk_skew.rst): at the lane, buffering the wire-bound slew nets that the threshold ECO leaves
+# did not route back into the coefficient bank's capture band; at the top, hanging an SRAM one cal_clk
+# stage lower (flow/tical_top/cal_clk_rehang.tcl) took the skew under 100 ps but left the SRAM 20.9 ps
+# ahead of its flops, against the 40 ps asked, and two router shorts. So each runs only with
+# LANE_TIMING_ECO=1 or TOP_TIMING_ECO=1. The threshold ECO moves no wire and runs by default.
 LANE_TIMING_ECO ?= 0
 TOP_TIMING_ECO ?= 0
 LANE_VT_ECO ?= 1

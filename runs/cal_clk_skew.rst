@@ -364,3 +364,45 @@ read::
     FAIL cal_clk skew: 117.7 ps over 4039 sinks, limit 100 ps
 
 against 131.2 ps before the trim. The row stays in ``signoff/pending``.
+
+Fifth attempt: the rehang with the timing ECO's routing mended
+--------------------------------------------------------------
+
+With the timing ECO's two routing faults mended (``timing_eco.rst``, seventh attempt), the top's chain ran with
+``TOP_TIMING_ECO=1`` on a copy of the closing run's top (top run 16) from its router database, on the committed
+views (4 threads, beside the closing run). The threshold ECO swapped 3 cells; the timing ECO then read::
+
+    cal_clk_rehang: latest sink 568.7 ps, SRAMs aimed at 468.7 ps or later
+    cal_clk_rehang: sram_7 at 441.1 ps would come to about 475.5 ps under cal_clk_delay_lane_7_1 (at most 485.6 ps)
+    cal_clk_rehang: sram_7 moved under cal_clk_delay_lane_7_1, about 475.5 ps
+    timing_eco: 1 cells added, 0.00 um2 of them hold buffers named hold*
+    timing_eco: 4 nets to route again
+    timing_eco: 0 nets with unchanged pins lost their wires in the incremental global routing and are routed again
+    timing_eco: 33 nets that are not routed again leave their non-default rule for the routing
+    timing_eco: after fast hold worst -5.492107 ps, 54 failing endpoints, total -172.8 ps, u_lane_ctl_7/sram_wdata[0]$_DFF_P_/QN -> u_lane_ctl_7/u_sram/u_ram/wd_in[0]
+
+The router went 55, 4, 4, 2 and stood at 2 until it stopped after its ninth iteration: two M2 shorts at
+x = 216.4 um, y = 191.8 um, each between a net of ``u_lane_ctl_2`` and one of ``u_ring_node/u_handshake``,
+none of them a net that the stage routed again. The second threshold ECO mended the hold with 31 swaps (worst
+hold +1.5 ps at FF, setup +10.0 ps at SS, no slew pin). The cal_clk trim then stopped on the rehung SRAM, which the
+branch search filed under its column's stage; it now keeps such an SRAM a branch of its own and, run again on the
+same database, swapped nothing::
+
+    cal_clk_trim: before: sinks 476.6 to 568.7 ps, skew 92.0 ps, 65.4 ps without the SRAMs
+    cal_clk_trim: before: sram_7 499.5 ps, 20.9 ps ahead of its column's earliest flop
+    cal_clk_trim: nothing swapped
+
+``scripts/clock_insertion.py --judge-cal`` over this database (its netlist, and parasitics extracted from it at
+SS) with lane run 22's routed netlist and parasitics in the partitions read::
+
+    cal_clk        4039    443.5    535.2     91.8
+    pass cal_clk skew: 91.8 ps over 4039 sinks, limit 100 ps
+
+The skew passes, but the SRAM of column 7 came to 499.5 ps, 24 ps past the rehang's estimate and past the 485.6 ps
+that keeps it 43 ps ahead of its column: it leads its controller's flops by 20.9 ps, where the specification asks
+40 to 170 ps (the lower end is the SRAM's input hold at FF, which the 54 hold misses above show). The estimate
+took the SRAM's present wire delay, and the new wire from the stage's output is longer. The rehang is therefore
+not taken: ``TOP_TIMING_ECO`` stays 0, the two shorts stand, and the cal_clk row keeps the closing run's figure.
+Hanging the SRAM under a stage whose estimate leaves room for the new wire, or under a delay cell of its own
+placed beside its clock pin, was not tried.
+

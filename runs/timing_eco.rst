@@ -429,3 +429,54 @@ router went 1,545, 604, 534, 432, 396, 322, 314, 295, 274, 271, 258, 237, 237, 2
 the slew (60 to 6 pins at SS, none at FF, in the stage's own extraction) and keep setup and hold, but the 51 nets do
 not route back into the coefficient bank's band in 15 iterations. Where the 234 markers lie was not read. The
 database was not signed off, and the stage stays off.
+
+Where the sixth attempt's 234 markers lie, read from the stage's report afterwards: 171 of them lie within x = 50
+to 60 um and y = 10 to 20 um, the capture band of the coefficient bank that held the router's last violations
+before the routing ECO (``lane_route.rst``). ``net4903``, one of the two long slew nets, has its driver (a BUFx5
+at y = 70.2 um) and 24 of its 29 loads at y = 9.5 to 14.0 um, and the split put its new buffer at (59.8, 11.9),
+inside the band; ``u_coef_bank/net3414`` has its 55 loads spread over x = 24.6 to 84.2 um and y = 7.3 to
+30.8 um. Ten of the markers lie on ``ring_clock``, a clock net that the stage did not touch.
+
+Seventh attempt: the stage's two routing faults
+-----------------------------------------------
+
+Why the incremental global routing takes the wires of unchanged nets was read in OpenROAD's source
+(``src/grt/src/GlobalRouter.cpp``, a stored version older than the binary here): ``-end_incremental`` runs
+``updateDirtyRoutes``, which, while any GCell edge overflows and ``-allow_congestion`` is not given, picks every
+signal net whose present wire crosses an overflowed edge, destroys its wire and routes it again, for up to 31
+passes. On a routed block every wire counts against the edges' capacity, so a few new nets in a crowded band
+overflow it. The stage now gives ``-allow_congestion`` at ``-start_incremental`` and ``-end_incremental``. The
+sixth attempt again on another copy of lane run 22's database, on 4 threads (the thread count differs from the
+sixth attempt's 8, so the router's figures do not compare step for step)::
+
+    timing_eco: 4 slew nets split
+    timing_eco: 8 nets to route again
+    timing_eco: 0 nets with unchanged pins lost their wires in the incremental global routing and are routed again
+
+The router read 650 violations after its first iteration (1,545 in the sixth attempt). The trial ran beside the
+closing run's routing and was ended by the out-of-memory killer, which the trial's own score pointed at, in the
+router's second iteration.
+
+The top's 127 markers that stood still in the rehang trial (``cal_clk_skew.rst``) were read by running the stage
+with ``TIMING_ECO_END_ITERATION=1`` on a copy of top run 15's database (4 threads): all 127 are metal spacing
+on M1 and M2, every one of them on a clock net that carries the tree builder's non-default rule (double spacing)
+or between such a net and VDD or VSS, along the clock strip at y = 190 to 199 um (``clknet_0_cal_clk_tap_5``
+13, ``clknet_0_cal_clk_tap_0`` 10, ``clknet_0_cal_clk_tap_6`` 10, the tap nets ``cal_clk_tap_N_net``,
+``ring_clk_root`` and others). None of those nets was to be routed again. Read back from the database, their wires
+break the rule beside the cells' pins and the rails, where the routing that laid them ended with no marker. The
+stage now lifts the rule from every net that it does not route again for its detailed routing and puts it back
+after (33 nets at the top, 14 at the lane). The same trial with that change::
+
+    cal_clk_rehang: sram_7 moved under cal_clk_delay_tree_7_1, about 502.2 ps
+    timing_eco: 2 cells added, 0.15 um2 of them hold buffers named hold*
+    timing_eco: 6 nets to route again
+    timing_eco: 0 nets with unchanged pins lost their wires in the incremental global routing and are routed again
+    timing_eco: 33 nets that are not routed again leave their non-default rule for the routing
+    timing_eco: detailed routing took 28.6 min and left 0 violations
+    timing_eco: after slow setup worst 9.431150 ps, 0 failing endpoints, total 0.0 ps, u_lane_1/corr_data[29] -> corr_data_1[29]
+    timing_eco: after fast hold worst 3.664846 ps, 0 failing endpoints, total 0.0 ps, u_lane_ctl_2/ready[9]$_SDFF_PP0_/QN -> u_lane_ctl_2/ready[31]$_SDFF_PP0_/SI
+
+The router read 1 violation after its first iteration and 0 after its second (127 in every iteration before). The
+whole top chain with ``TOP_TIMING_ECO=1`` on the closing run's top is in ``cal_clk_skew.rst``. Both changes are in
+``flow/timing_eco.tcl``; the stage stays off at both levels, since neither level has a trial that routed clean and
+met every limit with it.
