@@ -18,9 +18,18 @@ Since release 1.0 the partition views in ``views/tical_lane`` are lane run 22's,
 lane that the routing ECO and the threshold ECO changed after routing (run records Lane partition: scan, clock
 tree and routing, and Timing ECO on the routed levels). The outline, pins and blocked layers of the abstract are
 unchanged; against lane run 21's, about 2,630 of the 3,408 tables of each Liberty model differ, by at most 0.58 ps
-at FF and 0.83 ps at SS. No whole sign-off has passed since: lane run 22 is open on 60 slew pins alone, with
-routing and LVS clean, and the top (top run 15, on lane run 22's views and GDS) on levels. The figures below remain the
-closing run's.
+at FF and 0.83 ps at SS.
+
+A later closing ``make signoff``, on commit 0a8c250 (lane run 23 and top run 16, run record The closing run on
+commit 0a8c250), rebuilt both levels from RTL; its lane repeated lane run 22 to the same final netlist, and its
+views equal the committed ones. No whole sign-off passed there either: the lane is open on 60 slew pins alone,
+with slack, routing, DRC, LVS and IR drop passing; the top fails on one slew pin (353.6 ps against 320 ps at SS, in
+the ring node's handshake) and is open on levels, with slack (setup +10.0 ps, hold +5.6 ps at FF), routing, DRC,
+LVS and IR drop (0.88 %) passing. The top was rebuilt from synthesis there, so its placement and routing differ
+from top run 11's in detail (42,379 placed cells against 44,975). The outline, pins, macro places, layers and
+supplies below come from the committed floorplan, pin and grid scripts of both runs, but the two runs' abstracts
+were not compared pin by pin. The figures below remain those of release 1.0's closing run unless another run is
+named.
 
 Outline and placement
 ---------------------
@@ -712,25 +721,24 @@ items), so top run 11 rests on lane run 17's own views.
 What was not checked
 --------------------
 
-No whole sign-off run has passed at either level. In the closing run, lane run 17 failed drc only on its stale
-pending row and left routing, lvs, slack and electrical open. Top run 11 failed drc in the same way and
-electrical on 4 pins over the slew limit, and left slack and levels open. The open items are these:
+No whole sign-off run has passed at either level. In the closing run on commit 0a8c250, lane run 23 ended in
+SIGNOFF OPEN with electrical open, and top run 16 in SIGNOFF FAIL with electrical failed and levels open (run
+record The closing run on commit 0a8c250). The open items are these (``signoff/pending``):
 
-- The lane misses setup by 20.0 ps on 5 endpoints and hold by 7.5 ps at FF on 2 SI pins. It has 134 pins over
-  the slew limit at SS (worst 382.9 ps), and 28 router violations with the 3 shorts that LVS finds at them (lane
-  run 17).
-- The top misses setup by 17.5 ps on 7 broadcast paths into the SRAM write data and hold by 0.5 ps at FF on a
-  scan hop. It has 4 pins over the slew limit at SS (worst 405 ps at ``u_ring_node/u_handshake/place12643/A``,
-  and one of them is the SI pin of ``scan_top_5_retime``). Its levels check waits for a passing lane run (top run
-  11).
-- The cal_clk skew over both levels is 111.2 ps against 100 ps (top run 11 with lane run 17).
-- The SRAMs of ``u_lane_ctl_1`` and ``u_lane_ctl_5`` lead their controllers by 33.5 and 33.4 ps at SS, less than
-  the specification's 40 ps (top run 11).
-- The release bars were not met. The release runs of both levels, on a rebuild of the closing run's design that
-  repeated lane run 17 and top run 11, failed on every open row, and the top's also on its record of the power
-  figure (run record Release 1.0 and the closing run).
-- The timing ECO stage is off in the closing run, because its detailed routing diverged on the lane (run record
-  Timing ECO on the routed levels).
+- The lane has 60 pins over the slew limit at SS and 40 at TT and FF (worst 374.9 ps), on three nets whose
+  drivers are SLVT, so that the wire sets the slew (lane run 23). Seven attempts are recorded in the run record
+  Timing ECO on the routed levels.
+- The top has 1 pin over the slew limit at SS and TT (``u_ring_node/u_handshake/place8285/A``, 353.6 ps at SS),
+  new in top run 16; a buffer from the timing ECO mended it in a trial that needed a second routing round, which
+  the flow does not run. Its levels check waits for a passing lane run (top run 16).
+- The cal_clk skew over both levels is 112.1 ps against 100 ps (top run 16 with lane run 23). Every SRAM leads its
+  column's earliest flop by 50.0 to 90.0 ps in the flow's own timing (the cal_clk trim's report in top run 16);
+  the same leads flat over both levels were not read.
+- The release bars were not met. No ``--release`` run was made on the closing run of commit 0a8c250; the release
+  runs of release 1.0, on a rebuild of its closing run's design, failed on every open row of that time, and the
+  top's also on its record of the power figure (run record Release 1.0 and the closing run).
+- The timing ECO stage is off at both levels; its trials are in the run records Timing ECO on the routed levels
+  and cal_clk skew through the hierarchy.
 
 The following figures are kept from an earlier run, because the closing run does not contain them:
 

@@ -4,14 +4,15 @@ Run table
 Placement figures (lane runs 1 to 10, top runs 1 to 4) use ideal clocks. Setup is timed at SS (0.63 V, 100 C)
 with 5 % derate and 3 % uncertainty, hold at FF, both in the flow's merged timing (``test_mode`` and ``scan_en``
 free). From lane run 11 and top run 5 on, clocks are propagated through the built trees, and the figures are the
-flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16, 17 and
-22 and top runs 8, 11 and 15 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
-``make signoff`` of ``release_1.0.rst``, and their figures marked 'sign-off' are that command's,
-with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 22 and top run 15
-recorded last. Records of the
+flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16, 17, 22
+and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
+``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
+``closing_run.rst``; figures marked 'sign-off' are that command's,
+with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 23 and top run 16
+recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
-``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst`` and ``release_1.0.rst``.
+``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst`` and ``closing_run.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 8,737 (sign-off)
      - 0
      - 0 (routing ECO); drc passes, lvs clean, ir 0.61 %
+   * - lane 23
+     - GDS: the closing run of ``closing_run.rst``, ``make signoff`` from a clean clone of commit 0a8c250; repeats lane run 22 from synthesis on (same router counts, same final netlist); whole sign-off run with ``--record`` (SIGNOFF OPEN: 27 checks pass, electrical open on 60 slew pins)
+     - 86.4 x 172.8
+     - +19.9 / 0 (sign-off)
+     - 
+     - +2.0 (sign-off)
+     - 8,737 (sign-off)
+     - 0
+     - 0 (routing ECO); drc passes, lvs clean, ir 0.61 %
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -349,6 +359,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,066.6 (sign-off)
      - 0
      - 0 (router); drc passes, lvs clean, ir 0.88 %
+   * - top 16
+     - GDS: the closing run of ``closing_run.rst``, rebuilt from synthesis on the committed views (lane run 22's, equal to lane run 23's) with lane run 23's GDS; whole sign-off run with ``--record`` (SIGNOFF FAIL: electrical fails on 1 slew pin, levels open)
+     - 763.3 x 230.0
+     - +10.0 (sign-off)
+     - 
+     - +5.6 (sign-off)
+     - 5,068.8 (sign-off)
+     - 0
+     - 0 (router, 8 iterations); drc passes, lvs clean, ir 0.88 %
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

@@ -455,7 +455,10 @@ sixth attempt's 8, so the router's figures do not compare step for step)::
 
 The router read 650 violations after its first iteration (1,545 in the sixth attempt). The trial ran beside the
 closing run's routing and was ended by the out-of-memory killer, which the trial's own score pointed at, in the
-router's second iteration.
+router's second iteration. Run again with the second change below as well (14 clock nets without their rule), it
+read 624 after its first iteration and was stopped in its second, to leave the machine to the closing run's
+sign-off; where those markers lay was not read, since the router writes its report only at the end. The lane's
+slew row keeps its 60 pins with this seventh attempt added.
 
 The top's 127 markers that stood still in the rehang trial (``cal_clk_skew.rst``) were read by running the stage
 with ``TIMING_ECO_END_ITERATION=1`` on a copy of top run 15's database (4 threads): all 127 are metal spacing
@@ -480,3 +483,31 @@ The router read 1 violation after its first iteration and 0 after its second (12
 whole top chain with ``TOP_TIMING_ECO=1`` on the closing run's top is in ``cal_clk_skew.rst``. Both changes are in
 ``flow/timing_eco.tcl``; the stage stays off at both levels, since neither level has a trial that routed clean and
 met every limit with it.
+
+The top's new slew pin
+----------------------
+
+The closing run's top (top run 16, rebuilt from synthesis) ends with one pin over the slew limit that its
+threshold ECO could not mend (``u_ring_node/u_handshake/place8285/A``, 353.6 ps at SS in sign-off;
+``closing_run.rst``). The trial of the whole chain with ``TOP_TIMING_ECO=1`` on a copy of top run 16
+(``cal_clk_skew.rst``, fifth attempt) had the stage's repair put one buffer (``wire11031``, a BUFx2) into that
+196 um handshake net, at x = 216.4 um among ``u_lane_ctl_2``'s cells::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    timing_eco: after slow slew 0 pins over the limit
+
+Its routing left two M2 shorts there, each between one of the two handshake nets and a ``u_lane_ctl_2`` net that
+the stage did not route again and had left without guides. A second routing round in an OpenROAD session of its own
+(a scratch script on that copy, not in the flow) gave those two ``u_lane_ctl_2`` nets their guides from the
+router's database, removed the wires of the four nets and ran the detailed router with the clock nets' rule lifted,
+on 8 threads: 81, 2, 2 and 0 violations in 19.3 minutes. The threshold ECO's report on the result, in the flow's
+timing::
+
+    vt_eco: before: worst setup 10.0 ps (slow), worst hold 1.5 ps (fast), 0 pins over the slew limit, 21.93 % SLVT
+    vt_eco: nothing swapped
+
+So the buffer mends the pin and routes clean in two rounds. The database also carries the cal_clk rehang, which is
+not taken, and was not signed off. Giving the timing ECO such a second round, and running it at the top with the
+rehang off, is the next step for the top's slew row; neither was run.
+

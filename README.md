@@ -10,121 +10,104 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 ![the top routed, with its eight lane partitions and eight SRAMs](runs/tical_top_route.png)
 
-The picture is top run 15. The lane partition is shown routed in `runs/tical_lane_route.png` (lane run 22).
+The picture is top run 16, the closing run's top. The lane partition is shown routed in
+`runs/tical_lane_route.png` (lane run 22, whose final netlist the closing run's lane run 23 repeated byte for byte).
 
-The design is **not signed off**. Release 1.0 is the commit whose message begins `Release 1.0:` (tag `release-1.0`); against commit e453f90 it changes only documents, run records, `runs/signoff.csv` and `signoff/pending`. It rests (`runs/release_1.0.rst`) on one `make signoff` from a clean
-clone of commit e453f90 with an empty `build/` (the closing run: lane run 17 and top run 11), which took both levels
-from RTL to GDS, ran `signoff run --record` on each, the project's own checks and `make handoff`. Both levels end in
-SIGNOFF FAIL:
+The design is **not signed off**. The closing run (`runs/closing_run.rst`) is one `make signoff` from a clean
+clone of commit 0a8c250 with an empty `build/` (lane run 23 and top run 16). It took both levels from RTL to GDS,
+ran `signoff run --record` on each, the project's own checks and `make handoff`, in 5 h 20 min:
 
-- `tical_lane`: 23 checks pass; routing, lvs, slack and electrical are open with their rows in `signoff/pending`;
-  drc fails only because its pending row no longer matches anything (the deck found no marker outside the stock
-  classes), and the row is removed since.
-- `tical_top`: 25 checks pass; slack and levels are open; electrical fails on 4 pins over the slew limit, a miss that is new in this run and now stands in `signoff/pending`; drc fails only because its pending row no longer matches anything, and the row is removed since.
+- `tical_lane`: SIGNOFF OPEN, 27 checks pass; electrical is open on 60 pins over the slew limit at SS, on three
+  nets whose drivers are SLVT already, so that the wire sets the slew.
+- `tical_top`: SIGNOFF FAIL, 27 checks pass; electrical fails on 1 pin over the slew limit at SS and TT
+  (353.6 ps against 320 ps, in the ring node's handshake), a miss that is new in this run, since the top was
+  rebuilt from synthesis, and that now stands in `signoff/pending`; levels is open, since the lane has not passed.
+- The project's own checks pass, except the cal_clk skew over both levels: 112.1 ps against 100 ps.
 
-Open at the lane are 28 router violations in two crowded spots with the 3 shorts that LVS finds there, setup
--20.0 ps on 5 endpoints, hold -7.5 ps on a scan hop at FF and 134 pins over the slew limit. Open at the top are
-setup -17.5 ps on 7 broadcast paths into the SRAM write data, hold -0.5 ps on a scan hop at FF, 4 pins over the
-slew limit, the levels check (the lane has not passed a whole run) and the cal_clk skew of 111.2 ps over both levels (limit 100 ps). Each open item stands in
-`signoff/pending` with its figure and its attempts. The RTL changes after its freeze are listed in the
-specification's section RTL freeze.
+Slack passes at both levels and every corner (lane setup +19.9 ps and hold +2.0 ps at FF; top setup +10.0 ps and
+hold +5.6 ps at FF), and so do flat timing over both levels, routing, DRC, LVS and IR drop. Each open item stands
+in `signoff/pending` with its figure, its cause and its attempts. The RTL changes after its freeze are listed in
+the specification's section RTL freeze.
 
-Since release 1.0 the top's lane controllers register the broadcast deadbands (the specification's section RTL
-freeze), and three stages run on each level's routed database ahead of its fill step (`mk/eco.mk`): the routing ECO
-at the lane, which removes the supply via stacks beside the router's last violations and routes on from the routed
-database; the threshold recovery; and the threshold ECO, which mends slew, setup and hold by threshold swaps alone,
-so that no wire moves (`runs/timing_eco.rst`, `runs/lane_route.rst`). None of the runs below is a `make signoff`
-from a clean checkout. Lane run 22 and top run 15 were `--record` runs: `runs/signoff.csv` holds their figures, and
-the rows of the table further down that they changed name them; the other rows stay the closing run's:
+Since the closing run, two faults of the timing ECO's routing are mended: the incremental global routing no longer
+takes the wires of unchanged nets, and the clock nets' non-default rule is lifted for its routing. The stage stays
+off at both levels. Its trials on copies of the closing run's databases (`runs/timing_eco.rst`,
+`runs/cal_clk_skew.rst`):
 
-- Lane run 19, lane run 17's routed database through the threshold ECO: setup +20.3 ps and hold +2.7 ps in
-  sign-off; slack passes, and the slew pins fall from 134 to 60 on three nets whose drivers are SLVT already.
-- Lane run 20, lane run 17's router output through the routing ECO (196 supply via shapes removed), the recovery and
-  the threshold ECO: the router's 28 violations go to 0, and routing and lvs pass in sign-off with slack, drc and
-  every function check (26 checks); the IR drop rises to 1.16 % against 1.0 %, so the stage now removes only the
-  stack beside each violating wire.
-- Lane run 21, the same with that setting (56 shapes), on the committed flow and views: the router ends at one
-  short between two coefficient bank nets, and a whole `signoff run` passes 25 checks (slack with setup +19.2 ps
-  and hold +2.0 ps, ir at 0.62 %, drc and every function check), leaves routing and lvs open on that short and
-  electrical on the 60 slew pins, and fails record, since it was not a `--record` run.
-- Top run 14, top run 12's routed database through the threshold ECO on lane run 20's views: hold +3.7 ps at FF
-  and setup +9.6 ps at SS in sign-off; a whole `signoff run` passes 28 checks (slack, electrical, drc, lvs, ir and
-  the function checks among them), leaves levels open for want of a passing lane run, and fails record only,
-  since its figures differ from the closing run's recorded ones.
-- Lane run 22, lane run 17's router output through the committed chain, whose routing ECO now runs a second round
-  in a session of its own, removing both supply nets' stacks around the one short that the first round leaves
-  (76 shapes in all): the router's 28 violations go to 0, and a whole `signoff run --record` passes routing and
-  lvs with ir at 0.61 %, slack (setup +19.9 ps, hold +2.0 ps), drc and every function check, and is open on
-  electrical alone, the 60 slew pins of three wire-bound nets (`signoff/pending`). Buffering those nets in the
-  timing ECO did not route (`runs/timing_eco.rst`).
-- Top run 15, top run 12's routed database through the committed chain on lane run 22's views (the threshold ECO
-  and a new cal_clk trim of the SRAMs by threshold swaps), merged with lane run 22's GDS: a whole `signoff run
-  --record` ends in SIGNOFF OPEN with 28 checks passed (slack with setup +9.4 ps and hold +3.7 ps, electrical with
-  no slew pin, routing, drc, lvs, ir at 0.88 %, power and every function check) and levels open, since the lane has
-  not passed. Over both levels, flat timing passes at every corner, and the cal_clk skew is 117.7 ps against
-  100 ps (`signoff/pending`).
+- At the top, one buffer mends the new slew pin; the two router shorts left beside it were cleared by routing
+  their four nets again from the router's guides in a session of their own (0 violations, setup +10.0 ps, hold
+  +1.5 ps, no slew pin, in the flow's own timing). That second round is not in the flow.
+- Hanging column 7's SRAM one cal_clk stage lower takes the skew over both levels to 91.8 ps, but leaves that SRAM
+  only 20.9 ps ahead of its flops, against the 40 ps asked. It is not taken.
+- At the lane, buffering the three slew nets still read 624 router violations after the router's first
+  iteration, and the trial was stopped; the sixth attempt's last 234 lay mostly in the coefficient bank's capture
+  band.
+
+Release 1.0 (tag `release-1.0`, `runs/release_1.0.rst`) is an earlier state. It rests on the closing run of
+commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
+closing runs (lane runs 18 to 22, top runs 12 to 15) are in `runs/README.rst`.
 
 ## Targets and measured results
 
-Every figure comes from the closing run on commit e453f90 unless the run column names another. Run records are in
-`runs/`, and `runs/signoff.csv` holds the figures that the closing run recorded. Setup is timed at SS (0.63 V,
+Every figure comes from the closing run on commit 0a8c250 (lane run 23, top run 16) unless the run column names
+another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that the closing run recorded. Setup is timed at SS (0.63 V,
 100 C) and hold at SS, TT and FF, with 5 % derate, 3 % setup uncertainty and 8 ps hold uncertainty.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical open on 60 slew pins (lane run 17: SIGNOFF FAIL, 23 pass; routing, lvs, slack, electrical open) | lane run 22, `signoff run --record`, second run with the updated `signoff/pending` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels open, since the lane has not passed (top run 11: SIGNOFF FAIL, 25 pass) | top run 15, `signoff run --record` |
-| release bars | SIGNOFF PASS with `--release` | lane SIGNOFF FAIL (25 checks pass; routing, lvs, slack, electrical fail, since the release bars take no pending row); top SIGNOFF FAIL (26 checks pass; slack, electrical and levels fail on their open rows, and record on the power figure, 352.36 mW with the partitions loaded against the closing run's recorded 53.964 mW with them at 0 W) | `signoff run --release` on a rebuild of the closing run's design, which repeated lane run 17 and top run 11 (`runs/release_1.0.rst`) |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical open on 60 slew pins (lane run 17: SIGNOFF FAIL, 23 pass; routing, lvs, slack, electrical open) | lane run 23, `signoff run --record` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on 1 slew pin, levels open, since the lane has not passed (top run 15: SIGNOFF OPEN, 28 pass; top run 11: SIGNOFF FAIL, 25 pass) | top run 16, `signoff run --record` |
+| release bars | SIGNOFF PASS with `--release` | not run on the closing run; on release 1.0's design, lane SIGNOFF FAIL (25 checks pass) and top SIGNOFF FAIL (26 checks pass) | `signoff run --release` on a rebuild of release 1.0's closing run (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
 | coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.4 % | both levels |
 | mutants | 85 % caught, 70 % in control logic | lane 100 %, control 85 %; top 29 of 30 (96.7 %), control 16 of 20 (80 %) | both levels |
 | gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 | both levels (`gatesim`) |
-| lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 22, `signoff run --record` |
-| lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 22, `signoff run --record` |
-| top setup, SS | met | +9.4 ps (top run 11: -17.5 ps on 7 broadcast paths into the SRAM write data) | top run 15, `signoff run --record` |
-| top hold, SS / TT / FF | met | +20.2 / +13.9 / +3.7 ps (top run 11: -0.5 ps at FF on a scan hop) | top run 15, `signoff run --record` |
-| slew | 320 ps | lane 60 pins over at SS (worst 374.9 ps at `u_coef_bank/place3411/A`, three wire-bound nets), unmet; top 0 pins over (worst 313 ps) | lane run 22 and top run 15 (`electrical`) |
-| lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 194.9 to 234.4 ps, S5 flops 203.3 to 216.4 ps | `scripts/clock_insertion.py`, lane run 17 |
-| rx_clk and rx_hclk sinks together | within 80 ps | 39.6 ps in the lane, 39.5 ps in each lane of the top | `scripts/clock_insertion.py`, lane run 17 and flat over top run 11 |
-| cal_clk over both levels | within 595 ps, 100 ps skew | 438.3 to 556.0 ps, 117.7 ps skew over 4,039 sinks at SS, skew unmet (111.2 ps in top run 11, 131.2 ps in top runs 12 and 14) | `scripts/clock_insertion.py` flat over top run 15 with lane run 22 |
-| corr_data at the top, SS (R5) | met | +15.5 ps worst over the eight lanes, S5 clock pins at 280.5 to 291.2 ps | `scripts/flat_timing.py`, top run 11 with lane run 17 |
-| flat timing over both levels | met | func setup +11.2 ps (rx_clk) and +32.2 ps (cal_clk) at SS; func hold +45.9 / +26.4 / +9.4 ps and shift hold +20.2 / +13.1 / +2.0 ps at SS / TT / FF | `scripts/flat_timing.py`, top run 15 with lane run 22 |
-| lane detailed routing | no violation | 28 router violations after 40 iterations in 3 h 19 min (lane run 17), 0 after the routing ECO's two rounds (76 supply via shapes removed, 31.6 and 13.9 min); routing check passes | lane run 22 |
-| top detailed routing | no violation | 0 after 52 min | top run 11 |
-| DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | both levels |
-| LVS | clean | lane clean (lane run 17: 3 shorts at the router's violations); top clean | lane run 22, top run 15 |
-| IR drop | lane 1.0 %, top 2.0 % | lane 0.61 % on VDD, 0.48 % on VSS; top 0.88 % on VDD and 0.87 % on VSS with each partition loaded with its 37.3 mW | lane run 22, top run 15 (`ir`) |
-| power | 3 mW an SRAM | lane 37.3 mW; top 54.0 mW in the workload at TT, 42.4 mW of it in the macros as the power check accounts them (estimate, typical-only SRAM model) | both levels (`power`) |
-| lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py`, lane run 17 |
-| top hold-repair account | at most 8 % of cell area | 829 buffers inserted, 1.05 %; needed at SS / TT / FF 0.13 / 0.18 / 0.26 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py`, top run 11 |
-| partition outline | 1:2, at most 14,930 um2 | 86.4 x 172.8 um, 14,929.9 um2 | lane run 17 |
-| partition utilization | 62 % | 61.23 % | `scripts/utilization.py`, lane run 17 |
-| SLVT share | at most 25 % of cells | lane 23.37 % after threshold recovery; top 20.56 % | `scripts/slvt_share.py`, both levels |
-| scan chains | 8 a level, every chain shifts | lane 8 chains of 957 or 958 flops pass; top 8 chains of 8,069 to 8,078 flops pass | `scripts/scan_shift.py` on both routed netlists |
+| lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 23, `signoff run --record` |
+| lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 23, `signoff run --record` |
+| top setup, SS | met | +10.0 ps (top run 11: -17.5 ps on 7 broadcast paths into the SRAM write data) | top run 16, `signoff run --record` |
+| top hold, SS / TT / FF | met | +13.4 / +9.6 / +5.6 ps (top run 11: -0.5 ps at FF on a scan hop) | top run 16, `signoff run --record` |
+| slew | 320 ps | lane 60 pins over at SS (worst 374.9 ps at `u_coef_bank/place3411/A`, three wire-bound nets), unmet; top 1 pin over at SS and TT (353.6 ps at `u_ring_node/u_handshake/place8285/A`), unmet | lane run 23 and top run 16 (`electrical`) |
+| lane clock insertion at SS | 250 ps aimed, at most 350 ps | rx_clk 195.1 to 233.9 ps, S5 flops 203.5 to 216.6 ps | `scripts/clock_insertion.py`, lane run 23 |
+| rx_clk and rx_hclk sinks together | within 80 ps | 39.4 ps in the lane, 38.8 ps in each lane of the top | `scripts/clock_insertion.py`, lane run 23 and flat over top run 16 |
+| cal_clk over both levels | within 595 ps, 100 ps skew | 423.2 to 535.2 ps, 112.1 ps skew over 4,039 sinks at SS, skew unmet (117.7 ps in top run 15, 111.2 ps in top run 11) | `scripts/clock_insertion.py` flat over top run 16 with lane run 23 |
+| corr_data at the top, SS (R5) | met | +11.9 ps worst over the eight lanes, S5 clock pins at 282.2 to 289.9 ps | `scripts/flat_timing.py`, top run 16 with lane run 23 |
+| flat timing over both levels | met | func setup +11.9 ps (rx_clk) and +48.9 ps (cal_clk) at SS; func hold +45.9 / +26.4 / +9.4 ps and shift hold +13.4 / +9.6 / +2.0 ps at SS / TT / FF | `scripts/flat_timing.py`, top run 16 with lane run 23 |
+| lane detailed routing | no violation | 28 router violations after 40 iterations in 2 h 33 min, 0 after the routing ECO's two rounds (29.9 and 15.7 min); routing check passes | lane run 23 |
+| top detailed routing | no violation | 0 after 8 iterations in 41.5 min | top run 16 |
+| DRC | no class of error beyond a stock block's | lane none in 36 of 162 windows (13,161 in lane run 16, before the threshold recovery's fix); top none in 370 of 1,848 windows (55,257 in top run 8) | lane run 23, top run 16 |
+| LVS | clean | lane clean (lane run 17: 3 shorts at the router's violations); top clean | lane run 23, top run 16 |
+| IR drop | lane 1.0 %, top 2.0 % | lane 0.61 %; top 0.88 % with each partition loaded with its 37.3 mW | lane run 23, top run 16 (`ir`) |
+| power | 3 mW an SRAM | lane 37.3 mW; top 352.5 mW with the partitions loaded, 340.8 mW of it in the macros as the power check accounts them (estimate, typical-only SRAM model) | lane run 23, top run 16 (`power`) |
+| lane hold-repair account | at most 8 % of cell area | 1,328 buffers inserted, 1.10 %; needed at SS / TT / FF 0.15 / 0.25 / 0.38 % (table below) | `scripts/hold_account.py`, lane run 23 |
+| top hold-repair account | at most 8 % of cell area | 862 buffers inserted, 1.13 %; needed at SS / TT / FF 0.12 / 0.18 / 0.26 % (table below; SRAM-pin figures are estimates) | `scripts/hold_account.py`, top run 16 |
+| partition outline | 1:2, at most 14,930 um2 | 86.4 x 172.8 um, 14,929.9 um2 | lane run 23 |
+| partition utilization | 62 % | 61.23 % | `scripts/utilization.py`, lane run 23 |
+| SLVT share | at most 25 % of cells | lane 23.45 % after threshold recovery and ECO; top 21.93 % | `scripts/slvt_share.py`, both levels |
+| scan chains | 8 a level, every chain shifts | lane 8 chains of 957 or 958 flops pass; top 8 chains of 8,084 to 8,093 flops pass | `scripts/scan_shift.py` on both routed netlists |
 | reset check | no control output unknown after reset | pass at both levels | `scripts/reset_xcheck.py` |
-| channels | at most 10 um | 8.016 um | `scripts/utilization.py`, top run 11 |
-| lane cells | about 64,000 planned | 63,768 at synthesis, 64,565 placed | lane run 17 |
-| top cells | about 37,000 planned | 37,101 at synthesis, 44,975 placed | top run 11 |
+| channels | at most 10 um | 8.016 um | `scripts/utilization.py`, top run 16 |
+| lane cells | about 64,000 planned | 63,768 at synthesis, 64,565 placed | lane run 23 |
+| top cells | about 37,000 planned | 36,570 at synthesis, 42,379 placed | top run 16 |
 
 ### Hold-repair account by corner
 
 Hold-buffer area each corner needs, by the class of the path that needs it, as area in um2 and share of the
 level's cell area, with the class's worst hold slack with the buffers and without them. A buffer counts at a corner
 when its worst hold path would fail there without the hold buffers on it (`runs/hold_account.rst`, and the
-specification's section Hold repair). Closing run (lane run 17, top run 11), func and shift. Load changes are not
+specification's section Hold repair). Closing run (lane run 23, top run 16), func and shift. Load changes are not
 re-timed, so these figures are estimates, and the SRAM-pin figures also rest on the typical-only SRAM model.
 
 | level, corner | lane-clock crossings | SRAM pins | scan | other | total (limit 8 %) |
 | --- | --- | --- | --- | --- | --- |
-| lane SS | 12.68 um2, 0.14 %, +109.1 / -29.4 ps | none | 0.87 um2, 0.01 %, +20.6 / -61.0 ps | 0, +21.2 / +21.2 ps | 0.15 % |
-| lane TT | 20.41 um2, 0.23 %, +63.9 / -29.4 ps | none | 1.31 um2, 0.01 %, +4.3 / -49.3 ps | 0, +20.1 / +10.2 ps | 0.25 % |
-| lane FF | 29.01 um2, 0.33 %, +33.7 / -34.1 ps | none | 4.52 um2, 0.05 %, -7.5 / -43.5 ps | 0, +9.4 / +4.2 ps | 0.38 % |
-| top SS | none | 0, +70.3 / +70.3 ps | 0.87 um2, 0.02 %, +31.8 / -12.8 ps | 6.42 um2, 0.11 %, +44.0 / -302.2 ps | 0.13 % |
-| top TT | none | 0, +35.1 / +35.1 ps | 1.17 um2, 0.02 %, +15.5 / -18.4 ps | 9.40 um2, 0.16 %, +25.0 / -277.6 ps | 0.18 % |
-| top FF | none | 0, +14.6 / +14.6 ps | 1.82 um2, 0.03 %, -0.5 / -22.8 ps | 13.12 um2, 0.23 %, +13.1 / -265.7 ps | 0.26 % |
+| lane SS | 12.68 um2, 0.14 %, +108.8 / -29.7 ps | none | 0.87 um2, 0.01 %, +25.0 / -60.9 ps | 0, +21.1 / +21.1 ps | 0.15 % |
+| lane TT | 20.56 um2, 0.23 %, +63.7 / -29.7 ps | none | 1.39 um2, 0.02 %, +13.1 / -49.1 ps | 0, +20.2 / +10.2 ps | 0.25 % |
+| lane FF | 29.09 um2, 0.33 %, +33.5 / -34.3 ps | none | 4.59 um2, 0.05 %, +2.0 / -43.1 ps | 0, +9.4 / +4.2 ps | 0.38 % |
+| top SS | none | 0, +70.2 / +70.2 ps | 0.58 um2, 0.01 %, +13.4 / -15.6 ps | 6.12 um2, 0.11 %, +54.2 / -300.6 ps | 0.12 % |
+| top TT | none | 0, +35.6 / +35.6 ps | 1.02 um2, 0.02 %, +9.6 / -21.0 ps | 8.89 um2, 0.16 %, +34.9 / -271.1 ps | 0.18 % |
+| top FF | none | 0, +14.5 / +14.5 ps | 1.75 um2, 0.03 %, +5.6 / -25.1 ps | 12.47 um2, 0.22 %, +20.8 / -258.2 ps | 0.26 % |
 
-The flows inserted more buffers than any one corner needs (lane 1,328 buffers, 1.10 %; top 829, 1.05 %), since
+The flows inserted more buffers than any one corner needs (lane 1,328 buffers, 1.10 %; top 862, 1.13 %), since
 they repair with scan_en free and the merged timing puts many of them on paths that no mode captures.
 
 ## RTL freeze
