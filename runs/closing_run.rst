@@ -9,9 +9,9 @@ scripts on 2. ``scripts/make_signoff.sh`` runs the lane and the top's flow to ro
 built from synthesis on the committed partition views, which are lane run 22's; the lane's ``rebuilt`` check found
 the views rebuilt by this run equal to them (4 of 4 items), so the top was built on the final lane views of the
 same run. Later commits change only run records, documents, ``runs/signoff.csv``, ``signoff/pending``, the
-picture, the timing ECO's script, which is off by default, and the cal_clk branch search, whose change matters
-only for an SRAM that the rehang moved, which this run does not do; ``timing_eco.rst`` and ``cal_clk_skew.rst`` record
-the trials that judged those.
+picture, a comment in ``mk/eco.mk``, the timing ECO's script, which is off by default, and the cal_clk branch
+search, whose change matters only for an SRAM that the rehang moved, which this run does not do;
+``timing_eco.rst`` and ``cal_clk_skew.rst`` record the trials that judged those.
 
 The lane repeated lane run 22 from synthesis on: its router read 35,859 violations after the first iteration and
 28 after the last, as in lane runs 16, 17 and 22; the routing ECO's two rounds went 56 to 1 and 24 to 0; the
@@ -74,7 +74,7 @@ From ``build/signoff_stages.log`` and the flow's logs, on this machine's 15 core
      - 5 h 19 min 38 s; ``make signoff`` exits 1 with ``make signoff failed: top checks``
 
 Lane detailed routing is about half of the run. The top waited 2 h 47 min for the lane after its routing ended at
-22:18:36. Beside the run, trials of the timing ECO ran niced on 4 threads (``timing_eco.rst``), so the stage
+22:18:36. Beside the run, trials of the timing ECO ran niced on 4 threads, and one routing trial on 8 (``timing_eco.rst``), so the stage
 times above are not those of an idle machine.
 
 Verdicts
