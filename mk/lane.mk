@@ -19,7 +19,7 @@ lane_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(lane_dont_use)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-post-route lane-route-eco lane-vt-recover lane-vt-eco lane-vt-eco-again lane-timing-eco lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-check-floorplan \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-post-route lane-route-eco lane-vt-recover lane-vt-eco lane-vt-eco-again lane-timing-eco lane-final lane-route-image lane-place-netlist lane-clock-report lane-views lane-slew-report lane-check-floorplan \
 	lane-check-floorplan-bad
 
 lane-synth:
@@ -109,7 +109,16 @@ lane-clock-report:
 	$(lane_flow) run REPORT_ODB=$(lane_report_odb) RUN_SCRIPT=$(CURDIR)/flow/tical_lane/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(lane_report_odb)))
 
-# one session a corner, so that no corner's clock-to-output leaks into another's view
+# the flow's worst slew pins at SS and the nets that drive them, on one stage's database with that
+# stage's parasitics (flow/slew_report.tcl); SLEW_DRIVERS names more nets by their driving cells
+LANE_SLEW_ODB ?= 5_1_grt.odb
+lane-slew-report:
+	$(lane_flow) run REPORT_ODB=$(CURDIR)/$(lane_build)/results/$(LANE_SLEW_ODB) SLEW_DRIVERS="$(SLEW_DRIVERS)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/slew_report.tcl RUN_LOG_NAME_STEM=slew_report_$(basename $(LANE_SLEW_ODB))
+	grep '^slew_report: net ' $(lane_build)/logs/slew_report_$(basename $(LANE_SLEW_ODB)).log
+
+# one session a corner, so that no corner's clock-to-output leaks into another's view, each model then
+# put in a fixed order of its timing groups (scripts/liberty_order.py)
 lane-views:
 	mkdir -p $(lane_build)/views
 	for corner in slow typical fast; do \
@@ -117,6 +126,7 @@ lane-views:
 	    RUN_SCRIPT=$(CURDIR)/flow/tical_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	  test -s $(lane_build)/views/tical_lane_$$corner.lib -a $(lane_build)/views/tical_lane_$$corner.lib -nt $(lane_odb) \
 	    || { echo "no new $$corner view"; exit 1; }; \
+	  $(lane_python) scripts/liberty_order.py $(lane_build)/views/tical_lane_$$corner.lib || exit 1; \
 	done
 	test -s $(lane_build)/views/tical_lane.lef -a $(lane_build)/views/tical_lane.lef -nt $(lane_odb)
 

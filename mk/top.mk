@@ -24,7 +24,7 @@ top_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 TOP_THREADS ?= 4
 
 .PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-post-route top-vt-eco top-vt-eco-again top-timing-eco \
-	top-cal-clk-trim top-final top-route-image
+	top-cal-clk-trim top-final top-route-image top-slew-report
 
 # the netlist is copied to the name that sign-off reads
 top-synth:
@@ -98,3 +98,10 @@ top-final: top-route
 top-route-image:
 	QT_QPA_PLATFORM=offscreen $(top_flow) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
 	  RUN_SCRIPT=$(CURDIR)/flow/tical_top/route_image.tcl RUN_LOG_NAME_STEM=6_3_route_image
+
+# the flow's worst slew pins at SS on one stage's database (flow/slew_report.tcl)
+TOP_SLEW_ODB ?= 5_1_grt.odb
+top-slew-report:
+	$(top_flow) run REPORT_ODB=$(CURDIR)/$(top_build)/results/$(TOP_SLEW_ODB) SLEW_DRIVERS="$(SLEW_DRIVERS)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/slew_report.tcl RUN_LOG_NAME_STEM=slew_report_$(basename $(TOP_SLEW_ODB))
+	grep '^slew_report: net ' $(top_build)/logs/slew_report_$(basename $(TOP_SLEW_ODB)).log

@@ -1,8 +1,9 @@
 Release 1.0 and the closing run
 ===============================
 
-Release 1.0 is the commit named in the README, which adds only documents, run records, ``runs/signoff.csv`` and
-``signoff/pending`` to commit e453f90, the commit that the closing run built. The design is **not signed off**:
+Release 1.0 is commit f0743fd, which adds only documents, run records, ``runs/signoff.csv`` and
+``signoff/pending`` to commit e453f90, the commit that the closing run built. Releases are named by their commit;
+the repository holds no tags. The design is **not signed off**:
 neither level reached SIGNOFF PASS, and the open rows are listed below.
 
 The closing run

@@ -43,8 +43,8 @@ off at both levels. Its trials on copies of the closing run's databases (`runs/t
   iteration, and the trial was stopped; the sixth attempt's last 234 lay mostly in the coefficient bank's capture
   band.
 
-Release 1.0 (tag `release-1.0`, `runs/release_1.0.rst`) is an earlier state. It rests on the closing run of
-commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
+Release 1.0 (commit f0743fd, `runs/release_1.0.rst`; the repository holds no tags) is an earlier state. It rests
+on the closing run of commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
 closing runs (lane runs 18 to 22, top runs 12 to 15) are in `runs/README.rst`.
 
 ## Targets and measured results
