@@ -6,33 +6,42 @@
 #
 # REPORT_ODB names the stage database in the results folder; SLEW_DRIVERS, if set, adds the nets that
 # those instances drive.
-source $::env(SCRIPTS_DIR)/load.tcl
-set odb [file tail $::env(REPORT_ODB)]
-load_design $odb [string map {.odb .sdc} $odb]
-set ::clock_tree_built 1
-source [expr {[info exists ::env(LANE_SDC)] ? $::env(LANE_SDC) : $::env(TOP_SDC)}]
-set stage [string index $odb 0]
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
-}
-set spef [file rootname $::env(REPORT_ODB)].spef
-if {[file exists $spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+# In the global routing step (POST_GLOBAL_ROUTE_TCL) it reads the session's own routes and parasitics,
+# those that the flow's last repair saw; run alone (make lane-slew-report, top-slew-report) it loads
+# REPORT_ODB and estimates them again.
+if {[info exists ::env(REPORT_ODB)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  set odb [file tail $::env(REPORT_ODB)]
+  load_design $odb [string map {.odb .sdc} $odb]
+  set ::clock_tree_built 1
+  source [expr {[info exists ::env(LANE_SDC)] ? $::env(LANE_SDC) : $::env(TOP_SDC)}]
+  set stage [string index $odb 0]
+  if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
   }
-  set source "extracted ([file tail $spef])"
-} elseif {$stage >= 5} {
-  # The global routes are not kept in the database: route again from its placement, which the
-  # router repeats for a fixed placement and layer adjustment.
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set spef [file rootname $::env(REPORT_ODB)].spef
+  if {[file exists $spef]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set source "extracted ([file tail $spef])"
+  } elseif {$stage >= 5} {
+    # The global routes are not kept in the database: route again from its placement. These routes
+    # are not the flow's own, which were made before its repair and then patched incrementally.
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+      source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    set source "global routes made again"
+  } else {
+    estimate_parasitics -placement
+    set source "placement estimate"
   }
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  set source "global routes"
 } else {
-  estimate_parasitics -placement
-  set source "placement estimate"
+  set odb "the global routing step"
+  set stage 5
+  set source "the flow's own global routes"
 }
 puts "slew_report: $odb, parasitics from $source"
 
@@ -46,6 +55,7 @@ proc pin_slew {pin} {
 # worst slew pins at SS; before the tree the clocks are ideal, so clock pins are left out there
 report_check_types -max_slew -violators -scene slow
 set pins {}
+set net_objects {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {$stage < 4 && [get_property $pin is_clock]} {
     continue
@@ -55,6 +65,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     continue
   }
   lappend pins [list [pin_slew $pin] [get_full_name $pin] [get_full_name $net]]
+  dict set net_objects [get_full_name $net] $net
 }
 set pins [lsort -real -decreasing -index 0 $pins]
 set nets {}
@@ -83,17 +94,22 @@ foreach entry [lrange $pins 0 19] {
 
 # each net: driver, loads, bounding box of its pins and the slew at its worst load
 foreach name $nets {
-  set dbnet [$block findNet $name]
-  if {$dbnet eq "NULL"} {
+  if {[dict exists $net_objects $name]} {
+    set net [dict get $net_objects $name]
+  } else {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq ""} {
     puts "slew_report: net $name not found"
     continue
   }
+  set dbnet [sta::sta_to_db_net $net]
   set driver "port"
   set cell "-"
   set loads 0
   foreach iterm [$dbnet getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getName]
+      set driver [[$iterm getInst] getName]
       set cell [[[$iterm getInst] getMaster] getName]
     } else {
       incr loads
@@ -106,6 +122,6 @@ foreach name $nets {
     }
   }
   set box [$dbnet getTermBBox]
-  puts [format "slew_report: net %-28s driver %-30s %-22s %3d loads, pins over %5.1f x %5.1f um, worst load %6.1f ps (limit %.1f)" \
+  puts [format "slew_report: net %-28s driver %-28s %-20s %3d loads, pins over %5.1f x %5.1f um, worst load %6.1f ps (limit %.1f)" \
     $name $driver $cell $loads [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]] $worst $limit]
 }

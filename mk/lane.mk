@@ -118,7 +118,9 @@ lane-slew-report:
 	grep '^slew_report: net ' $(lane_build)/logs/slew_report_$(basename $(LANE_SLEW_ODB)).log
 
 # one session a corner, so that no corner's clock-to-output leaks into another's view, each model then
-# put in a fixed order of its timing groups (scripts/liberty_order.py)
+# put in a fixed order of its timing groups (scripts/liberty_order.py) and given a slew limit on its
+# input pins (scripts/liberty_pin_limits.py): the cells' default_max_transition at SS, in ps
+lane_view_max_transition := 320
 lane-views:
 	mkdir -p $(lane_build)/views
 	for corner in slow typical fast; do \
@@ -127,6 +129,8 @@ lane-views:
 	  test -s $(lane_build)/views/tical_lane_$$corner.lib -a $(lane_build)/views/tical_lane_$$corner.lib -nt $(lane_odb) \
 	    || { echo "no new $$corner view"; exit 1; }; \
 	  $(lane_python) scripts/liberty_order.py $(lane_build)/views/tical_lane_$$corner.lib || exit 1; \
+	  $(lane_python) scripts/liberty_pin_limits.py --max-transition $(lane_view_max_transition) \
+	    $(lane_build)/views/tical_lane_$$corner.lib || exit 1; \
 	done
 	test -s $(lane_build)/views/tical_lane.lef -a $(lane_build)/views/tical_lane.lef -nt $(lane_odb)
 

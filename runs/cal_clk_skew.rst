@@ -406,3 +406,83 @@ not taken: ``TOP_TIMING_ECO`` stays 0, the two shorts stand, and the cal_clk row
 Hanging the SRAM under a stage whose estimate leaves room for the new wire, or under a delay cell of its own
 placed beside its clock pin, was not tried.
 
+
+Sixth attempt: a delay stage of its own for every SRAM at the tree step
+-----------------------------------------------------------------------
+
+The tree step hung each SRAM straight on its column's tap and gave it a delay stage, beside the tap, only
+while it was more than 25 ps ahead of its aim, so column 7's SRAM, which got none, had no cell of its own
+that the trim could slow without moving its column. ``flow/tical_top/post_cts.tcl`` now gives every SRAM a
+stage of its own, ``cal_clk_delay_sram_K_0`` (BUFx4, SLVT), placed west of the macro's halo at the height of
+its clock pin and legalized and routed with the rest. The balance then adds a further stage while an SRAM is
+more than 15 ps ahead of its aim of 45 ps before its column's earliest flop (25 ps before), and removes such a
+stage again if it took the SRAM within 40 ps; the SRAM's own stage stays. The branch search, the trim's cell
+list and the stage removal know the new stage by its name.
+
+At the tree, with placement parasitics and the partition's insertion from its slow view (75.8 ps), the step
+reads (the top from top run 16's global placement, with the slew margins and pin limits of
+``runs/slew_margin.rst``; arrivals at SS in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - SRAM
+     - Earliest flop
+     - Lead, threshold 25 ps
+     - SRAM, threshold 15 ps
+     - Lead, threshold 15 ps
+   * - 0
+     - 526.5
+     - 581.2
+     - 54.7
+     - 526.5
+     - 54.7
+   * - 1
+     - 525.0
+     - 588.7
+     - 63.7
+     - 546.7
+     - 42.0
+   * - 2
+     - 529.6
+     - 588.8
+     - 59.2
+     - 529.6
+     - 59.2
+   * - 3
+     - 513.7
+     - 577.2
+     - 63.5
+     - 535.7
+     - 41.5
+   * - 4
+     - 524.1
+     - 591.1
+     - 67.0
+     - 545.8
+     - 45.3
+   * - 5
+     - 522.8
+     - 587.5
+     - 64.7
+     - 544.5
+     - 43.0
+   * - 6
+     - 542.7
+     - 578.5
+     - 35.8
+     - 542.7
+     - 35.8
+   * - 7
+     - 541.0
+     - 594.8
+     - 53.8
+     - 541.0
+     - 53.8
+
+With the 15 ps threshold the sinks spread from 526.5 to 608.3 ps (81.8 ps; the partition pin of column 6 is the
+latest), against 513.7 to 608.3 ps (94.6 ps) with 25 ps. Without the SRAMs and the top registers, which are held
+45 ps ahead by design, the columns spread over 31.1 ps. Column 6's SRAM is 35.8 ps ahead with its own stage
+alone, since that column's flops start 16 ps before its partition pin; the stage is not removed, and hold at
+the SRAM's inputs is left to the hold repair and sign-off. The routed figures follow.

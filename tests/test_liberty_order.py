@@ -100,3 +100,42 @@ class LibertyOrderTest(unittest.TestCase):
 
 if __name__ == '__main__':
     unittest.main()
+
+
+import liberty_pin_limits as lpl
+
+
+class LibertyPinLimitsTest(unittest.TestCase):
+    def setUp(self):
+        self.lines = CASE.read_text().splitlines(keepends=True)
+
+    def test_every_input_pin_gets_one_limit(self):
+        out, added = lpl.add_limits(self.lines, 320)
+        self.assertEqual(added, 2)  # cal_rst_n and coef_valid; sum_data[0] is an output
+        text = ''.join(out)
+        self.assertEqual(text.count('max_transition : 320;'), 2)
+        at = out.index('    pin("cal_rst_n") {\n')
+        self.assertEqual(out[at + 1:at + 3], ['      direction : input;\n', '      max_transition : 320;\n'])
+
+    def test_outputs_and_buses_get_none(self):
+        out, _ = lpl.add_limits(self.lines, 320)
+        at = out.index('      pin("sum_data[0]") {\n')
+        self.assertNotIn('max_transition', out[at + 1])
+        bus = out.index('    bus("sum_data") {\n')
+        self.assertFalse(any('max_transition' in line for line in out[bus:bus + 4]))
+
+    def test_second_pass_adds_nothing(self):
+        out, _ = lpl.add_limits(self.lines, 320)
+        again, added = lpl.add_limits(out, 320)
+        self.assertEqual(added, 0)
+        self.assertEqual(again, out)
+
+    def test_unclosed_group_fails(self):
+        with self.assertRaises(ValueError):
+            lpl.add_limits(self.lines[:-2], 320)
+
+    def test_committed_views_carry_the_limit(self):
+        for corner in ('slow', 'typical', 'fast'):
+            lines = (VIEWS / f'tical_lane_{corner}.lib').read_text().splitlines(keepends=True)
+            _, added = lpl.add_limits(lines, 320)
+            self.assertEqual(added, 0, f'tical_lane_{corner}.lib has input pins without max_transition')

@@ -48,6 +48,14 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair at placement and after global routing keeps 40 % below the slew limit and 20 % below the
+# capacitance limit. The coefficient bank's select net (u_coef_bank/place3415, BUFx10, 55 loads over
+# 60 um of the capture band) read 229.8 ps at global route with an LVT driver and 374.9 ps at sign-off
+# with an SLVT one (lane run 23), a ratio of 1.63, so the estimate must stay under 320 / 1.63 = 196 ps.
+# The two OR nets read 290.7 and 276.8 ps at global route and over 320 ps at sign-off
+# (runs/slew_margin.rst).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired after the constraints are read again.
@@ -59,6 +67,10 @@ export LANE_SDC = $(repo_dir)/constraints/tical_lane.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+# the worst slew pins with the flow's own global routes, and the nets of sign-off's slew misses of lane
+# run 23 by their drivers (flow/slew_report.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/../slew_report.tcl
+export SLEW_DRIVERS = u_coef_bank/place3415 u_coef_bank/_09417_ u_coef_bank/_09400_
 # Lane run 15's detailed routing went from 35,859 violations to 109 by the 22nd iteration and hovered
 # between 109 and 55 from there to the 33rd (M3 spacing to the supply via stacks and end-of-line
 # keep-outs in two hot spots at the bottom and top of the slope history). The router stops at the

@@ -56,6 +56,12 @@ export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/guides.tcl
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(flow_dir)/scan.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair at placement and after global routing keeps 40 % below the slew limit and 20 % below the
+# capacitance limit, as at the lane. The ring node's read-data hop along the strip
+# (u_ring_node/u_handshake/place8286, BUFx3, 196 um) read 222.8 ps at global route and 353.6 ps at
+# sign-off (top run 16), a ratio of 1.59 (runs/slew_margin.rst).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # clock tree
 # Port budgets follow the tree, so timing is repaired after the constraints are read again.
@@ -83,6 +89,10 @@ export TIMING_ECO_END_ITERATION = 15
 export TOP_SDC = $(SDC_FILE)
 
 # routing
+# the worst slew pins with the flow's own global routes, and the nets of sign-off's slew miss of top
+# run 16 by their drivers (flow/slew_report.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/../slew_report.tcl
+export SLEW_DRIVERS = u_ring_node/u_handshake/place8286 u_ring_node/u_handshake/place8285
 # Each setup repair move takes about 15 s on this top with both corners, and the broadcast paths
 # from the top registers do not close by sizing, so repair works on the worst endpoints only.
 export SKIP_LAST_GASP = 1

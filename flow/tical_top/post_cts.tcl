@@ -9,11 +9,66 @@ foreach name $::lane_clocks {
   [[$block findInst $name] findITerm cal_clk] connect $tap
   puts "cts: $name/cal_clk clocked from [$tap getName]"
 }
+# Each SRAM gets a delay stage of its own beside its clock pin, the first of its branch, so that the
+# balance below sets each SRAM within its window apart from its column's flops, and the routed top's
+# trim (cal_clk_trim.tcl) moves each SRAM alone by swapping that stage's threshold. Hung straight on
+# the tap, an SRAM had no cell of its own: column 7's led its flops by about 90 ps in top run 16, and
+# slowing its tap moved the whole column with it (runs/cal_clk_skew.rst). The pin is at the top of the
+# SRAM's west edge; the stage stands west of the macro's halo at the pin's height and is legalized with
+# the repair's buffers at the end of this step.
+set sram_stage_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 foreach name $::sram_clocks {
   regexp {^u_lane_ctl_([0-7])/} $name -> k
   set tap [[[$block findInst [dict get $::cal_clk_taps $k]] findITerm Y] getNet]
-  [[$block findInst $name] findITerm clk] connect $tap
-  puts "cts: $name clocked from [$tap getName]"
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "cts: no clock pin shape on $name"
+  }
+  set stage [odb::dbInst_create $block $sram_stage_master cal_clk_delay_sram_${k}_0]
+  set x [expr {[[$sram getBBox] xMin] - [ord::microns_to_dbu 4.0]}]
+  set row [ord::microns_to_dbu 0.27]
+  set y [expr {[ord::microns_to_dbu 1.08] + (($pin_y - [ord::microns_to_dbu 1.08]) / $row - 1) * $row}]
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  [$stage findITerm A] connect $tap
+  set stage_net [odb::dbNet_create $block cal_clk_delay_sram_${k}_0_net]
+  $stage_net setSigType CLOCK
+  [$stage findITerm Y] connect $stage_net
+  $clock_pin connect $stage_net
+  puts [format "cts: %s clocked from %s through %s at (%.2f, %.2f)" $name [$tap getName] [$stage getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A partition's ring_clk pin is a sink of the ring_clk tree, which serves two partitions from one leaf
+# buffer between them and so left lanes 0 and 4 on a branch of 115 um (275 ps at global routing in the
+# top's tree trial, against the 320 ps that the partition views now ask at their input pins). Such a pin,
+# more than 60 um from its driver, gets a clock buffer of its own beside it, legalized with the rest.
+set pin_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach name $::lane_clocks {
+  regexp {^u_lane_([0-7])$} $name -> k
+  set pin [[$block findInst $name] findITerm ring_clk]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+  if {$distance <= 60.0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $pin_buffer_master ring_clk_pin_$k]
+  set row [ord::microns_to_dbu 0.27]
+  set y [expr {[ord::microns_to_dbu 1.08] + (($pin_y - [ord::microns_to_dbu 1.08]) / $row + 2) * $row}]
+  $buffer setLocation $pin_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set pin_net [odb::dbNet_create $block ring_clk_pin_${k}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  $pin disconnect
+  $pin connect $pin_net
+  puts [format "cts: %s/ring_clk %.1f um from %s, buffered beside the pin" $name $distance [[$driver getInst] getName]]
 }
 
 source [file join [file dirname [info script]] cal_clk_procs.tcl]
@@ -27,9 +82,10 @@ puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
 # the branches are delayed to the latest column as the tree left it. The SRAMs and the top registers
 # are held a set lead ahead instead. An SRAM must see its clock at least 40 ps before its
 # controller's flops for its input hold at FF, and at most 170 ps before them for the read data's
-# hold. The top registers' broadcast paths to the eight controllers gain their lead in setup. A
-# delay stage moves an SRAM by up to 30 ps, so an SRAM gets one only while it is more than 25 ps
-# ahead of its aim.
+# hold. The top registers' broadcast paths to the eight controllers gain their lead in setup. The
+# earliest SRAM sets the cal_clk skew over both levels, so an SRAM gets one more delay stage while it
+# is more than 15 ps ahead of its aim (25 ps before its own stage was built), and a stage that takes it
+# within 40 ps of its flops is removed again below. Its own stage beside its pin is there from the start.
 set branches {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
   set net [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet]
@@ -46,7 +102,16 @@ foreach k {0 1 2 3 4 5 6 7 regs retime} {
         dict set branches sram_$k [list $iterm]
       }
       default {
-        lappend tree $iterm
+        # an SRAM's own stage: the branch is the SRAM's pin below it
+        if {[[$iterm getInst] getName] eq "cal_clk_delay_sram_${k}_0"} {
+          foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+              dict set branches sram_$k [list $load]
+            }
+          }
+        } else {
+          lappend tree $iterm
+        }
       }
     }
   }
@@ -76,7 +141,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set threshold 8.0
     if {[regexp {^sram_(\d)$} $name -> k]} {
       set deficit [expr {[lindex [dict get $windows tree_$k] 0] - $lead - $earliest}]
-      set threshold 25.0
+      set threshold 15.0
     } elseif {$name eq "tree_regs"} {
       set deficit [expr {$target - $lead - ($earliest + $latest) / 2}]
     } else {
@@ -98,7 +163,8 @@ foreach k {0 1 2 3 4 5 6 7} {
   set lead_now [expr {[lindex [dict get $windows tree_$k] 0] - [lindex [dict get $windows sram_$k] 0]}]
   set clock_pin [lindex [dict get $branches sram_$k] 0]
   set stage [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {$lead_now >= 40.0 || ![string match cal_clk_delay_sram_* [$stage getName]]} {
+  if {$lead_now >= 40.0 || ![string match cal_clk_delay_sram_* [$stage getName]]
+      || [regexp {^cal_clk_delay_sram_[0-7]_0$} [$stage getName]]} {
     continue
   }
   set net [$clock_pin getNet]
