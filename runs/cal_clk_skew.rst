@@ -486,3 +486,34 @@ latest), against 513.7 to 608.3 ps (94.6 ps) with 25 ps. Without the SRAMs and t
 45 ps ahead by design, the columns spread over 31.1 ps. Column 6's SRAM is 35.8 ps ahead with its own stage
 alone, since that column's flops start 16 ps before its partition pin; the stage is not removed, and hold at
 the SRAM's inputs is left to the hold repair and sign-off. The routed figures follow.
+
+The top with the 15 ps threshold (and the ring_clk pin buffers, the margins and the pin limits of
+``slew_margin.rst``) was routed on 6 threads (top run 17, a trial: 0 router violations after 7 iterations, 46.9 min) and
+its chain run after routing: the threshold ECO (setup +8.7 ps, hold +1.3 to +5.5 ps at FF with 2 swaps, no slew
+pin in the flow's own timing) and the trim, in the flow's merged timing with the committed partition views::
+
+    cal_clk_trim: before: sinks 459.6 to 541.7 ps, skew 82.1 ps, 43.7 ps without the SRAMs
+    cal_clk_trim: before: sram_0 459.6 ps, 54.3 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_1 480.6 ps, 37.2 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_2 468.7 ps, 57.5 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_3 478.6 ps, 39.9 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_4 487.9 ps, 42.6 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_5 486.1 ps, 39.3 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_6 473.5 ps, 32.2 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_7 474.0 ps, 51.5 ps ahead of its column's earliest flop
+    cal_clk_trim: nothing swapped
+
+Against top run 16 (112.1 ps over both levels, 65.4 ps without the SRAMs in the trim's view), the skew in the
+flow's view is 82.1 ps and the top's own spread 43.7 ps. Each SRAM's routed lead is 0.4 to 4.8 ps under the tree
+step's estimate (54.7, 42.0, 59.2, 41.5, 45.3, 43.0, 35.8 and 53.8 ps), where the SRAMs hung straight on their
+taps had come out up to 45 ps off, so the tree step now sets each SRAM where it ends. Four SRAMs lead by less
+than the 40 ps that input hold at FF asks for, though: the three whose second stage the 15 ps threshold added
+(columns 1, 3 and 5) and column 6's, whose column has a shallow local tree. The skew does not need that: it has
+18 ps to spare. The measurement over both levels was not made, since no routed lane of the same flow existed
+then.
+
+The tree step was changed on that reading: an SRAM gets a further stage only while it is more than 22 ps ahead
+of its aim (about one stage), and a column whose SRAM leads by less than 43 ps with its own stage alone has its
+local tree delayed by one stage, which moves the column's flops and neither the SRAM nor the partition pin. The
+trim aims at 90 ps in the flow's view (``CAL_CLK_TRIM_SKEW``), so that it takes up the leads that the larger
+threshold leaves. The next trial routes that.

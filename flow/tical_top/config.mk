@@ -87,6 +87,10 @@ export TIMING_ECO_SLEW_MARGIN = 0
 export TIMING_ECO_CAP_MARGIN = 0
 export TIMING_ECO_END_ITERATION = 15
 export TOP_SDC = $(SDC_FILE)
+# The trim moves each SRAM by its own stage until it is within 90 ps of the latest sink that is not an
+# SRAM, in the flow's merged timing, which reads the SRAMs about 6 ps further ahead than the
+# measurement over both levels; the specification's limit is 100 ps.
+export CAL_CLK_TRIM_SKEW = 90
 
 # routing
 # the worst slew pins with the flow's own global routes, and the nets of sign-off's slew miss of top

@@ -83,9 +83,11 @@ puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
 # are held a set lead ahead instead. An SRAM must see its clock at least 40 ps before its
 # controller's flops for its input hold at FF, and at most 170 ps before them for the read data's
 # hold. The top registers' broadcast paths to the eight controllers gain their lead in setup. The
-# earliest SRAM sets the cal_clk skew over both levels, so an SRAM gets one more delay stage while it
-# is more than 15 ps ahead of its aim (25 ps before its own stage was built), and a stage that takes it
-# within 40 ps of its flops is removed again below. Its own stage beside its pin is there from the start.
+# earliest SRAM sets the cal_clk skew over both levels. An SRAM's own stage beside its pin is there
+# from the start; it gets one more delay stage while it is more than 22 ps (about one stage) ahead of its
+# aim, so that it stays near the aim after the stage, and a stage that takes it within 40 ps of its
+# flops is removed again below. The routed top read each SRAM's lead 1 to 5 ps under this step's
+# estimate (top run 17, runs/cal_clk_skew.rst); the routed top's trim then moves each SRAM alone.
 set branches {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
   set net [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet]
@@ -121,6 +123,7 @@ foreach k {0 1 2 3 4 5 6 7 regs retime} {
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set lead 45.0
 set inserted 0
+set lifted {}
 for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
   set windows {}
@@ -141,11 +144,24 @@ for {set round 1} {$round <= 12} {incr round} {
     set threshold 8.0
     if {[regexp {^sram_(\d)$} $name -> k]} {
       set deficit [expr {[lindex [dict get $windows tree_$k] 0] - $lead - $earliest}]
-      set threshold 15.0
+      set threshold 22.0
     } elseif {$name eq "tree_regs"} {
       set deficit [expr {$target - $lead - ($earliest + $latest) / 2}]
     } else {
       set deficit [expr {$target - ($earliest + $latest) / 2}]
+    }
+    # A column whose SRAM leads its earliest flop by less than the aim with its own stage alone (a
+    # shallow local tree) has its local tree delayed once instead, which moves its flops and not the
+    # SRAM or the partition pin.
+    if {[regexp {^tree_([0-7])$} $name -> k] && ![dict exists $lifted $k]} {
+      set sram_pin [lindex [dict get $branches sram_$k] 0]
+      set sram_stage [[[$sram_pin getNet] getFirstOutput] getInst]
+      set sram_lead [expr {$earliest - [lindex [dict get $windows sram_$k] 0]}]
+      if {$sram_lead < $lead - 2.0 && [regexp {^cal_clk_delay_sram_[0-7]_0$} [$sram_stage getName]]} {
+        dict set lifted $k 1
+        set deficit [expr {$threshold + 1.0}]
+        puts [format "cts: column %d SRAM %.1f ps ahead with its own stage alone, local tree delayed" $k $sram_lead]
+      }
     }
     if {$deficit > $threshold} {
       delay_branch $block [dict get $branches $name] cal_clk_delay_${name}_$round
