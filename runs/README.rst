@@ -368,6 +368,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,068.8 (sign-off)
      - 0
      - 0 (router, 8 iterations); drc passes, lvs clean, ir 0.88 %
+   * - top 17
+     - routing and the chain after it (trial, 6 threads): top run 16's global placement with the slew margins, the partition views' pin limits, the ring_clk pin buffers and a delay stage for every SRAM (``slew_margin.rst``, ``cal_clk_skew.rst``); no sign-off run
+     - 763.3 x 230.0
+     - +8.7 (flow)
+     - 
+     - +5.5 (flow)
+     - not read
+     - 0
+     - 0 (router, 7 iterations)
+   * - top 18
+     - as top run 17, with the tree step's 22 ps SRAM threshold and the local tree slowed for column 6 (trial, 6 threads); no sign-off run
+     - 763.3 x 230.0
+     - +8.7 (flow)
+     - 
+     - +6.3 (flow)
+     - not read
+     - 0
+     - 0 (router, 5 iterations)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

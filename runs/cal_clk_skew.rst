@@ -517,3 +517,33 @@ of its aim (about one stage), and a column whose SRAM leads by less than 43 ps w
 local tree delayed by one stage, which moves the column's flops and neither the SRAM nor the partition pin. The
 trim aims at 90 ps in the flow's view (``CAL_CLK_TRIM_SKEW``), so that it takes up the leads that the larger
 threshold leaves. The next trial routes that.
+
+Top run 18 (a trial, from the same global placement, 6 threads: 0 router violations after 5 iterations,
+47.9 min; threshold ECO setup +8.7 ps, hold +6.3 ps at FF, no slew pin in the flow's timing) routed the tree
+step with the 22 ps threshold, the column's local tree slowed where its SRAM stays under the aim (in its first
+version, a whole delay stage on the local tree, every column's tree was delayed in the first balance round,
+before the balance had brought the columns to their target, and the trial was stopped at the tree), and
+the trim aimed at 90 ps. At the tree, column 6's local tree buffer went to LVT (its SRAM from 35.8 to 41.1 ps
+ahead); RVT was taken back, since its latest flop would have come 1.0 ps after the latest sink. Routed and
+extracted, in the flow's view::
+
+    cal_clk_trim: before: sinks 454.4 to 540.4 ps, skew 85.9 ps, 44.0 ps without the SRAMs
+    cal_clk_trim: before: sram_0 458.4 ps, 54.1 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_1 458.3 ps, 58.9 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_2 467.7 ps, 58.0 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_3 454.4 ps, 62.8 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_4 486.2 ps, 42.1 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_5 462.4 ps, 61.5 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_6 472.0 ps, 37.2 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_7 472.6 ps, 51.4 ps ahead of its column's earliest flop
+    cal_clk_trim: latest sink 540.4 ps, SRAMs aimed at 450.4 ps or later; setup 8.7 ps, hold 6.3 ps
+    cal_clk_trim: nothing swapped
+
+The skew is 85.9 ps in the flow's view, and every SRAM but column 6's (37.2 ps) and column 4's (42.1 ps, with
+a second stage that its 22.0 ps deficit had just earned) leads by 51 to 63 ps. Since this view reads the SRAMs
+about 6 ps further ahead than the measurement over both levels, those two would read about 31 and 36 ps there.
+The tree step therefore aims the SRAMs at 50 ps (``sram_lead``), 5 ps over the routed shift, which by the
+estimates of this run gives column 4 no second stage (deficit 17.0 ps) and leaves column 6 where it is. Column
+6's local tree needs about 15 ps more, which would make its latest flop the latest sink by about 7 ps; that, or
+the specification's route for a lead under 40 ps (hold met by sign-off at every SRAM input pin at FF), is open.
+Neither run was measured over both levels, and sign-off did not run on either.

@@ -86,7 +86,8 @@ puts "cts: partition cal_clk insertion $lane_insertion ps at SS"
 # earliest SRAM sets the cal_clk skew over both levels. An SRAM's own stage beside its pin is there
 # from the start; it gets one more delay stage while it is more than 22 ps (about one stage) ahead of its
 # aim, so that it stays near the aim after the stage, and a stage that takes it within 40 ps of its
-# flops is removed again below. The routed top read each SRAM's lead 1 to 5 ps under this step's
+# flops is removed again below; a column whose SRAM is still under the aim has its local tree slowed
+# below. The routed top read each SRAM's lead 1 to 5 ps under this step's
 # estimate (top run 17, runs/cal_clk_skew.rst); the routed top's trim then moves each SRAM alone.
 set branches {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
@@ -122,8 +123,11 @@ foreach k {0 1 2 3 4 5 6 7 regs retime} {
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set lead 45.0
+# The SRAMs aim 5 ps further: the routed top read each SRAM's lead up to 5 ps under this step's estimate,
+# and this merged timing reads the SRAMs about 6 ps further ahead than the measurement over both levels
+# (top runs 17 and 18, runs/cal_clk_skew.rst), which the 40 ps of input hold at FF refers to.
+set sram_lead 50.0
 set inserted 0
-set lifted {}
 for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
   set windows {}
@@ -143,25 +147,12 @@ for {set round 1} {$round <= 12} {incr round} {
     lassign $window earliest latest
     set threshold 8.0
     if {[regexp {^sram_(\d)$} $name -> k]} {
-      set deficit [expr {[lindex [dict get $windows tree_$k] 0] - $lead - $earliest}]
+      set deficit [expr {[lindex [dict get $windows tree_$k] 0] - $sram_lead - $earliest}]
       set threshold 22.0
     } elseif {$name eq "tree_regs"} {
       set deficit [expr {$target - $lead - ($earliest + $latest) / 2}]
     } else {
       set deficit [expr {$target - ($earliest + $latest) / 2}]
-    }
-    # A column whose SRAM leads its earliest flop by less than the aim with its own stage alone (a
-    # shallow local tree) has its local tree delayed once instead, which moves its flops and not the
-    # SRAM or the partition pin.
-    if {[regexp {^tree_([0-7])$} $name -> k] && ![dict exists $lifted $k]} {
-      set sram_pin [lindex [dict get $branches sram_$k] 0]
-      set sram_stage [[[$sram_pin getNet] getFirstOutput] getInst]
-      set sram_lead [expr {$earliest - [lindex [dict get $windows sram_$k] 0]}]
-      if {$sram_lead < $lead - 2.0 && [regexp {^cal_clk_delay_sram_[0-7]_0$} [$sram_stage getName]]} {
-        dict set lifted $k 1
-        set deficit [expr {$threshold + 1.0}]
-        puts [format "cts: column %d SRAM %.1f ps ahead with its own stage alone, local tree delayed" $k $sram_lead]
-      }
     }
     if {$deficit > $threshold} {
       delay_branch $block [dict get $branches $name] cal_clk_delay_${name}_$round
@@ -190,6 +181,59 @@ foreach k {0 1 2 3 4 5 6 7} {
   odb::dbNet_destroy $net
   puts [format "cts: u_lane_ctl_%d SRAM %.1f ps ahead, one delay stage removed" $k $lead_now]
   incr inserted -1
+}
+# A column whose SRAM still leads its earliest flop by less than the aim has a shallow local tree (column
+# 6 of top run 17: 35.8 ps with the SRAM's own stage alone). The buffers of the local tree's first level,
+# under the tap, go to a slower threshold flavor one step at a time (SLVT to LVT, LVT to RVT), which
+# moves the column's flops later by a few ps a step and neither the SRAM nor the partition pin, as long
+# as the column's latest flop stays under the latest sink of the whole tree.
+source [file join [file dirname [info script]] .. vt_twins.tcl]
+estimate_parasitics -placement
+set windows {}
+dict for {name loads} $branches {
+  dict set windows $name [branch_window $loads $lane_insertion]
+}
+set ceiling 0.0
+dict for {name window} $windows {
+  set ceiling [expr {max($ceiling, [lindex $window 1])}]
+}
+foreach k {0 1 2 3 4 5 6 7} {
+  set roots {}
+  foreach iterm [dict get $branches tree_$k] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  foreach flavor {L R} {
+    set lead_now [expr {[lindex [dict get $windows tree_$k] 0] - [lindex [dict get $windows sram_$k] 0]}]
+    if {$lead_now >= $sram_lead || ![llength $roots]} {
+      break
+    }
+    set swapped {}
+    foreach inst $roots {
+      set twin [vt_twin [ord::get_db] [$inst getMaster] $flavor]
+      if {$twin ne "" && [string match *_SL [[$inst getMaster] getName]] == ($flavor eq "L")} {
+        lappend swapped [list $inst [$inst getMaster]]
+        $inst swapMaster $twin
+      }
+    }
+    if {![llength $swapped]} {
+      continue
+    }
+    estimate_parasitics -placement
+    set window [branch_window [dict get $branches tree_$k] $lane_insertion]
+    if {[lindex $window 1] > $ceiling} {
+      foreach entry $swapped {
+        [lindex $entry 0] swapMaster [lindex $entry 1]
+      }
+      estimate_parasitics -placement
+      puts [format "cts: column %d local tree to %s taken back (latest flop %.1f ps)" $k $flavor [lindex $window 1]]
+      break
+    }
+    dict set windows tree_$k $window
+    puts [format "cts: column %d SRAM %.1f ps ahead, %d local tree buffers to %s: %.1f ps ahead" $k $lead_now \
+      [llength $swapped] $flavor [expr {[lindex $window 0] - [lindex [dict get $windows sram_$k] 0]}]]
+  }
 }
 estimate_parasitics -placement
 dict for {name loads} $branches {
