@@ -29,19 +29,23 @@ hold +5.6 ps at FF), and so do flat timing over both levels, routing, DRC, LVS a
 in `signoff/pending` with its figure, its cause and its attempts. The RTL changes after its freeze are listed in
 the specification's section RTL freeze.
 
-Since the closing run, two faults of the timing ECO's routing are mended: the incremental global routing no longer
-takes the wires of unchanged nets, and the clock nets' non-default rule is lifted for its routing. The stage stays
-off at both levels. Its trials on copies of the closing run's databases (`runs/timing_eco.rst`,
-`runs/cal_clk_skew.rst`):
+Since the closing run the flow fixes each open row at the step that made it; none of this has been through a
+whole `make signoff` yet, so the rows stay open in `signoff/pending` until the next closing run:
 
-- At the top, one buffer mends the new slew pin; the two router shorts left beside it were cleared by routing
-  their four nets again from the router's guides in a session of their own (0 violations, setup +10.0 ps, hold
-  +1.5 ps, no slew pin, in the flow's own timing). That second round is not in the flow.
-- Hanging column 7's SRAM one cal_clk stage lower takes the skew over both levels to 91.8 ps, but leaves that SRAM
-  only 20.9 ps ahead of its flops, against the 40 ps asked. It is not taken.
-- At the lane, buffering the three slew nets still read 624 router violations after the router's first
-  iteration, and the trial was stopped; the sixth attempt's last 234 lay mostly in the coefficient bank's capture
-  band.
+- Slew: repair at placement and after global routing keeps 40 % below the slew limit and 20 % below the load
+  limit at both levels (`SLEW_MARGIN`, `CAP_MARGIN`), from the measured gap between the flow's global-route
+  slew and sign-off's (1.63 on the lane's select net, 1.59 on the top's handshake hop; `runs/slew_margin.rst`).
+  At global routing the three lane nets read 68 to 100 ps (230 to 291 ps before) with no overflow (lane run 24),
+  and the top's hop 68 ps (223 ps before; the top's trial from top run 16's placement).
+- Partition views: each model is put in a fixed order of its timing groups, since the tool writes a pin's groups
+  in an order that changed between runs and failed the lane's `rebuilt` check (`runs/views_order.rst`), and every
+  input pin gets the 320 ps slew limit of the partition's first cells, which the tool leaves out. The top's
+  repair now sees its reset nets to the partitions (1.8 ns before), and the tree step buffers the partitions'
+  ring_clk pins that hung on 115 um branches.
+- cal_clk: every SRAM has a delay stage of its own beside its clock pin, so that the tree step sets each SRAM
+  where it ends (routed leads within 5 ps of the estimate) and the trim can move each SRAM alone. Two routed
+  trials of the top (top runs 17 and 18) read 82.1 and 85.9 ps of skew in the flow's own timing, which reads about 6 ps more than the
+  measurement over both levels (`runs/cal_clk_skew.rst`); column 6's SRAM leads its flops by 37.2 ps there.
 
 Release 1.0 (commit f0743fd, `runs/release_1.0.rst`; the repository holds no tags) is an earlier state. It rests
 on the closing run of commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
