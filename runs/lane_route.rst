@@ -406,3 +406,39 @@ N/A. With the two rows removed, a second whole run in the same build with that f
 
     SIGNOFF OPEN tical_lane (not signed off): 27 passed; open: electrical; not applicable: frozen, macros, antenna, levels, faults, record
 
+
+Lane run 24: the margins, and a pin without access point in the routing ECO
+---------------------------------------------------------------------------
+
+Lane run 24 is the committed flow with the slew margins of ``slew_margin.rst``, from lane run 23's global
+placement on (the same synthesis, floorplan and global placement, rebuilt from a clean build), on the
+makefiles' thread counts, beside the top's trials. Detailed routing read 36,793 violations after its first
+iteration (35,859 in lane run 23), 12,884 after the second, 85 after the 21st and 9 after the 40th, in 2 h 42.8
+min and 27.7 GB at its peak::
+
+    Viol/Layer          M2     M3     V3     M4
+    CutSpcTbl            0      0      1      0
+    Metal Spacing        0      7      0      0
+    Short                1      2      0      1
+
+The routing ECO's first round removed 24 supply via and M3 pad shapes near the 9 violations and routed again;
+ten minutes in, the router stopped on a pin of a net that the round had not touched::
+
+    [ERROR DRT-1231] Pin corr\[13\].u_corr/vote_count\[5\]$_DFF_P_/SE does not have access point
+    Error: route_eco.tcl, 208 DRT-1231
+
+``flow/tical_lane/route_eco.tcl`` now catches that stop, reads the pins that it names from the round's log,
+removes the wires of their nets too and routes again, up to three times; a stop that names no new pin is an
+error. Run again on the same database::
+
+    route_eco: round 1: corr\[13\].u_corr/vote_count\[5\]$_DFF_P_/SE has no access point; the wires of net6419 are removed too
+    route_eco: round 1 routes again (1 pins cleared)
+
+The second try stopped the same way on another pin that no round had touched, and the third try went on::
+
+    route_eco: round 1: u_coef_bank/offset_held\[3\]$_DFF_P_/D has no access point; the wires of u_coef_bank/offset_selected\[3\] are removed too
+    route_eco: round 1 routes again (2 pins cleared)
+
+Each stop costs about ten minutes of the router's setup before it names one pin, so pins are cleared one at a
+time. Whether three tries reach a routed database was not known when this record was written; the routing ECO
+of lane run 24 had not ended, and its chain after routing, its views and its sign-off did not run.

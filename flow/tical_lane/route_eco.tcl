@@ -205,7 +205,60 @@ if {$mode eq "supply"} {
     exit 0
   }
 }
-detailed_route {*}$args
+# The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the round did
+# not touch (lane run 24's first round, ten minutes in: corr[13].u_corr/vote_count[5]$_DFF_P_/SE). The
+# wires of each such pin's net are removed as well and the round routes again, up to three times; the pins
+# are read from this session's log, and a stop that names none is an error.
+proc access_point_pins {log} {
+  if {![file exists $log]} {
+    error "route_eco: the router stopped with DRT-1231 and its log $log is missing"
+  }
+  set f [open $log]
+  set text [read $f]
+  close $f
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_2_route_eco_$round"}]
+set log $::env(LOG_DIR)/$log_stem.log
+set cleared {}
+for {set try 1} {[catch {detailed_route {*}$args} message]} {incr try} {
+  if {![string match *DRT-1231* $message] || $try > 3} {
+    error $message
+  }
+  flush stdout
+  after 2000
+  set pins {}
+  foreach pin [access_point_pins $log] {
+    if {[lsearch -exact $cleared $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "route_eco: the router stopped with DRT-1231 and $log names no pin that is not cleared already"
+  }
+  foreach pin $pins {
+    lappend cleared $pin
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route_eco: pin $pin of DRT-1231 is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route_eco: round $round: $pin has no access point; the wires of [expr {$net eq "NULL" ? "no net" : [$net getName]}] are removed too"
+  }
+  puts "route_eco: round $round routes again ([llength $cleared] pins cleared)"
+}
 lassign [read_drc_report $eco_report] count nets boxes
 puts "route_eco: round $round leaves $count violations"
 
