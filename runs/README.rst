@@ -12,7 +12,8 @@ with its own extraction at each corner; ``runs/signoff.csv`` holds the figures t
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
-``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst`` and ``closing_run.rst``.
+``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst``, ``closing_run.rst``,
+``slew_margin.rst`` and ``views_order.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +226,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 8,737 (sign-off)
      - 0
      - 0 (routing ECO); drc passes, lvs clean, ir 0.61 %
+   * - lane 24
+     - routing (trial): the committed flow with the slew margins (``slew_margin.rst``), from lane run 23's global placement, rebuilt; its routing ECO stopped twice with DRT-1231 (``lane_route.rst``) and had not ended; no sign-off run
+     - 86.4 x 172.8
+     - no setup violation at global routing (flow)
+     - 
+     - +2.1 at global routing (flow)
+     - not read
+     - 0
+     - 9 (router, 40 iterations)
    * - top 1
      - placement
      - 600.9 x 189.3

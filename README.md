@@ -46,6 +46,11 @@ whole `make signoff` yet, so the rows stay open in `signoff/pending` until the n
   where it ends (routed leads within 5 ps of the estimate) and the trim can move each SRAM alone. Two routed
   trials of the top (top runs 17 and 18) read 82.1 and 85.9 ps of skew in the flow's own timing, which reads about 6 ps more than the
   measurement over both levels (`runs/cal_clk_skew.rst`); column 6's SRAM leads its flops by 37.2 ps there.
+- Lane run 24, the committed lane flow with the margins, routed to 9 violations after 40 iterations (28 in lane
+  run 23). Its routing ECO was stopped by the router on pins without access point, which the ECO now clears and
+  routes again (`runs/lane_route.rst`); that run did not end, so it has no views and no sign-off. The committed
+  partition views are still lane run 22's, ordered and with the pin limits; since the lane flow changed, a lane
+  build of this flow has to deliver new views before the lane's `rebuilt` check can pass.
 
 Release 1.0 (commit f0743fd, `runs/release_1.0.rst`; the repository holds no tags) is an earlier state. It rests
 on the closing run of commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
