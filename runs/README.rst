@@ -396,6 +396,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 0 (router, 5 iterations)
+   * - top 19
+     - as top run 18, with the SRAMs aimed at 50 ps (trial, 6 threads); no sign-off run
+     - 763.3 x 230.0
+     - +8.7 (flow)
+     - 
+     - +6.5 (flow)
+     - not read
+     - 0
+     - 0 (router, 7 iterations)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

@@ -547,3 +547,23 @@ estimates of this run gives column 4 no second stage (deficit 17.0 ps) and leave
 6's local tree needs about 15 ps more, which would make its latest flop the latest sink by about 7 ps; that, or
 the specification's route for a lead under 40 ps (hold met by sign-off at every SRAM input pin at FF), is open.
 Neither run was measured over both levels, and sign-off did not run on either.
+
+Top run 19 (a trial from the same placement, 6 threads: 0 router violations after 7 iterations, 54.8 min; the
+threshold ECO took hold from -0.2 to +6.5 ps at FF, setup +8.7 ps, no slew pin in the flow's timing) routed the
+committed tree step with the SRAMs aimed at 50 ps. At the tree, column 4's SRAM kept its own stage alone (67.0
+ps ahead at the estimate) and column 6's local tree buffer went to LVT again. Routed, in the flow's view::
+
+    cal_clk_trim: before: sinks 454.0 to 540.6 ps, skew 86.6 ps, 45.3 ps without the SRAMs
+    cal_clk_trim: before: sram_0 458.0 ps, 54.8 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_1 458.0 ps, 60.2 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_2 467.0 ps, 57.6 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_3 454.0 ps, 62.7 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_4 464.9 ps, 63.0 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_5 462.0 ps, 61.5 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_6 471.6 ps, 37.0 ps ahead of its column's earliest flop
+    cal_clk_trim: before: sram_7 472.0 ps, 51.4 ps ahead of its column's earliest flop
+    cal_clk_trim: nothing swapped
+
+Seven SRAMs lead by 51.4 to 63.0 ps and the skew is 86.6 ps in the flow's view. Column 6's SRAM, at 37.0 ps
+(about 31 ps over both levels), is the one open point of the tree step; the trim does not act, since every SRAM
+is within 90 ps of the latest sink. Not measured over both levels, and no sign-off ran.

@@ -43,9 +43,10 @@ whole `make signoff` yet, so the rows stay open in `signoff/pending` until the n
   repair now sees its reset nets to the partitions (1.8 ns before), and the tree step buffers the partitions'
   ring_clk pins that hung on 115 um branches.
 - cal_clk: every SRAM has a delay stage of its own beside its clock pin, so that the tree step sets each SRAM
-  where it ends (routed leads within 5 ps of the estimate) and the trim can move each SRAM alone. Two routed
-  trials of the top (top runs 17 and 18) read 82.1 and 85.9 ps of skew in the flow's own timing, which reads about 6 ps more than the
-  measurement over both levels (`runs/cal_clk_skew.rst`); column 6's SRAM leads its flops by 37.2 ps there.
+  where it ends (routed leads within 5 ps of the estimate) and the trim can move each SRAM alone. Three routed
+  trials of the top (top runs 17 to 19) read 82.1, 85.9 and 86.6 ps of skew in the flow's own timing, which reads
+  about 6 ps more than the measurement over both levels (`runs/cal_clk_skew.rst`). In top run 19, the committed
+  tree step, seven SRAMs lead their flops by 51 to 63 ps there and column 6's by 37.0 ps.
 - Lane run 24, the committed lane flow with the margins, routed to 9 violations after 40 iterations (28 in lane
   run 23). Its routing ECO was stopped by the router on pins without access point, which the ECO now clears and
   routes again (`runs/lane_route.rst`); that run did not end, so it has no views and no sign-off. The committed
