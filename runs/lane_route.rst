@@ -440,6 +440,6 @@ The second try stopped the same way on another pin that no round had touched, an
     route_eco: round 1 routes again (2 pins cleared)
 
 Each stop costs about ten minutes of the router's setup before it names one pin, so pins are cleared one at a
-time. The third try routed, at 107, 135, 93 and 93 violations after its first iterations, where lane run 23's
+time. The third try routed, at 107, 181, 135, 135, 93 and 93 violations after its first iterations, where lane run 23's
 first round had gone 56 to 1; it had not ended when this record was written, so lane run 24's chain after
 routing, its views and its sign-off did not run.
