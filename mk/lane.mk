@@ -57,7 +57,10 @@ lane-post-route:
 
 # The routing ECO stage (flow/tical_lane/route_eco.tcl) works on the violations in the router's report,
 # one round a session, until a round ends clean or none is left to run. Its rounds route on eight
-# threads, fixed like the router's.
+# threads, fixed like the router's. Each round that writes the database adds its digest to the chain's
+# list of written databases (mk/eco.mk), so that a chain stopped in a later round starts again from the
+# router's database: lane run 24's chain, stopped in the second round, was taken up again from the first
+# round's output as if the router had written it.
 lane_route_eco_cores := 8
 lane-route-eco:
 	for round in 1 2 3 4 5 6 7 8 9; do \
@@ -65,6 +68,9 @@ lane-route-eco:
 	  $(lane_flow) NUM_CORES=$(lane_route_eco_cores) ROUTE_ECO_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/tical_lane/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round; \
 	  grep -Eq '^route_eco: (wrote|nothing to repair|no round .* asked for|.*violations stand)' $$log || exit 1; \
+	  if [ -f $(lane_build)/results/5_2_post_route.started ]; then \
+	    sha256sum $(lane_build)/results/5_2_route.odb | cut -d' ' -f1 >> $(lane_build)/results/5_2_post_route.started; \
+	  fi; \
 	  grep -Eq '^route_eco: (nothing to repair|no round .* asked for|.*violations stand|wrote 5_2_route.odb with 0 )' $$log && break; \
 	  [ $$round -lt 9 ] || { echo "route_eco: more than 9 rounds asked for"; exit 1; }; \
 	done

@@ -443,3 +443,103 @@ Each stop costs about ten minutes of the router's setup before it names one pin,
 time. The third try routed, at 107, 181, 135, 135, 93 and 93 violations after its first iterations, where lane run 23's
 first round had gone 56 to 1; it had not ended when this record was written, so lane run 24's chain after
 routing, its views and its sign-off did not run.
+
+The third try ended at 92 violations after its 15 iterations (25 M1 and 36 M2 spacing, 23 rechecks, 6 shorts on M2
+and M3, 2 cut spacing), where the round had found 9, and wrote the database; the chain was stopped in the second
+round.
+
+Lane run 24's chain and sign-off
+--------------------------------
+
+``make lane-final ROUTE_ECO_ROUNDS=0`` then took lane run 24's chain up again. The chain's list of the databases
+that it has written (``5_2_post_route.started``, ``mk/eco.mk``) got a digest only after a whole stage, so the
+first round's database, written inside the routing ECO stage, read as new router output and became
+``5_2_route_router.odb``. The chain thus ran on the first round's result with the 92 violations, with the
+router's report of 9 beside it (the database before the round is kept as ``5_2_route_pre_eco.odb``). The
+threshold recovery and the threshold ECO followed::
+
+    vt_eco: before: worst setup -22.0 ps (slow), worst hold 3.3 ps (fast), 6 pins over the slew limit, 23.29 % SLVT
+    vt_eco: after: worst setup 47.9 ps (slow), worst hold 3.3 ps (fast), 0 pins over the slew limit, 23.34 % SLVT
+    vt_eco: wrote 5_2_route.odb, 35 cells swapped
+
+Against lane run 23 (134 slew pins before the threshold ECO, 60 after it), the flow's view has 6 before and
+none after. The fill, final report, views, ``make handoff-lane LANE_RUN=24`` and ``signoff run
+signoff/tical_lane.toml -j 6 --out build/signoff/lane24`` (24 min) followed::
+
+    SIGNOFF FAIL tical_lane (not signed off): 26 passed; failed: electrical, rebuilt, record; not applicable: frozen, macros, antenna, levels, faults
+
+- electrical: no pin over a limit in any mode and corner; the worst slew is 314.3 ps at SS
+  (``u_coef_bank/_13160_/A1``) and 276.5 / 278.6 ps at TT / FF. It fails only on its row in ``signoff/pending``:
+  "nothing fails under the pending row tical_lane:electrical:slew/*: remove the row". Lane run 23 had 60 pins
+  over, worst 374.9 ps.
+- rebuilt: the committed views are lane run 22's (2,853 to 2,937 entries differ by corner).
+- record: setup slack +47.9 ps against the +19.9 ps recorded, since this is not a ``--record`` run.
+- routing (0 of 64,868 signal nets open, 0 shorts, 0 rule violations), lvs, drc (258 rules), ir (0.49 % on VDD at
+  ``clkbuf_6_48__f_rx_clock``, 0.42 % on VSS) and slack (setup +47.9 ps at SS; hold +24.8 / +13.5 / +3.3 ps at
+  SS / TT / FF, in func and shift) pass, as do the function checks.
+
+So the margins mend the lane's slew at sign-off. The router's own report for this database lists the first
+round's 92 violations, six of them shorts, where sign-off's routing and lvs find no short and its deck (on 36 of
+the die's 162 windows) no marker; what the router counts there was not looked into further. The database that
+the chain ran on is not the one that a build of the flow gives, so its views are not committed, and lane run 26
+below repeats the chain from the router's database.
+
+Two changes follow:
+
+- ``mk/lane.mk`` adds each routing ECO round's database to the chain's list as the round writes it, so that a
+  chain stopped in a later round starts again from the router's database.
+- ``flow/tical_lane/route_eco.tcl`` does not take a round that leaves more violations than it found: the
+  database stays as the round found it, the round's report is kept as ``5_route_eco_drc_rejected.rpt`` and the
+  report that the round read stands. On lane run 24 the first round goes from 9 to 92, so the router's 9 stand.
+
+A round that takes the router's stored access points (``detailed_route -no_pin_access``; every signal pin of the
+first 2,001 cells of the router's database has one) was tried on the router's database of lane run 24, since
+each stop on DRT-1231 had come after the round's own pin access: it stopped on the same pin, ten minutes in, and
+is not in the flow.
+
+Lane run 25: half the supply stacks in the two bands, a trial at global routing
+-------------------------------------------------------------------------------
+
+The router's last violations in lane runs 17 to 24 lay in two bands at the ends of the FIR columns: 1 to 3 um
+south of the columns' south edge (the coefficient bank's capture, y = 12.1 to 15.4 um) and 3 to 8 um north of
+their north edge (the slope history, y = 113.6 to 117.7 um), most of them M3 wires beside the supply stacks
+under the M5 stripes. Lane run 25 tried the grid's design at the cause: a script after ``pdngen``
+(``POST_PDN_TCL``) removed every second stack in those bands (y = 11.61 to 15.93 um and 112.86 to 118.26 um),
+keeping a stack where its stripe's index among its net's stripes and its rail's row index have the same
+parity, so that every rail keeps a feed at every second stripe of its net (10.8 um apart) and no rail goes
+without::
+
+    pdn_stacks: removed 304 and kept 304 supply via stacks in 2 bands (y = 11.61 to 15.93 um, y = 112.86 to 118.26 um)
+
+The flow's own drop analysis (``analyze_power_grid``, placement parasitics) on lane run 24's clock tree
+database, with and without those stacks, each a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst drop
+     - VSS worst drop
+   * - every stack (lane run 24)
+     - 7.51 mV (1.19 %)
+     - 6.15 mV (0.98 %)
+   * - every second stack in the two bands
+     - 7.51 mV (1.19 %)
+     - 7.53 mV (1.19 %)
+
+This analysis reads about twice what sign-off does (1.19 % against sign-off's 0.49 % on lane run 24's final
+database), so the change is judged by its ratio: the worst drop on VSS rises 22 %, which on sign-off's 0.42 %
+would be about 0.5 %.
+
+Lane run 25 is lane run 24's synthesis (the same netlist) with that grid, from the grid step on (same global
+placement as lane run 24, 8 threads). Global routing ended with no overflow and 744 more M3 tracks free (45.31 %
+used against 45.29 %), no setup violation and 251 hold endpoints repaired (173 in lane run 24). The slew report
+at its end::
+
+    slew_report: pin fir[13].u_fir/_1143_/A                    412.3 ps  net net3830
+    slew_report: net net3830                      driver place3831                    BUFx5_ASAP7_75t_L     24 loads, pins over   1.2 x  67.8 um, worst load  412.3 ps (limit 320.0)
+
+A buffer of the placement's repair drives 24 loads over 67.8 um of one FIR column; the repair after global
+routing had passed it, and the hold repair and incremental routing after it reroute nets, as in lane run 24
+(``slew_margin.rst``). Lane run 24's chain had met sign-off's slew limit with the grid as it is (above), so the
+trial ended at global routing: it was not routed, and the grid change is not in the flow.
