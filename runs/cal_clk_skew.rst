@@ -567,3 +567,202 @@ ps ahead at the estimate) and column 6's local tree buffer went to LVT again. Ro
 Seven SRAMs lead by 51.4 to 63.0 ps and the skew is 86.6 ps in the flow's view. Column 6's SRAM, at 37.0 ps
 (about 31 ps over both levels), is the one open point of the tree step; the trim does not act, since every SRAM
 is within 90 ps of the latest sink. Not measured over both levels, and no sign-off ran.
+
+Column 6's SRAM on its tap's input: top run 20
+----------------------------------------------
+
+Column 6's tap is the latest of the trunk: its pair stage sits at the east end, so the balance gives column 6's
+flops no delay stage, and its SRAM, on its own stage under the tap, leads them by only 37 ps. Slowing the
+column's first-level tree buffers by threshold flavor added 5 ps at the tree (top runs 18 and 19); RVT was taken
+back, since the column's latest flop would have become the latest sink. The tree step now hangs the SRAM's own
+stage one level up, on the tap's input net, where a column's SRAM still leads by less than the aim with its own
+stage alone: that moves the SRAM earlier by the tap's delay (about 26 ps at the tree; the tap buffers are
+BUFx16f) and leaves the column's flops and partition pin where they are. The move is taken back if the SRAM
+would then come before both the trim's aim (``CAL_CLK_TRIM_SKEW`` under the latest sink) and every other
+SRAM, so that it never widens the skew past what the trim aims at; the routed top's trim can then move the SRAM
+later again by its stage's threshold. The trim, the balance and the rehang find such a stage through
+``collect_column`` (``cal_clk_procs.tcl``), and the trim's walk up an SRAM's clock path stops at the tap's input
+net.
+
+Top run 20 is the committed top flow with that step, rebuilt from synthesis on the committed partition views
+(lane run 22's), 4 threads up to global routing and 6 for detailed routing. At the tree::
+
+    cts: column 6 SRAM 38.1 ps ahead, its stage hung on its tap's input: 54.3 ps ahead
+
+.. list-table:: SRAM leads at the tree step, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SRAM arrival
+     - 526.4
+     - 524.8
+     - 530.2
+     - 535.3
+     - 524.2
+     - 523.0
+     - 529.7
+     - 542.9
+   * - earliest flop of the column
+     - 582.2
+     - 586.4
+     - 592.0
+     - 595.3
+     - 588.0
+     - 584.6
+     - 584.0
+     - 597.2
+   * - lead
+     - 55.8
+     - 61.6
+     - 61.8
+     - 60.0
+     - 63.8
+     - 61.6
+     - 54.3
+     - 54.3
+
+The latest sink at the tree is partition 6's pin with its insertion (612.0 ps) and the earliest column 5's SRAM
+(523.0 ps), 89.0 ps apart; without the SRAMs the columns spread from 554.2 ps (the top registers, held 45 ps
+ahead) to 612.0 ps.
+
+Routed on 6 threads (0 router violations after 7 iterations, 50.2 min, 13.4 GB at its peak), with the threshold
+ECO (``vt_eco: before: worst setup 9.7 ps (slow), worst hold 1.6 ps (fast), 0 pins over the slew limit``,
+``after: worst setup 9.7 ps (slow), worst hold 8.1 ps (fast)``), the trim as it then stood read, in the flow's
+view::
+
+    cal_clk_trim: before: sinks 466.9 to 582.1 ps, skew 115.2 ps, 69.8 ps without the SRAMs
+    cal_clk_trim: before: sram_6 466.9 ps, 48.7 ps ahead of its column's earliest flop
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 to BUFx4_ASAP7_75t_L taken back (lead 36.1 ps)
+    cal_clk_trim: sram_6: cal_clk_tap_6 to BUFx16f_ASAP7_75t_L taken back (no later)
+    cal_clk_trim: after: sinks 466.9 to 582.1 ps, skew 115.3 ps, 69.8 ps without the SRAMs
+
+Column 6's SRAM now leads by 48.7 ps routed (37.0 ps in top run 19), but the skew rose: this build's placement
+differs from top run 19's (top runs 17 to 19 went on from top run 16's placement; top run 20 is rebuilt from
+synthesis on views that now carry pin limits), and its columns came apart once routed. The branch windows on the
+routed database with the trim's extraction (an OpenROAD session that reads them and writes nothing):
+
+.. list-table:: Earliest flop of each column, tree step against routed (ps)
+   :header-rows: 1
+
+   * - Column
+     - tree step
+     - routed
+     - routed less tree step
+     - tap output, routed
+   * - 0
+     - 582.2
+     - 532.9
+     - -49.3
+     - 397.6
+   * - 1
+     - 586.4
+     - 538.4
+     - -48.0
+     - 401.3
+   * - 2
+     - 592.0
+     - 558.5
+     - -33.5
+     - 416.4
+   * - 3
+     - 595.3
+     - 561.7
+     - -33.6
+     - 422.4
+   * - 4
+     - 588.0
+     - 531.1
+     - -56.9
+     - 391.1
+   * - 5
+     - 584.6
+     - 525.9
+     - -58.7
+     - 391.0
+   * - 6
+     - 584.0
+     - 515.6
+     - -68.4
+     - 427.1
+   * - 7
+     - 597.2
+     - 533.9
+     - -63.3
+     - 423.6
+
+The placement parasitics of the tree step read each column 34 to 68 ps later than routing does, and by how
+much depends on where the column's pair stage sits on the trunk: the pair nearest the root (columns 2 and 3)
+least, the east pair (columns 6 and 7) most. The balance at the tree thus delays the near columns by the
+error of the far ones, and columns 2 and 3 end 25 to 45 ps after the rest (column 3's latest flop, 582.1 ps,
+is the latest sink). With its SRAM held 43 ps ahead, column 6's early flops (515.6 ps) then set a skew of at
+least 582.1 - 472.6 = 109.5 ps, whatever the trim does to the SRAMs.
+
+The trim therefore slows the early columns first, on the routed database and by threshold swaps alone
+(``cal_clk_trim.tcl``, "Columns first"): a column (or the retiming flops) whose earliest flop lies more than
+the aim less 43 ps before the latest sink has its tap, then the buffers on its tap's output, moved one flavor
+slower a step at a time, each step kept only if the column moved later, no sink ends after the latest, setup
+and hold hold as for the SRAMs, and an SRAM that moved with it still leads by 43 ps. The top registers, held
+ahead by design, stay. The chain after routing ran again on top run 20's router output with that trim::
+
+    cal_clk_trim: column 0: 1 cells (cal_clk_tap_0) one flavor slower, earliest flop 532.9 to 537.8 ps, setup 9.7 ps, hold 8.1 ps
+    cal_clk_trim: column 4: 1 cells (cal_clk_tap_4) one flavor slower, earliest flop 531.1 to 536.2 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column 5: 1 cells (cal_clk_tap_5) one flavor slower, earliest flop 525.9 to 531.0 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column 5: 1 cells (cal_clk_tap_5) one flavor slower, earliest flop 531.0 to 540.0 ps, setup 9.7 ps, hold 5.8 ps
+    cal_clk_trim: column 6: 1 cells (cal_clk_tap_6) one flavor slower, earliest flop 515.6 to 520.6 ps, setup 9.7 ps, hold 7.3 ps
+    cal_clk_trim: column 6: 1 cells (cal_clk_tap_6) one flavor slower, earliest flop 520.6 to 529.6 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column 6: 2 cells (cal_clk_delay_lane_6_1, clkbuf_0_cal_clk_tap_6) one flavor slower, earliest flop 529.6 to 534.6 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column 6: 2 cells (cal_clk_delay_lane_6_1, clkbuf_0_cal_clk_tap_6) one flavor slower, earliest flop 534.6 to 543.8 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column 7: 1 cells (cal_clk_tap_7) one flavor slower, earliest flop 532.7 to 537.7 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column retime: 1 cells (cal_clk_tap_retime) one flavor slower, earliest flop 512.3 to 515.7 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column retime: 1 cells (cal_clk_tap_retime) one flavor slower, earliest flop 515.7 to 521.9 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column retime: 1 cells (cal_clk_delay_tree_retime_1) one flavor slower, earliest flop 521.9 to 525.8 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: column retime: 1 cells (cal_clk_delay_tree_retime_1) one flavor slower, earliest flop 525.8 to 533.6 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: columns: sinks 466.7 to 582.1 ps, skew 115.4 ps, 58.5 ps without the SRAMs
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 BUFx4_ASAP7_75t_SL to BUFx4_ASAP7_75t_L, SRAM 466.7 to 479.2 ps, lead 64.5 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R, SRAM 479.2 to 499.2 ps, lead 44.5 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: after: sinks 492.3 to 582.1 ps, skew 89.9 ps, 58.5 ps without the SRAMs
+    cal_clk_trim: wrote 5_2_route.odb, 25 cells swapped
+
+.. list-table:: SRAM leads after the trim, top run 20 routed, flow's view (ps)
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SRAM arrival
+     - 492.3
+     - 492.8
+     - 494.5
+     - 501.2
+     - 496.4
+     - 492.3
+     - 499.2
+     - 495.7
+   * - lead
+     - 45.5
+     - 45.5
+     - 64.0
+     - 60.4
+     - 48.7
+     - 47.7
+     - 44.5
+     - 43.1
+
+Every SRAM leads its flops by 43.1 to 64.0 ps and the skew is 89.9 ps in the flow's view (115.2 ps before the
+trim), with setup +9.7 ps and hold +8.3 ps at FF in the flow's timing. Without the SRAMs the top's sinks now
+spread over 58.5 ps, from the top registers (523.6 ps, held ahead by design) to column 3. The measurement over
+both levels and sign-off follow below.

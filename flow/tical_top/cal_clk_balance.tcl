@@ -24,7 +24,7 @@ proc remove_stage {inst} {
 set branches {}
 set stages {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
-  collect_branch [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet] "" $k
+  collect_column $block $k
 }
 
 # the timing graph is built before pin arrivals are read

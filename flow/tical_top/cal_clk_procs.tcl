@@ -115,3 +115,16 @@ proc collect_branch {net branch kind} {
     dict lappend branches $name $iterm
   }
 }
+
+# A column's branches: those under its tap, and the SRAM's own stage where the tree step hung it on the
+# tap's input net instead (post_cts.tcl). The caller's branches and stages dicts are filled.
+proc collect_column {block k} {
+  upvar branches branches stages stages
+  set tap [$block findInst cal_clk_tap_$k]
+  collect_branch [[$tap findITerm Y] getNet] "" $k
+  set stage [$block findInst cal_clk_delay_sram_${k}_0]
+  if {$stage ne "NULL" && [[$stage findITerm A] getNet] eq [[$tap findITerm A] getNet]} {
+    dict lappend stages sram_$k $stage
+    collect_branch [[$stage findITerm Y] getNet] sram_$k ""
+  }
+}

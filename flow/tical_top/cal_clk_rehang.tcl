@@ -21,7 +21,7 @@ set lane_insertion [lane_cal_insertion $::env(LANE_SLOW_LIB)]
 set branches {}
 set stages {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
-  collect_branch [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet] "" $k
+  collect_column $block $k
 }
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]

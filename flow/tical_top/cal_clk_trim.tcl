@@ -3,8 +3,9 @@
 # The tree step hangs each SRAM on its column's tap 45 ps ahead of the column's flops, with placement
 # parasitics. Routed and extracted, the SRAMs lead by 38 to 87 ps, and the earliest of them sets the
 # cal_clk skew over the top's and the partitions' sinks: 131.2 ps in top run 12, 59.9 ps without the
-# SRAMs (runs/cal_clk_skew.rst). This stage moves only the SRAMs that lie more than CAL_CLK_TRIM_SKEW ps
-# (100 unless set) ahead of the latest sink that is not an SRAM, and only as far as that, by swapping
+# SRAMs (runs/cal_clk_skew.rst). This stage first slows the columns whose earliest flop lies too far ahead
+# of the latest sink (below, "Columns first"), then moves the SRAMs that lie more than CAL_CLK_TRIM_SKEW ps
+# (100 unless set) ahead of the latest sink that is not an SRAM, and only as far as that, each by swapping
 # cells of their clock path to a slower flavor (SLVT to LVT, LVT to RVT). A twin has the outline and
 # pins of its cell (flow/vt_twins.tcl), so no wire moves and nothing is routed again.
 #
@@ -49,7 +50,7 @@ set lane_insertion [lane_cal_insertion $::env(LANE_SLOW_LIB)]
 set branches {}
 set stages {}
 foreach k {0 1 2 3 4 5 6 7 regs retime} {
-  collect_branch [[[$block findInst cal_clk_tap_$k] findITerm Y] getNet] "" $k
+  collect_column $block $k
 }
 
 proc worst_ps {delay corner} {
@@ -111,14 +112,16 @@ proc earliest_flop {windows} {
 }
 
 # The cells on SRAM k's clock path below its column's tap: its own delay stages, and a stage of the
-# column's that it hangs under (cal_clk_rehang.tcl), which moves the column's flops with it. Then the
+# column's that it hangs under (cal_clk_rehang.tcl), which moves the column's flops with it. Where the
+# tree step hung the SRAM's own stage on the tap's input net, the path ends at that net. Then the
 # cells that clock only column k: the tap and the single-fanout stages above it up to the first cell
 # that also feeds another tap.
 proc sram_cells {k} {
   set cells {}
   set net [[lindex [dict get $::branches sram_$k] 0] getNet]
   set tap [$::block findInst cal_clk_tap_$k]
-  while {$net ne "NULL"} {
+  set above [[$tap findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $above} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
@@ -184,6 +187,95 @@ puts [format "cal_clk_trim: latest sink %.1f ps, SRAMs aimed at %.1f ps or later
   $ceiling $floor $setup0 $hold0]
 
 set swapped 0
+
+# Columns first. The tree step balances the columns with placement parasitics, and routed they come apart by
+# where their pair stage sits on the trunk: in top run 20 the columns of the east pair arrived 63 to 68 ps
+# before the estimate and those of the pair nearest the root 34 ps before it, so the top's own sinks spread
+# over 69.8 ps, where an SRAM held 43 ps ahead of its column's flops leaves room for 47 ps under the aim
+# (runs/cal_clk_skew.rst). A column (or the retiming flops) whose earliest flop lies more than the aim less
+# 40 ps and the guard before the latest sink is slowed one flavor step at a time: first its tap, then all the
+# buffers on the tap's output together (its local tree's first level and its delay stages, not an SRAM's
+# stage), which move its flops and partition pin, and its SRAM with them where the SRAM hangs under the tap.
+# A step is kept only if the column's earliest flop moved later, no sink that is not an SRAM ends later than
+# the latest did before the stage, setup and hold stay as for the SRAMs below, and the column's SRAM, where
+# the step moved it, still leads by 40 ps and the guard. The top registers are held ahead by design and stay.
+set spread_aim [expr {$aim - 40.0 - $guard}]
+proc column_groups {k} {
+  set tap [$::block findInst cal_clk_tap_$k]
+  set first {}
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+        || [string match cal_clk_delay_sram_* [$inst getName]]} {
+      continue
+    }
+    lappend first $inst
+  }
+  return [list [list $tap] $first]
+}
+proc column_earliest {windows k} {
+  set earliest 1e9
+  foreach name [list tree_$k lane_$k] {
+    if {[dict exists $windows $name]} {
+      set earliest [expr {min($earliest, [lindex [dict get $windows $name] 0])}]
+    }
+  }
+  return $earliest
+}
+foreach k {0 1 2 3 4 5 6 7 retime} {
+  foreach group [column_groups $k] {
+    while {[llength $group]} {
+      set now [windows]
+      set first [column_earliest $now $k]
+      if {$ceiling - $first <= $spread_aim} {
+        break
+      }
+      set changed {}
+      foreach cell $group {
+        set twin [slower $cell]
+        if {$twin ne ""} {
+          lappend changed [list $cell [$cell getMaster]]
+          $cell swapMaster $twin
+        }
+      }
+      if {![llength $changed]} {
+        break
+      }
+      set after [windows]
+      set first_after [column_earliest $after $k]
+      set setup [worst_ps max $slow]
+      set hold [worst_ps min $fast]
+      set reason ""
+      if {[latest_flop $after] > $ceiling + 0.05} {
+        set reason [format "latest sink %.1f ps" [latest_flop $after]]
+      } elseif {$setup < min($setup0, $setup_ps)} {
+        set reason [format "setup %.1f ps" $setup]
+      } elseif {$hold < min($hold0, $hold_ps)} {
+        set reason [format "hold %.1f ps" $hold]
+      } elseif {$first_after <= $first} {
+        set reason "no later"
+      } elseif {[dict exists $after sram_$k] && [lindex [dict get $after sram_$k] 0] > [lindex [dict get $now sram_$k] 0] + 0.05
+          && [lindex [dict get $after tree_$k] 0] - [lindex [dict get $after sram_$k] 0] < 40.0 + $guard} {
+        set reason "SRAM lead"
+      }
+      set names [join [lmap entry $changed {[lindex $entry 0] getName}] ", "]
+      if {$reason ne ""} {
+        foreach entry $changed {
+          [lindex $entry 0] swapMaster [lindex $entry 1]
+        }
+        puts [format "cal_clk_trim: column %s: %d cells (%s) one flavor slower taken back (%s)" $k [llength $changed] \
+          $names $reason]
+        break
+      }
+      incr swapped [llength $changed]
+      puts [format "cal_clk_trim: column %s: %d cells (%s) one flavor slower, earliest flop %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+        $k [llength $changed] $names $first $first_after $setup $hold]
+    }
+  }
+}
+set columns [windows]
+report_windows columns $columns
+
 foreach k {0 1 2 3 4 5 6 7} {
   foreach cell [concat [sram_cells $k] [column_cells $k]] {
     while {1} {

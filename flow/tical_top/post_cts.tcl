@@ -182,6 +182,59 @@ foreach k {0 1 2 3 4 5 6 7} {
   puts [format "cts: u_lane_ctl_%d SRAM %.1f ps ahead, one delay stage removed" $k $lead_now]
   incr inserted -1
 }
+# A column whose SRAM still leads its earliest flop by less than the aim with its own stage alone hangs
+# that stage one level up, on its tap's input net, which moves the SRAM earlier by the tap's delay (about
+# 26 ps) and leaves the column's flops where they are. Column 6 needs it: its tap is the latest of the
+# trunk, so the balance gives its column no delay stage, and its SRAM led by 37.0 ps routed with the local
+# tree slowed as below (top run 19, runs/cal_clk_skew.rst). The move is taken back if the SRAM would then
+# come before both the trim's aim (CAL_CLK_TRIM_SKEW under the latest sink) and every other SRAM, so
+# that the move never widens the skew past what the trim aims at; the routed top's trim then moves the SRAM
+# later again by its stage's threshold if it came out too early.
+if {![info exists ::env(CAL_CLK_TRIM_SKEW)]} {
+  error "cts: CAL_CLK_TRIM_SKEW is not set"
+}
+estimate_parasitics -placement
+set windows {}
+dict for {name loads} $branches {
+  dict set windows $name [branch_window $loads $lane_insertion]
+}
+set ceiling 0.0
+dict for {name window} $windows {
+  set ceiling [expr {max($ceiling, [lindex $window 1])}]
+}
+foreach k {0 1 2 3 4 5 6 7} {
+  set lead_now [expr {[lindex [dict get $windows tree_$k] 0] - [lindex [dict get $windows sram_$k] 0]}]
+  set stage [$block findInst cal_clk_delay_sram_${k}_0]
+  set tap [$block findInst cal_clk_tap_$k]
+  set below [[$tap findITerm Y] getNet]
+  if {$lead_now >= $sram_lead || [[$stage findITerm A] getNet] ne $below} {
+    continue
+  }
+  set floor [expr {$ceiling - $::env(CAL_CLK_TRIM_SKEW)}]
+  foreach j {0 1 2 3 4 5 6 7} {
+    if {$j != $k} {
+      set floor [expr {min($floor, [lindex [dict get $windows sram_$j] 0])}]
+    }
+  }
+  set input [$stage findITerm A]
+  $input disconnect
+  $input connect [[$tap findITerm A] getNet]
+  estimate_parasitics -placement
+  set sram [branch_window [dict get $branches sram_$k] $lane_insertion]
+  set tree [branch_window [dict get $branches tree_$k] $lane_insertion]
+  if {[lindex $sram 0] < $floor} {
+    $input disconnect
+    $input connect $below
+    estimate_parasitics -placement
+    puts [format "cts: column %d SRAM on its tap's input %.1f ps, before %.1f ps, taken back" $k \
+      [lindex $sram 0] $floor]
+    continue
+  }
+  dict set windows sram_$k $sram
+  dict set windows tree_$k $tree
+  puts [format "cts: column %d SRAM %.1f ps ahead, its stage hung on its tap's input: %.1f ps ahead" $k \
+    $lead_now [expr {[lindex $tree 0] - [lindex $sram 0]}]]
+}
 # A column whose SRAM still leads its earliest flop by less than the aim has a shallow local tree (column
 # 6 of top run 17: 35.8 ps with the SRAM's own stage alone). The buffers of the local tree's first level,
 # under the tap, go to a slower threshold flavor one step at a time (SLVT to LVT, LVT to RVT), which
