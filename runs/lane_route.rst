@@ -480,17 +480,35 @@ signoff/tical_lane.toml -j 6 --out build/signoff/lane24`` (24 min) followed::
 
 So the margins mend the lane's slew at sign-off. The router's own report for this database lists the first
 round's 92 violations, six of them shorts, where sign-off's routing and lvs find no short and its deck (on 36 of
-the die's 162 windows) no marker; what the router counts there was not looked into further. The database that
-the chain ran on is not the one that a build of the flow gives, so its views are not committed, and lane run 26
-below repeats the chain from the router's database.
+the die's 162 windows) no marker; what the router counts there was not looked into further. A build of the
+flow with one routing ECO round gives this database: the round on the router's database, then the chain from
+the round's result (lane runs 26 and 27 below).
 
-Two changes follow:
+``mk/lane.mk`` now adds each routing ECO round's database to the chain's list as the round writes it, so that a
+chain stopped in a later round starts again from the router's database.
 
-- ``mk/lane.mk`` adds each routing ECO round's database to the chain's list as the round writes it, so that a
-  chain stopped in a later round starts again from the router's database.
-- ``flow/tical_lane/route_eco.tcl`` does not take a round that leaves more violations than it found: the
-  database stays as the round found it, the round's report is kept as ``5_route_eco_drc_rejected.rpt`` and the
-  report that the round read stands. On lane run 24 the first round goes from 9 to 92, so the router's 9 stand.
+Lane run 26: the router's 9 left standing
+-----------------------------------------
+
+Since the first round had raised the router's count from 9 to 92, ``route_eco.tcl`` was given a rule that a
+round leaving more violations than it found is not taken. Lane run 26 is lane run 24's router database
+(``5_2_route_pre_eco.odb``) through the chain with that rule, on the makefiles' thread counts: the round
+repeated lane run 24's three stops on the same pins and its 92, and was not taken::
+
+    route_eco: round 1 leaves 92 violations
+    route_eco: round 1 is not taken, since it left more than the 9 it found, so the 9 violations stand
+
+The threshold recovery, the threshold ECO, the fill, the final report, the views, ``make handoff-lane
+LANE_RUN=26`` and ``signoff run signoff/tical_lane.toml -j 6 --out build/signoff/lane26`` followed. Sign-off's
+lvs failed on three shorts, which are the router's three shorts between nets::
+
+    fail shorts: 3 shorts: VSS to u_coef_bank/_04256_, u_coef_bank/_00863_ to u_coef_bank/_00915_, u_coef_bank/_00562_ to u_coef_bank/net3020
+
+So lane run 24's first round, which raised the router's count, had mended the three shorts that sign-off
+sees, and its 92 markers are none that sign-off counts. The rule is withdrawn, and the flow runs the one round
+that lane run 24 ran (``ROUTE_ECO_ROUNDS = 1``; a second round would remove both supply nets' stacks around
+each of the 92). Lane run 24's views, from that round's database, are the committed views. Lane run 27 below
+builds the chain again from the router's database, as ``make signoff`` does.
 
 A round that takes the router's stored access points (``detailed_route -no_pin_access``; every signal pin of the
 first 2,001 cells of the router's database has one) was tried on the router's database of lane run 24, since

@@ -76,14 +76,19 @@ export SLEW_DRIVERS = u_coef_bank/place3415 u_coef_bank/_09417_ u_coef_bank/_094
 # keep-outs in two hot spots at the bottom and top of the slope history). The router stops at the
 # 40th, and the remainder is left to the routing ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 40
-# Most of the 28 left are M3 wires against the supply's via stacks under the M5 stripes in the
-# coefficient bank's band. The routing ECO stage removes the stack of the supply net that a violation
-# names, beside the violating wire, and routes again from the routed database, for 15 iterations at the
-# most (flow/tical_lane/route_eco.tcl, runs/lane_route.rst). That first round left one short between two
-# signal nets in lane run 21; the second removes both supply nets' stacks within 1.6 by 0.6 um of what
+# Most of the 28 that lane runs 17 to 23 left are M3 wires against the supply's via stacks under the M5
+# stripes in the coefficient bank's band. The routing ECO stage removes the stack of the supply net that a
+# violation names, beside the violating wire, and routes again from the routed database, for 15 iterations
+# at the most (flow/tical_lane/route_eco.tcl, runs/lane_route.rst). That first round left one short between
+# two signal nets in lane run 21; the second removes both supply nets' stacks within 1.6 by 0.6 um of what
 # the first left (20 shapes in lane run 22) and routes again.
+# With the slew margins the router leaves 9 (lane run 24), three of them shorts that sign-off's lvs finds
+# (lane run 26, whose round was not taken). The first round stopped three times on pins without access
+# point and ended at 92 markers of the router's own in 73 minutes, none of them a short or open for
+# sign-off's routing and lvs, and no marker of its deck in the 36 of 162 windows that it ran on (lane run
+# 24), so one round runs. A second round would remove both supply nets' stacks around each of the 92.
 export ROUTE_ECO_MODE = supply
-export ROUTE_ECO_ROUNDS = 2
+export ROUTE_ECO_ROUNDS = 1
 export ROUTE_ECO_END_ITERATION = 15
 
 # After the threshold ECO, the slew misses left at the lane are on three nets whose SLVT drivers are

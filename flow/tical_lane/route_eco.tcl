@@ -107,7 +107,6 @@ proc find_net {block name} {
 }
 
 lassign [read_drc_report $report] count nets boxes
-set found $count
 puts "route_eco: round $round: $count violations in $report"
 if {$count == 0} {
   puts "route_eco: nothing to repair"
@@ -119,8 +118,6 @@ if {$round > $rounds} {
 }
 
 load_design 5_2_route.odb 5_1_grt.sdc
-set found_report $::env(REPORTS_DIR)/5_route_eco_drc_found.rpt
-file copy -force $report $found_report
 if {$round == 1} {
   file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 }
@@ -264,18 +261,6 @@ for {set try 1} {[catch {detailed_route {*}$args} message]} {incr try} {
 }
 lassign [read_drc_report $eco_report] count nets boxes
 puts "route_eco: round $round leaves $count violations"
-# A round that leaves more violations than it found is not taken: the database stays as the round found it
-# and its violations stand. Lane run 24's first round went from 9 to 92, through three stops on pins without
-# access point (runs/lane_route.rst). The report of such a round is kept as 5_route_eco_drc_rejected.rpt,
-# and the report that the round read stands.
-if {$count > $found} {
-  file rename -force $eco_report $::env(REPORTS_DIR)/5_route_eco_drc_rejected.rpt
-  if {$round > 1} {
-    file copy -force $found_report $eco_report
-  }
-  puts "route_eco: round $round is not taken, since it left more than the $found it found, so the $found violations stand"
-  exit 0
-}
 
 if {![design_is_routed]} {
   error "route_eco: the design has unrouted nets"
