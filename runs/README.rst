@@ -227,14 +227,32 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0
      - 0 (routing ECO); drc passes, lvs clean, ir 0.61 %
    * - lane 24
-     - routing (trial): the committed flow with the slew margins (``slew_margin.rst``), from lane run 23's global placement, rebuilt; its routing ECO stopped twice with DRT-1231 (``lane_route.rst``) and had not ended; no sign-off run
+     - GDS: the committed flow with the slew margins (``slew_margin.rst``), from lane run 23's global placement, rebuilt; the routing ECO's first round (three stops on DRT-1231, 9 to 92 router markers), then the chain after it (``lane_route.rst``); its views are the committed views; ``signoff run -j 6`` (SIGNOFF FAIL: electrical only on its pending row with no slew pin, worst 314.3 ps; rebuilt, since the views were lane run 22's then; record, not a ``--record`` run)
+     - 86.4 x 172.8
+     - +47.9 / 0 (sign-off)
+     - 
+     - +3.3 (sign-off)
+     - 8,820.8 (sign-off)
+     - 0
+     - 92 (router, after the ECO round); routing, lvs and drc pass, ir 0.49 %
+   * - lane 25
+     - global routing (trial): lane run 24's netlist with every second supply stack removed in two bands (``lane_route.rst``); not routed, not in the flow
      - 86.4 x 172.8
      - no setup violation at global routing (flow)
      - 
-     - +2.1 at global routing (flow)
+     - not read
      - not read
      - 0
-     - 9 (router, 40 iterations)
+     - not run
+   * - lane 26
+     - GDS: lane run 24's router database through the chain with a rule that rejected the ECO round (9 to 92), withdrawn after this run; ``signoff run -j 6`` (routing fails on the router's 9, lvs on its three shorts)
+     - 86.4 x 172.8
+     - see ``lane_route.rst``
+     - 
+     - see ``lane_route.rst``
+     - not read
+     - 0
+     - 9 (router, and sign-off's routing); lvs 3 shorts
    * - top 1
      - placement
      - 600.9 x 189.3

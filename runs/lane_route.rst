@@ -500,12 +500,13 @@ repeated lane run 24's three stops on the same pins and its 92, and was not take
 
 The threshold recovery, the threshold ECO, the fill, the final report, the views, ``make handoff-lane
 LANE_RUN=26`` and ``signoff run signoff/tical_lane.toml -j 6 --out build/signoff/lane26`` followed. Sign-off's
-lvs failed on three shorts, which are the router's three shorts between nets::
+routing failed on the router's 9 (3 of 9 items passed: one V3 cut spacing, five M3 spacing to VDD and VSS,
+and the three shorts) and its lvs on the three shorts between nets::
 
     fail shorts: 3 shorts: VSS to u_coef_bank/_04256_, u_coef_bank/_00863_ to u_coef_bank/_00915_, u_coef_bank/_00562_ to u_coef_bank/net3020
 
-So lane run 24's first round, which raised the router's count, had mended the three shorts that sign-off
-sees, and its 92 markers are none that sign-off counts. The rule is withdrawn, and the flow runs the one round
+So lane run 24's first round, which raised the router's own count, had mended all nine violations that
+sign-off sees, and its 92 markers are none that sign-off's routing check counts. The rule is withdrawn, and the flow runs the one round
 that lane run 24 ran (``ROUTE_ECO_ROUNDS = 1``; a second round would remove both supply nets' stacks around
 each of the 92). Lane run 24's views, from that round's database, are the committed views. Lane run 27 below
 builds the chain again from the router's database, as ``make signoff`` does.

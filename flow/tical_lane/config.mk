@@ -82,11 +82,12 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # at the most (flow/tical_lane/route_eco.tcl, runs/lane_route.rst). That first round left one short between
 # two signal nets in lane run 21; the second removes both supply nets' stacks within 1.6 by 0.6 um of what
 # the first left (20 shapes in lane run 22) and routes again.
-# With the slew margins the router leaves 9 (lane run 24), three of them shorts that sign-off's lvs finds
-# (lane run 26, whose round was not taken). The first round stopped three times on pins without access
-# point and ended at 92 markers of the router's own in 73 minutes, none of them a short or open for
-# sign-off's routing and lvs, and no marker of its deck in the 36 of 162 windows that it ran on (lane run
-# 24), so one round runs. A second round would remove both supply nets' stacks around each of the 92.
+# With the slew margins the router leaves 9 (lane run 24), which sign-off's routing check counts, three of
+# them shorts that its lvs finds too (lane run 26, whose round was not taken). The first round stopped three
+# times on pins without access point and ended at 92 markers of the router's own in 73 minutes, none of which
+# sign-off's routing check (rules, shorts, opens) or lvs counts, with no marker of its deck in the 36 of 162
+# windows that it ran on (lane run 24), so one round runs. A second round would remove both supply nets'
+# stacks around each of the 92.
 export ROUTE_ECO_MODE = supply
 export ROUTE_ECO_ROUNDS = 1
 export ROUTE_ECO_END_ITERATION = 15
