@@ -766,3 +766,69 @@ Every SRAM leads its flops by 43.1 to 64.0 ps and the skew is 89.9 ps in the flo
 trim), with setup +9.7 ps and hold +8.3 ps at FF in the flow's timing. Without the SRAMs the top's sinks now
 spread over 58.5 ps, from the top registers (523.6 ps, held ahead by design) to column 3. The measurement over
 both levels and sign-off follow below.
+
+Over both levels (``make flat-timing`` on top run 20's final database, as trimmed above, with lane run 24's
+final netlist and parasitics; SS, with TT and FF beside it)::
+
+    pass cal_clk insertion: 543.7 ps, limit 595 ps
+    pass cal_clk skew: 85.6 ps over 4039 sinks, limit 100 ps
+
+Flat timing passed at every corner: func setup +21.6 ps (rx_clk_7) and hold +44.9 ps at SS, func hold +28.1 ps
+at TT and +12.4 ps at FF, shift hold +24.8 / +13.5 / +3.3 ps at SS / TT / FF. Each SRAM against its own
+controller's 409 flops, from the script's per-sink lines:
+
+.. list-table:: SRAM leads over both levels, top run 20 with lane run 24, SS (ps)
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SRAM clock pin
+     - 458.1
+     - 458.6
+     - 460.2
+     - 466.7
+     - 462.1
+     - 458.1
+     - 464.8
+     - 461.4
+   * - controller's earliest flop
+     - 501.5
+     - 502.0
+     - 505.2
+     - 524.2
+     - 508.4
+     - 507.0
+     - 503.5
+     - 502.4
+   * - lead
+     - 43.4
+     - 43.3
+     - 44.9
+     - 57.6
+     - 46.4
+     - 48.9
+     - 38.8
+     - 41.0
+
+The skew passes for the first time over both levels, but column 6's SRAM leads its controller by 38.8 ps,
+under the 40 ps that input hold at FF asks for. The trim had read 44.5 ps there: it measured each SRAM against
+the earliest flop under its column's tap, and a controller's flops do not all hang there (column 2: 64.0 ps in
+the trim, 44.9 ps over both levels). The trim now reads each SRAM against its own controller's flops wherever
+they hang. Run again on top run 20's router output (the same chain), it read column 7's SRAM 34.6 ps ahead of
+its controller before the trim, where the tap's view had said 53.0 ps; its columns phase took that to 50.9 ps,
+and it then kept column 6's SRAM one step earlier than before, since the second step would have left 40.7 ps::
+
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 BUFx4_ASAP7_75t_SL to BUFx4_ASAP7_75t_L, SRAM 466.7 to 479.2 ps, lead 60.7 ps, setup 9.7 ps, hold 8.3 ps
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 to BUFx4_ASAP7_75t_R taken back (lead 40.7 ps)
+    cal_clk_trim: after: sinks 479.2 to 582.1 ps, skew 102.9 ps, 58.5 ps without the SRAMs
+
+Every SRAM now leads its controller by 43.1 to 60.7 ps in the flow's view, and the skew there is 102.9 ps, set
+by column 6's SRAM. Over both levels that SRAM would come about 20 ps earlier than in the measurement above,
+which gives about 99 ps; this database was not measured over both levels again.

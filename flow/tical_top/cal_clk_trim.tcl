@@ -13,7 +13,7 @@
 # stages, or the column's stage that cal_clk_rehang.tcl hung it under), and then the cells that clock
 # only its column (the tap and the trunk stages above it that feed no other column), which move the
 # column's flops and partition with it. A swap is kept only if
-# - the SRAM still leads its column's earliest flop by 40 ps plus CAL_CLK_TRIM_GUARD ps (3 unless set),
+# - the SRAM still leads its controller's earliest flop by 40 ps plus CAL_CLK_TRIM_GUARD ps (3 unless set),
 #   which input hold at FF asks for (the specification's section Clocks);
 # - no sink that is not an SRAM ends later than the latest one did before the stage;
 # - worst setup at the slow corner and worst hold at the fast one fall below neither their value before
@@ -53,6 +53,27 @@ foreach k {0 1 2 3 4 5 6 7 regs retime} {
   collect_column $block $k
 }
 
+# Each controller's flops wherever they hang: an SRAM's lead is read against the earliest of its own
+# controller's flops (the specification's section Clocks), which are not all under the column's tap. In
+# top run 20, column 2's tap held none of its controller's earliest flops, and the trim read that SRAM 64.0 ps
+# ahead where the measurement over both levels read 44.9 ps (runs/cal_clk_skew.rst).
+set controllers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane_ctl_([0-7])/} [$inst getName] -> k] || [[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    dict lappend controllers $k $clock
+  }
+}
+foreach k {0 1 2 3 4 5 6 7} {
+  if {![dict exists $controllers $k]} {
+    error "cal_clk_trim: u_lane_ctl_$k has no flop"
+  }
+  puts "cal_clk_trim: u_lane_ctl_$k has [llength [dict get $controllers $k]] flops"
+}
+
 proc worst_ps {delay corner} {
   set ends [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -69,6 +90,9 @@ proc windows {} {
   set result {}
   dict for {name loads} $::branches {
     dict set result $name [branch_window $loads $::lane_insertion]
+  }
+  dict for {k flops} $::controllers {
+    dict set result ctl_$k [branch_window $flops $::lane_insertion]
   }
   unset_case_analysis [get_ports {test_mode scan_en}]
   return $result
@@ -95,8 +119,8 @@ proc report_windows {stage windows} {
     $earliest $latest [expr {$latest - $earliest}] [expr {[latest_flop $windows] - [earliest_flop $windows]}]]
   foreach k {0 1 2 3 4 5 6 7} {
     set sram [lindex [dict get $windows sram_$k] 0]
-    set first [lindex [dict get $windows tree_$k] 0]
-    puts [format "cal_clk_trim: %s: sram_%d %.1f ps, %.1f ps ahead of its column's earliest flop" $stage $k \
+    set first [lindex [dict get $windows ctl_$k] 0]
+    puts [format "cal_clk_trim: %s: sram_%d %.1f ps, %.1f ps ahead of its controller's earliest flop" $stage $k \
       $sram [expr {$first - $sram}]]
   }
 }
@@ -255,7 +279,7 @@ foreach k {0 1 2 3 4 5 6 7 retime} {
       } elseif {$first_after <= $first} {
         set reason "no later"
       } elseif {[dict exists $after sram_$k] && [lindex [dict get $after sram_$k] 0] > [lindex [dict get $now sram_$k] 0] + 0.05
-          && [lindex [dict get $after tree_$k] 0] - [lindex [dict get $after sram_$k] 0] < 40.0 + $guard} {
+          && [lindex [dict get $after ctl_$k] 0] - [lindex [dict get $after sram_$k] 0] < 40.0 + $guard} {
         set reason "SRAM lead"
       }
       set names [join [lmap entry $changed {[lindex $entry 0] getName}] ", "]
@@ -293,7 +317,7 @@ foreach k {0 1 2 3 4 5 6 7} {
       $cell swapMaster $twin
       set after [windows]
       set sram_after [lindex [dict get $after sram_$k] 0]
-      set lead [expr {[lindex [dict get $after tree_$k] 0] - $sram_after}]
+      set lead [expr {[lindex [dict get $after ctl_$k] 0] - $sram_after}]
       set setup [worst_ps max $slow]
       set hold [worst_ps min $fast]
       set reason ""
