@@ -141,7 +141,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | the lane partition by stage; each stage restarts from the database that the one before saved; `lane-route` ends with the stages on the routed database (`lane-post-route`, `mk/eco.mk`): the routing ECO, which removes the supply via stacks at the router's last violations and routes on from the routed database (`ROUTE_ECO_MODE = supply`), the threshold recovery, the threshold ECO (`lane-vt-eco`, threshold swaps for slew, setup and hold, no wire moved) and the timing ECO (`lane-timing-eco`, sizing and buffering with the changed nets routed again), which runs only with `LANE_TIMING_ECO=1`; the chain's stamp reruns it only when a script, a setting or the router's database changes |
 | `make lane-views` | the lane's abstract LEF and Liberty models, one corner to an OpenROAD session |
 | `make lane-clock-report` | insertion by clock and corner at the lane's registers, its S5 flops and its capture flops |
-| `make top-place`, `top-cts`, `top-route`, `top-final` | the top by stage, on the lane's views; `top-route` ends with the threshold ECO and, with `TOP_TIMING_ECO=1`, the timing ECO with the cal_clk balance (`top-post-route`) |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | the top by stage, on the lane's views; `top-route` ends with the threshold ECO, with `TOP_TIMING_ECO=1` the timing ECO with the cal_clk balance, and the cal_clk trim, which slows early columns and then SRAMs by threshold swaps on the routed top (`top-post-route`) |
 | `make scan-shift-lane`, `scan-shift-top` | the scan shift simulation of every chain (`scripts/scan_shift.py`) |
 | `make reset-xcheck` | the four-state Icarus reset check of both levels (`scripts/reset_xcheck.py`) |
 | `make measure-lane`, `measure-top`, `flat-timing` | utilization and channels, SLVT share, clock insertion and skew, hold-repair account, and flat timing over both levels |
