@@ -7,8 +7,9 @@
 # routed on the committed partition views (views/tical_lane), which are copies of the views that make
 # handoff writes from the lane's final database; the lane's sign-off holds those copies to the ones
 # rebuilt here (its rebuilt check). The top's final stage merges the lane's GDS and its sign-off reads
-# the lane's views, so both wait for the lane's final database and views. After that the two sign-off
-# runs, the project's checks and the delivery run side by side.
+# the lane's views, so both wait for the lane's final database and views. The top's sign-off then waits
+# for the lane's to end, since its levels check reads the lane's own run (build/signoff/tical_lane), which
+# must have passed on the same GDS. The project's checks and the delivery run beside the sign-off runs.
 #
 # Each step's start and end go to build/signoff_stages.log, and each branch's output to its own log in
 # build/. Thread counts are fixed: the flows' own (mk/lane.mk, mk/top.mk), the lane's sign-off on 6
@@ -21,9 +22,10 @@ log=build/signoff_stages.log
 lane_ready=build/.signoff_lane_ready
 lane_delivered=build/.signoff_lane_delivered
 top_ready=build/.signoff_top_ready
+lane_signed=build/.signoff_lane_signed
 
 mkdir -p build
-rm -f "$log" "$lane_ready" "$lane_delivered" "$top_ready"
+rm -f "$log" "$lane_ready" "$lane_delivered" "$top_ready" "$lane_signed"
 stage() { echo "$(date -u +%FT%TZ) $*" >> "$log"; }
 # step NAME COMMAND...: runs the command, logs its start, end and exit status
 step() {
@@ -47,6 +49,7 @@ stage "commit $(git rev-parse HEAD 2>/dev/null || echo unknown)"
   step handoff-lane $make handoff-lane || rc=1
   touch "$lane_delivered"
   step "signoff tical_lane" signoff run signoff/tical_lane.toml --record -j 6 || rc=1
+  touch "$lane_signed"
   exit $rc
 ) > build/signoff_lane.log 2>&1 &
 lane=$!
@@ -64,6 +67,7 @@ wait_for() {
   wait_for "$lane_ready" "$lane" || { stage "lane not ready, top not finished"; exit 1; }
   step top-final $make top-final LANE_VIEWS="$top_views" || exit 1
   touch "$top_ready"
+  wait_for "$lane_signed" "$lane" || stage "lane sign-off did not end, top sign-off runs without it"
   step "signoff tical_top" signoff run signoff/tical_top.toml --record -j 10
 ) > build/signoff_top.log 2>&1 &
 top=$!
