@@ -423,6 +423,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 0 (router, 7 iterations)
+   * - top 20
+     - the committed top flow rebuilt from synthesis on lane run 22's views with the pin limits (trial, routing on 6 threads), with the trim's columns phase; its routed database was then measured over both levels with lane run 24 (cal_clk skew 85.6 ps, column 6's SRAM 38.8 ps ahead of its controller), and the chain run again with the trim that reads each SRAM against its own controller (102.9 ps in the flow's view); no sign-off run (``cal_clk_skew.rst``)
+     - 763.3 x 230.0
+     - +9.7 (flow)
+     - 
+     - +8.3 (flow)
+     - not read
+     - 0
+     - 0 (router, 7 iterations, 50.2 min)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.
