@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two releases of the partition views pin by pin.
-
-For the abstract LEF it lists, pin by pin, what changed: the macro's size, pins added or removed, and a
-pin's direction, use, layers or shapes. For each Liberty model it gives, for every pin and each of its
-timing groups (related pin, timing type and sense), the largest value of each table (setup and hold
-constraints, clock-to-output delays and transitions), and lists the groups whose largest value moved by more
-than a threshold, with the pin's capacitance and slew limit beside them. Buses are folded into one row when
-every bit moved by the same figures.
-
-Usage: view_compare.py --old-lef A.lef --new-lef B.lef [--old-lib A.lib --new-lib B.lib ...] [--ps 1.0]
-
-The output is reStructuredText for the integration notes. The script reads and judges nothing else; it
-exits 1 on a file that it cannot parse, 0 otherwise.
-"""
+"""Compares two releases of the partition views pin by pin, as reStructuredText for the integration notes."""
 
 import argparse
 import re
@@ -247,7 +234,7 @@ def compare_lib(old, new, threshold):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--old-lef', required=True)
     parser.add_argument('--new-lef', required=True)
     parser.add_argument('--old-lib', action='append', default=[])
