@@ -14,11 +14,115 @@ databases and delivery, and each names the run that made it. The few that the cl
 kept from an earlier run, which is named beside them, and are listed at the end with what was not checked.
 Figures that rest on the typical-only SRAM model or on the partition's abstract views are marked as estimates.
 
-Since release 1.0 the partition views in ``views/tical_lane`` are lane run 22's, written by ``make handoff`` from a
-lane that the routing ECO and the threshold ECO changed after routing (run records Lane partition: scan, clock
-tree and routing, and Timing ECO on the routed levels). The outline, pins and blocked layers of the abstract are
-unchanged; against lane run 21's, about 2,630 of the 3,408 tables of each Liberty model differ, by at most 0.58 ps
-at FF and 0.83 ps at SS.
+Since release 1.0 the partition views in ``views/tical_lane`` are lane run 24's, written by ``make handoff`` from
+a lane built with the slew margins, one routing ECO round and the threshold ECO. ``scripts/view_compare.py``
+compares them with release 1.0's (lane run 17's) pin by pin. The abstract did not change: the outline, the 797
+pins with their layers and shapes, and the blocked layers are the same. In each model every input pin now carries a
+max_transition of 320 ps, which the tool's writer leaves out (the supply pins VDD and VSS carry it too), and pin
+capacitances moved by at most 2.35 fF. The timing figures that moved by more than 5 ps at SS or FF are below, as
+the range of the moves over a port's bits and the number of bits that moved. Every other figure moved by 5 ps or
+less. The typical model was compared the same way, and its table is not shown.
+
+.. list-table:: Partition model figures that moved by more than 5 ps, lane run 24 against lane run 17 (ps)
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Port
+     - Figure
+     - SS: moves, bits moved
+     - FF: moves, bits moved
+   * - ``adc_data``
+     - hold (rx_clk)
+     - -12.5 to +0.9, 127 of 224
+     - -10.3 to +1.5, 97 of 224
+   * - ``adc_data``
+     - setup (rx_clk)
+     - -2.4 to +10.2, 85 of 224
+     - -1.7 to +9.2, 64 of 224
+   * - ``cdr_lock``
+     - setup (rx_clk)
+     - +0.0 to +7.0, 1 of 1
+     - +0.0 to +6.3, 1 of 1
+   * - ``coef_data``
+     - hold (cal_clk)
+     - -3.5 to +7.3, 1 of 12
+     - -2.8 to +7.0, 1 of 12
+   * - ``coef_data``
+     - setup (cal_clk)
+     - -6.9 to +4.1, 2 of 12
+     - -6.6 to +3.2, 1 of 12
+   * - ``coef_ready``
+     - clock to output (cal_clk)
+     - -5.5 to +0.0, 1 of 1
+     - within 5
+   * - ``corr_data``
+     - clock to output (rx_clk)
+     - -13.5 to +5.0, 116 of 256
+     - -9.6 to +3.9, 79 of 256
+   * - ``dec_data``
+     - hold (rx_hclk)
+     - -0.7 to +6.9, 5 of 192
+     - +0.0 to +7.0, 8 of 192
+   * - ``dec_data``
+     - setup (rx_hclk)
+     - -6.7 to +0.6, 5 of 192
+     - -6.6 to +0.0, 6 of 192
+   * - ``ring_in_data``
+     - hold (ring_clk)
+     - -6.0 to +5.7, 2 of 8
+     - within 5
+   * - ``ring_in_data``
+     - setup (ring_clk)
+     - -29.2 to +12.6, 6 of 8
+     - -15.0 to +7.5, 5 of 8
+   * - ``ring_in_frame``
+     - hold (ring_clk)
+     - -25.4 to +0.0, 1 of 1
+     - -11.9 to +0.0, 1 of 1
+   * - ``ring_in_frame``
+     - setup (ring_clk)
+     - +0.0 to +45.9, 1 of 1
+     - +0.0 to +21.8, 1 of 1
+   * - ``ring_out_data``
+     - clock to output (ring_clk)
+     - -6.4 to +8.2, 5 of 8
+     - within 5
+   * - ``ring_out_frame``
+     - clock to output (ring_clk)
+     - +0.0 to +7.0, 1 of 1
+     - within 5
+   * - ``rx_hclk``
+     - clock insertion, late
+     - within 5
+     - +0.0 to +5.2, 1 of 1
+   * - ``rx_rst_n``
+     - setup (rx_hclk)
+     - +0.0 to +5.9, 1 of 1
+     - within 5
+   * - ``scan_in``
+     - hold (rx_clk)
+     - -10.8 to +11.8, 6 of 8
+     - -6.0 to +8.5, 4 of 8
+   * - ``scan_in``
+     - setup (rx_clk)
+     - -13.4 to +9.5, 6 of 8
+     - -8.9 to +5.6, 3 of 8
+   * - ``scan_out``
+     - clock to output (falling edge) (ring_clk)
+     - -57.0 to +0.0, 1 of 1
+     - -22.4 to +0.0, 1 of 1
+   * - ``scan_out``
+     - clock to output (falling edge) (rx_clk)
+     - -51.4 to +14.8, 3 of 7
+     - -23.9 to +9.5, 3 of 7
+   * - ``sum_data``
+     - clock to output (cal_clk)
+     - -75.4 to +36.3, 32 of 61
+     - -88.3 to +13.2, 36 of 61
+   * - ``sum_data``
+     - clock to output (rx_clk)
+     - -24.1 to +7.6, 51 of 61
+     - -17.7 to +6.2, 49 of 61
 
 A later closing ``make signoff``, on commit 0a8c250 (lane run 23 and top run 16, run record The closing run on
 commit 0a8c250), rebuilt both levels from RTL; its lane repeated lane run 22 to the same final netlist, and its
@@ -34,12 +138,12 @@ named.
 Outline and placement
 ---------------------
 
-The die of ``tical_top`` is 763.344 by 230.04 um, read from top run 11's routed database. The core is inset 1.08
+The die of ``tical_top`` is 763.344 by 230.04 um, read from top run 21's routed database. The core is inset 1.08
 um on every side. The partitions sit in a row along the south edge, and the SRAMs with the lane controllers
 form a strip along the north edge. Every partition and SRAM is placed in R0, so one abstract serves all eight
 copies.
 
-.. list-table:: Macros, as placed in top run 11
+.. list-table:: Macros, as placed in top run 21
    :header-rows: 1
    :widths: 22 20 18 40
 
@@ -59,9 +163,9 @@ copies.
 The lane pitch of 94.416 um is the partition width plus an 8.016 um channel. The same channel separates lane 0
 and lane 7 from the west and east die edges. A band of 15 rows (6.24 um from the die edge to the partitions) holds
 the south port buffers. The strip starts at y = 180.36 um and holds 165 rows for the lane controllers, followed
-by 15 rows for the north port buffers. The rows, channels and macro positions are those of top run 11's routed
-database, and its channel measurement (``scripts/utilization.py``) reads 8.016 um on both sides of every
-partition.
+by 15 rows for the north port buffers. The rows, channels and macro positions are those of top run 21's routed
+database, read by ``scripts/integration_figures.tcl``, which finds the same figures as in top run 11, the
+top of release 1.0.
 
 Pins
 ----
@@ -69,10 +173,11 @@ Pins
 Every signal pin lies on a routing track of its layer (48 nm pitch), 0.024 um wide and 0.192 um deep from the die
 edge. Pins on the north and south edges are on M5, and pins on the west and east edges are on M4. Each lane pin
 sits straight across the die edge from the partition pin that it feeds, so a lane's buses keep their sub-ADC
-order under and over its column. The positions below are pin centres, read from top run 11's routed database,
-and the partition pins facing them from lane run 17's abstract. Budgets are given under Constraints.
+order under and over its column. The positions below are pin centres, read from top run 21's routed database by
+``scripts/integration_figures.tcl``, which also finds every lane pin straight across from the partition pin
+that it feeds, and the same positions as in top run 11. Budgets are given under Constraints.
 
-.. list-table:: Signal pins of tical_top, top run 11
+.. list-table:: Signal pins of tical_top, top run 21
    :header-rows: 1
    :widths: 16 24 8 10 12 30
 
@@ -137,7 +242,7 @@ and the partition pins facing them from lane run 17's abstract. Budgets are give
      - east, M4
      - chain k at y = 17.052 + 21.6 k
 
-The block has 5,449 signal pins in top run 11: 5,408 on the south and north edges, 24 on the west edge and 17 on
+The block has 5,449 signal pins in top run 21, every one on its layer's track: 5,408 on the south and north edges, 24 on the west edge and 17 on
 the east edge. The abstract LEF that the closing run delivers carries the same pins.
 Each lane's 224 ADC inputs, 256 corrected outputs and 192 decision inputs span 48 um of its column, so the chip's
 front end and equalizer must connect to them in the same sub-ADC order (sub-ADC i in ``adc_data_N[7i+6:7i]``,
@@ -147,7 +252,7 @@ Layers and keep-outs
 --------------------
 
 The block owns every layer from M1 to M7 over its whole outline. The top routes signals on M2 to M7 and runs its
-M7 power straps across the whole die (top run 11 has no signal wire on M1 and 13,955 um on M7). The chip may route
+M7 power straps across the whole die (top run 21 has no signal wire on M1 and 15,184 um on M7, against 13,955 um in top run 11). The chip may route
 over the block only on M8 and above. No chip-level route over the block has been tried.
 
 .. list-table:: Layers by level, lane run 17 and top run 11
@@ -171,11 +276,13 @@ over the block only on M8 and above. No chip-level route over the block has been
      - M1 and M2 rails, M5, M6 and M7 straps
      - abstract blocks M1 to M7 over the whole outline; VDD and VSS pins on M7 (73 shapes each)
 
-The top routes over the partitions on M7 only and over the SRAMs on M5 to M7. Keep-outs inside the block are a
+In top run 21 the top's signal wires inside the partition outlines are only the access to the partitions' edge
+pins (6.5 um on M4 and 155.8 um on M5), and over the SRAMs they run on M5 to M7 (14,725, 10,454 and 6,159 um),
+with 13.2 um of access to the SRAM pins on M4. Keep-outs inside the block are a
 1.08 um halo of rows around every partition and SRAM, the 8.016 um channels, and the 1.08 um core inset on each
 edge. The chip must keep its own cells and its wires on M1 to M7 outside the die outline.
 
-.. list-table:: Power straps of tical_top, top run 11
+.. list-table:: Power straps of tical_top, top run 21
    :header-rows: 1
    :widths: 12 16 18 18 36
 
@@ -207,7 +314,7 @@ edge. The chip must keep its own cells and its wires on M1 to M7 outside the die
        supply pins
 
 Offsets count from the core's lower-left corner. The widths, pitches and offsets were read from the special nets
-of top run 11's routed database.
+of top run 21's routed database by ``scripts/integration_figures.tcl``, and equal top run 11's.
 
 Supply and IR drop
 ------------------
