@@ -7,12 +7,14 @@ free). From lane run 11 and top run 5 on, clocks are propagated through the buil
 flow's own after its last repair, with placement or global-route parasitics as the stage gives. Lane runs 16, 17, 22
 and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
-``closing_run.rst``; figures marked 'sign-off' are that command's,
+``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
+which was stopped in the lane's routing ECO; figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 23 and top run 16
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
 ``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst``, ``closing_run.rst``,
+``closing_run_f164035.rst``,
 ``slew_margin.rst`` and ``views_order.rst``.
 
 .. list-table::
@@ -253,6 +255,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 9 (router, and sign-off's routing); lvs 3 shorts
+   * - lane 27
+     - GDS: the closing run of ``closing_run_f164035.rst``, ``make signoff`` from a clean clone of commit f164035; repeats lane run 24 from synthesis through detailed routing (36,793 to 9 violations); the routing ECO's third try stopped on a third pin (``lane_route.rst``), and the run was stopped in its fourth
+     - 86.4 x 172.8
+     - not read; the run was stopped in the routing ECO
+     - 
+     - not read
+     - not read
+     - 0
+     - 9 (router); the routing ECO did not end
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -432,6 +443,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 0 (router, 7 iterations, 50.2 min)
+   * - top 21
+     - GDS: the closing run's top, rebuilt from synthesis on lane run 24's views (routing on 8 threads), with the threshold ECO (nothing swapped) and the cal_clk trim (108.5 to 93.7 ps in the flow's view)
+     - 763.3 x 230.0
+     - +16.0 (flow)
+     - 
+     - +5.3 (flow)
+     - not read
+     - 0
+     - 0 (router, 7 iterations, 57.1 min); no final stage and no sign-off, since the run was stopped
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

@@ -832,3 +832,64 @@ and it then kept column 6's SRAM one step earlier than before, since the second 
 Every SRAM now leads its controller by 43.1 to 60.7 ps in the flow's view, and the skew there is 102.9 ps, set
 by column 6's SRAM. Over both levels that SRAM would come about 20 ps earlier than in the measurement above,
 which gives about 99 ps; this database was not measured over both levels again.
+
+Top run 21: the closing run's top
+---------------------------------
+
+Top run 21 is the top of the closing run on commit f164035 (``closing_run_f164035.rst``), rebuilt from synthesis on
+lane run 24's views with the committed tree step and trim. At the tree, column 6's SRAM was 36.6 ps ahead of its
+column's flops with its own stage alone, so the stage went up to the tap's input (52.9 ps ahead); no other column
+needed it, and the balance added 37 delay buffers in three rounds. Routed, the threshold ECO found nothing to
+swap (no slew pin, setup +16.0 ps, hold +5.4 ps at FF in the flow's view). The trim then read each SRAM against its
+own controller's flops::
+
+    cal_clk_trim: before: sinks 497.2 to 605.7 ps, skew 108.5 ps, 62.4 ps without the SRAMs
+    cal_clk_trim: before: sram_7 514.0 ps, 34.5 ps ahead of its controller's earliest flop
+    cal_clk_trim: columns: sinks 499.6 to 605.7 ps, skew 106.1 ps, 56.2 ps without the SRAMs
+    cal_clk_trim: columns: sram_7 513.9 ps, 46.2 ps ahead of its controller's earliest flop
+    cal_clk_trim: sram_6: cal_clk_delay_sram_6_0 to BUFx4_ASAP7_75t_R taken back (lead 27.4 ps)
+    cal_clk_trim: sram_7: cal_clk_delay_sram_7_0 to BUFx4_ASAP7_75t_L taken back (lead 36.2 ps)
+    cal_clk_trim: after: sinks 512.0 to 605.7 ps, skew 93.7 ps, 56.2 ps without the SRAMs
+    cal_clk_trim: wrote 5_2_route.odb, 15 cells swapped
+
+The columns phase slowed the taps of columns 5 and 6 and the retiming flops' tap and stage, which also moved column
+7's controller 11.7 ps later (34.5 to 46.2 ps behind its SRAM), so its earliest flops hang under one of those taps
+and not under column 7's; which one was not read. The SRAM
+phase then slowed the own stages of SRAMs 0, 1, 4, 5 and 6 by one or two flavor steps, each kept 40 ps and the
+3 ps guard ahead of its controller:
+
+.. list-table:: SRAM leads after the trim, top run 21 routed, flow's view (ps)
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SRAM arrival
+     - 517.7
+     - 516.4
+     - 521.3
+     - 526.1
+     - 520.8
+     - 515.8
+     - 512.0
+     - 513.9
+   * - lead over its controller
+     - 44.5
+     - 48.6
+     - 48.3
+     - 56.4
+     - 45.2
+     - 46.7
+     - 47.3
+     - 46.2
+
+The skew in the flow's view is 93.7 ps, against 108.5 ps before the trim and 102.9 ps for the same trim on top run
+20. The trim left setup at +16.0 ps and hold at +5.3 ps at FF (+5.4 ps before it) in the flow's view. This database was not measured
+over both levels, since the closing run was stopped before the lane of the same run was final; on top run 20 the
+measurement over both levels read 4.3 ps less skew than the flow's view.

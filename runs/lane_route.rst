@@ -509,7 +509,7 @@ So lane run 24's first round, which raised the router's own count, had mended al
 sign-off sees, and its 92 markers are none that sign-off's routing check counts. The rule is withdrawn, and the flow runs the one round
 that lane run 24 ran (``ROUTE_ECO_ROUNDS = 1``; a second round would remove both supply nets' stacks around
 each of the 92). Lane run 24's views, from that round's database, are the committed views. Lane run 27 below
-builds the chain again from the router's database, as ``make signoff`` does.
+built the chain again from the router's database, as ``make signoff`` does.
 
 A round that takes the router's stored access points (``detailed_route -no_pin_access``; every signal pin of the
 first 2,001 cells of the router's database has one) was tried on the router's database of lane run 24, since
@@ -562,3 +562,23 @@ A buffer of the placement's repair drives 24 loads over 67.8 um of one FIR colum
 routing had passed it, and the hold repair and incremental routing after it reroute nets, as in lane run 24
 (``slew_margin.rst``). Lane run 24's chain had met sign-off's slew limit with the grid as it is (above), so the
 trial ended at global routing: it was not routed, and the grid change is not in the flow.
+
+Lane run 27: a third stop on DRT-1231
+-------------------------------------
+
+Lane run 27 is the lane of the closing run on commit f164035 (``closing_run_f164035.rst``), built from synthesis
+with the committed flow. It repeated lane run 24 through detailed routing (36,793 violations after the first
+iteration, 85 after the 21st, 9 after the 40th: one V3 cut spacing, five M3 spacing and three shorts). The
+routing ECO's round then stopped on the same two pins as lane run 24's, and its third try, with both nets
+cleared, went 107, 181, 135, 135, 93 and 93 violations as in lane run 24, but stopped in its next iteration on a
+third pin that no round had touched::
+
+    [ERROR DRT-1231] Pin u_coef_bank/skew_active\[1\]\[21\]$_DFFE_PP_/SI does not have access point
+    route_eco: round 1: u_coef_bank/skew_active\[1\]\[21\]$_DFFE_PP_/SI has no access point; the wires of u_coef_bank/_00539_ are removed too
+    route_eco: round 1 routes again (3 pins cleared)
+
+Lane run 24's third try had routed to the end in the same session layout (one session, three tries), so the
+router's course after such a stop is not repeatable from run to run, and three tries are not a bound that a build
+can rely on. ``route_eco.tcl`` now allows six tries; each must still name a pin that is not cleared yet. The
+fourth try was routing when the closing run was stopped, so lane run 27 has no routed database after the round,
+no views and no sign-off.

@@ -207,8 +207,9 @@ if {$mode eq "supply"} {
 }
 # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the round did
 # not touch (lane run 24's first round, ten minutes in: corr[13].u_corr/vote_count[5]$_DFF_P_/SE). The
-# wires of each such pin's net are removed as well and the round routes again, up to three times; the pins
-# are read from this session's log, and a stop that names none is an error.
+# wires of each such pin's net are removed as well and the round routes again, up to six times; the pins
+# are read from this session's log, and a stop that names no new pin is an error. Lane run 27 stopped a
+# third time, on a third pin, in a try that had routed in lane run 24 (runs/lane_route.rst).
 proc access_point_pins {log} {
   if {![file exists $log]} {
     error "route_eco: the router stopped with DRT-1231 and its log $log is missing"
@@ -226,7 +227,7 @@ set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME
 set log $::env(LOG_DIR)/$log_stem.log
 set cleared {}
 for {set try 1} {[catch {detailed_route {*}$args} message]} {incr try} {
-  if {![string match *DRT-1231* $message] || $try > 3} {
+  if {![string match *DRT-1231* $message] || $try > 6} {
     error $message
   }
   flush stdout
