@@ -28,9 +28,9 @@ module tical_lane_ctl
   localparam logic [1:0] STEP_DOWN = 2'b11;
   localparam logic [1:0] STEP_NONE = 2'b00;
 
-  // An entry arrives at most every 40 cycles, and the longest wait for the port is a pass read,
-  // an idle cycle and the accumulation ahead of it. A head entry that waits longer than this
-  // could let the crossing fill.
+  // An entry arrives at most once every 32 rx_clk cycles, which is 25.6 cycles of this clock, and the
+  // longest wait for the port is a pass read, an idle cycle and the accumulation ahead of it. A head
+  // entry that waits longer than this could let the crossing fill.
   localparam int SUM_WAIT_LIMIT = 24;
 
   // sram port
@@ -168,10 +168,20 @@ module tical_lane_ctl
   logic [7:0] frames_needed;
   logic ready_new;
 
-  assign accumulate_fresh = restart[entry_index];
+  // The restart-or-add choice and the frame count that sets the ready bit are taken once, at the grant,
+  // so that a lock loss or an UPDATE_FRAMES write during the job changes neither.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_fresh <= 1'b1;
+      frames_needed <= 8'd1;
+    end else if (accumulate_go) begin
+      accumulate_fresh <= restart[entry_index];
+      frames_needed <= update_frames == 8'd0 ? 8'd1 : update_frames;
+    end
+  end
+
   assign accumulate_base = accumulate_fresh ? 64'd0 : sram_rdata;
   assign frames_old = sram_rdata[63:40];
-  assign frames_needed = update_frames == 8'd0 ? 8'd1 : update_frames;
 
   always_comb begin
     case (job_step)
@@ -371,7 +381,7 @@ module tical_lane_ctl
     end else begin
       if (accumulate_end && job_keep) begin
         restart[entry_index] <= 1'b0;
-        ready[entry_index] <= ready[entry_index] || ready_new;
+        ready[entry_index] <= ready_new;
       end
       if (pass_go) begin
         restart[pass_index] <= 1'b1;

@@ -133,7 +133,9 @@ module tical_ring_node (
       end else begin
         outcome <= OUTCOME_PENDING;
       end
-    end else if (outcome == OUTCOME_PENDING) begin
+    end else if (outcome == OUTCOME_PENDING && !rdata_byte) begin
+      // The outcome is fixed at the edge that forwards byte 10, which is built from the outcome as it
+      // stands, and byte 11 reports that same outcome.
       if (done) begin
         outcome <= OUTCOME_DONE;
         read_data <= response[7:0];

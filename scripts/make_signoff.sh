@@ -61,9 +61,12 @@ wait_for() {
   [ -e "$1" ]
 }
 
-# top: routed on the committed views, finished once the lane's GDS and views exist
+# top: routed on the committed views, finished once the lane's GDS and views exist. Its flow up to
+# routing runs at a lower priority than the lane's, which is the longer branch: the top's routing is done
+# well before the lane's final database, and both routers together ask for more threads than there are
+# cores.
 (
-  step top-route $make top-route LANE_VIEWS="$top_views" || exit 1
+  step top-route nice -n 10 $make top-route LANE_VIEWS="$top_views" || exit 1
   wait_for "$lane_ready" "$lane" || { stage "lane not ready, top not finished"; exit 1; }
   step top-final $make top-final LANE_VIEWS="$top_views" || exit 1
   touch "$top_ready"
