@@ -716,8 +716,8 @@ A sequence for power-up or a return from shift mode is:
    cycles again.
 
 A ring access to a domain still in reset returns status 0x82 and changes nothing. ``corr_data_N`` is 0 until the
-first word captured after the reset reaches it, in cycle 5 when the first cycle after the release of lane N's
-synchronized reset counts as cycle 0.
+first word captured after the reset reaches it, in cycle 5, counting as cycle 0 the first cycle in which lane N's
+synchronized reset is released.
 
 Scan
 ----

@@ -64,7 +64,7 @@ N is the lane, 0 to 7.
      - rx_clk_N
      - north, above lane N, sub-ADC order
      - output 0.0, 0.5 ns
-     - corrected sample y_i in bits 8i+7 to 8i, five rx_clk edges after capture
+     - corrected sample y_i in bits 8i+7 to 8i, launched by the fourth rx_clk edge after the edge that captured it
    * - ``dec_data_N``
      - in
      - 192
@@ -643,7 +643,7 @@ Concurrent requests
      - The new request replaces the pending one, and DBG_STATUS stays 0 until the new row is captured.
    * - Sum FIFO full
      - Never in func mode, where the accumulator pops each entry within 24 cal_clk cycles, and an assertion checks
-       it. Otherwise (a held cal_clk side or shift mode) the pushed entry is lost and the top misses that frame.
+       it. Otherwise (cal_clk stopped, or shift mode) the pushed entry is lost and the top misses that frame.
    * - Sum FIFO empty
      - ``sum_valid`` is low and the accumulator idles.
    * - Step FIFO full
@@ -665,7 +665,7 @@ Concurrent requests
    * - A ring access in the first cycle after ``ring_rst_n`` ends
      - The reset ends for the ring when each node's two-stage ``tical_reset_sync`` releases, which is the third
        ring_clk rising edge after the pin rises. A packet whose byte 0 reaches a node before that edge is lost,
-       as during the reset, and a packet whose byte 0 is sent in the first cycle after it is served normally.
+       as during the reset, and one whose byte 0 reaches it at that edge or later is served normally.
        The host must therefore wait three ring_clk cycles after releasing ``ring_rst_n``.
    * - A ring access in the first cycle after a target domain's reset ends
      - Status 0x82 until the node sees the release, within three ring_clk cycles of the target's own release, and

@@ -358,7 +358,7 @@ An arriving sum entry is accepted only when ``lock_cal`` is high, its valid bit 
 expected epoch and the passed bit of its index is clear. Any other entry is popped and dropped. An accepted entry
 for sub-ADC i is written into its four rows when restart[i] is set (F = 1, N from the entry), which clears
 restart[i]. Otherwise it is added by read, add and write (sums modulo 2^64, F plus one modulo 2^24, N plus the
-entry's count modulo 2^40). After either, ready[i] is set when F ≥ max(``UPDATE_FRAMES``, 1). Every restart bit is
+entry's count modulo 2^40). After either, ready[i] is set when F ≥ max(``UPDATE_FRAMES``, 1) and cleared otherwise. Every restart bit is
 set after ``cal_rst_n`` and whenever ``lock_cal`` is low, so no clearing pass exists and the SRAM's contents after
 power-up never matter.
 
@@ -496,6 +496,9 @@ shorter of its two periods, without clock latency. The lane clocks arrive within
 rx_clk and rx_hclk sinks within 80 ps of each other. cal_clk arrives within 595 ps, with 100 ps of skew over the
 top's and every partition's sinks together.
 
+In func mode a lane's rx_clk may stop and run again. Ring accesses to the lane then time out (0x84), the top's
+pass for the lane waits while its step FIFO is full, and the other domains go on. cal_clk must run in func mode.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 14 58
@@ -542,8 +545,9 @@ lane sees the reset on rx_clk and holds its lock state low, so it voids its fram
 its shadow set and clears its epoch. The active coefficients are kept and the datapath keeps correcting with them.
 The SRAM contents are kept, and the top node answers 0x82 for the top's registers.
 
-A reset of ``ring_rst_n`` alone clears every ring node. A packet on the ring is lost, the nodes send idle symbols
-and every open handshake is withdrawn. An access that its target has already performed stays performed, and the
+A reset of ``ring_rst_n`` alone clears every ring node. A packet on the ring is lost. The nodes send idle symbols
+during the reset, forward any later symbols of the packet unchanged and act on none of them. Every open handshake
+is withdrawn. An access that its target has already performed stays performed, and the
 registers keep their values.
 
 Minimum length
