@@ -464,6 +464,8 @@ class LaneController:
 
         if frames >= max(self.update_frames, 1):
             self.ready |= bit
+        else:
+            self.ready &= ~bit
         return True
 
     def can_start(self):

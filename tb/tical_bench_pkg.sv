@@ -301,8 +301,7 @@ package tical_bench_pkg;
         frames[i]++;
       end
       known[i] = 1'b1;
-      if (frames[i] >= (update_frames < 1 ? 1 : update_frames))
-        ready[i] = 1'b1;
+      ready[i] = frames[i] >= (update_frames < 1 ? 1 : update_frames);
     endfunction
 
     function void pass_steps(ref longint pass_rows [4][32], ref int pass_frames [32], input int shifts [3],
@@ -1340,6 +1339,21 @@ package tical_bench_pkg;
     function bit idle();
       foreach (worlds[w])
         if (worlds[w].running)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // each open account holds count frames or more of the sub-ADC since its restart
+    function bit gathered(int index, int count);
+      foreach (worlds[w])
+        if (worlds[w].restart[index] || worlds[w].frames[index] < count)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit all_ready();
+      foreach (worlds[w])
+        if (worlds[w].ready != '1)
           return 1'b0;
       return 1'b1;
     endfunction

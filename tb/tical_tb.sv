@@ -33,6 +33,7 @@ module tical_tb;
   localparam logic [7:0] STATUS_BUSY = 8'h81;
   localparam logic [7:0] STATUS_RESET = 8'h82;
   localparam logic [7:0] STATUS_NO_REGISTER = 8'h83;
+  localparam logic [7:0] STATUS_TIMEOUT = 8'h84;
   localparam logic [7:0] STATUS_LOST = 8'hfe;
 
   localparam real RING_PERIOD = 10.0;
@@ -83,9 +84,11 @@ module tical_tb;
   logic ring_reset_request;
   bit scan_clock_on;
   bit lane_clock_stop [8];
+  bit cal_clock_stop;
 
   // per-lane reset plans, run by each lane's own falling edge: 1 after its next pass starts and a delay,
-  // 2 at a frame position; the reset then lasts plan_length cycles
+  // 2 at a frame position modulo 32, 3 at a frame position; the reset then lasts plan_length cycles.
+  // Plan 4 drops cdr_lock at a frame position and leaves it low.
   int plan_kind [8];
   longint plan_delay [8];
   longint plan_length [8];
@@ -200,6 +203,7 @@ module tical_tb;
     cal_reset_request = 1'b0;
     ring_reset_request = 1'b0;
     scan_clock_on = 1'b0;
+    cal_clock_stop = 1'b0;
     errors = 0;
     checks = 0;
     agents_ready = 1'b1;
@@ -249,8 +253,9 @@ module tical_tb;
         case (plan_state[k])
           0: begin
             if (plan_kind[k] == 1 && !agents[k].idle()
-                || plan_kind[k] == 2 && agents[k].frame_position(agents[k].cycle) % 32 == int'(plan_delay[k])) begin
-              plan_state[k] = plan_kind[k] == 1 ? 1 : 2;
+                || plan_kind[k] == 2 && agents[k].frame_position(agents[k].cycle) % 32 == int'(plan_delay[k])
+                || plan_kind[k] >= 3 && agents[k].frame_position(agents[k].cycle) == int'(plan_delay[k])) begin
+              plan_state[k] = plan_kind[k] == 1 ? 1 : plan_kind[k] == 4 ? 3 : 2;
               plan_count[k] = 0;
             end
           end
@@ -269,6 +274,11 @@ module tical_tb;
               plan_kind[k] = 0;
               plan_state[k] = 0;
             end
+          end
+          3: begin
+            lock_request[k] = 1'b0;
+            plan_kind[k] = 0;
+            plan_state[k] = 0;
           end
           default: plan_state[k] = 0;
         endcase
@@ -294,7 +304,8 @@ module tical_tb;
     cal_clk = 1'b0;
     forever begin
       #(CAL_PERIOD / 2.0);
-      cal_clk = ~cal_clk;
+      if (!cal_clock_stop)
+        cal_clk = ~cal_clk;
     end
   end
 
@@ -509,7 +520,8 @@ module tical_tb;
 
   // power-on: every reset held, then released in its own clock; the top is set up while every frame is
   // still void, so no pass can depend on when its registers land
-  task automatic power_on(bit [7:0] enables, int frames, int offset_shift, int gain_shift, int skew_shift);
+  task automatic power_on(bit [7:0] enables, int frames, int offset_shift, int gain_shift, int skew_shift,
+                          bit update_enable = 1'b1);
     bit quiet_start = $test$plusargs("quiet_start");
 
     // With quiet_start every pin is released at its minimum length from time 0, and the traffic runs for more
@@ -532,7 +544,7 @@ module tical_tb;
     if (quiet_start)
       wait_ns(QUIET_NS);
     wait_ring_cycles(3);
-    top_setup(1'b1, frames, offset_shift, gain_shift, skew_shift);
+    top_setup(update_enable, frames, offset_shift, gain_shift, skew_shift);
     lane_setup(enables == 8'h00 ? 8'hff : enables, enables);
   endtask
 
@@ -619,27 +631,13 @@ module tical_tb;
     agents[lane].check_passes(int'(rdata));
   endtask
 
-  // debug read of selected bytes of one sram row, away from its sub-ADC's own frame close
-  task automatic debug_row(int lane, int row, bit full, logic [7:0] byte_mask = 8'h00);
+  // selected bytes of one sram row of the lane that DBG_LANE holds, the others left 0
+  task automatic read_row(int lane, int row, logic [7:0] mask, output logic [63:0] value);
     int ids [$];
     int bytes [$];
     logic [7:0] status;
     longint start;
     logic [7:0] rdata;
-    logic [63:0] expected;
-    logic [63:0] value;
-    logic [7:0] mask;
-    bit known;
-    int index = row / 4;
-    int position;
-    forever begin
-      position = agents[lane].frame_position(agents[lane].cycle);
-      if (position < 0 || ((position - 32 * index - 31 + 2048) % 1024 > 40 && (32 * index + 31 - position + 2048) % 1024 > 120))
-        break;
-      @(negedge rx_clk[lane]);
-    end
-    known = agents[lane].expected_row(row, expected);
-    mask = byte_mask != 8'h00 ? byte_mask : full ? 8'hff : 8'h8f;
     ids.push_back(ring.post(1'b1, 0, TOP_DBG_ROW, 8'(row), 0));
     ids.push_back(ring.post(1'b0, 0, TOP_DBG_STATUS, 8'd0, 0));
     for (int k = 0; k < 8; k++) begin
@@ -657,6 +655,25 @@ module tical_tb;
       if (j >= 2)
         value[8 * bytes[j - 2] +: 8] = rdata;
     end
+  endtask
+
+  // debug read of selected bytes of one sram row, away from its sub-ADC's own frame close
+  task automatic debug_row(int lane, int row, bit full, logic [7:0] byte_mask = 8'h00);
+    logic [63:0] expected;
+    logic [63:0] value;
+    logic [7:0] mask;
+    bit known;
+    int index = row / 4;
+    int position;
+    forever begin
+      position = agents[lane].frame_position(agents[lane].cycle);
+      if (position < 0 || ((position - 32 * index - 31 + 2048) % 1024 > 40 && (32 * index + 31 - position + 2048) % 1024 > 120))
+        break;
+      @(negedge rx_clk[lane]);
+    end
+    known = agents[lane].expected_row(row, expected);
+    mask = byte_mask != 8'h00 ? byte_mask : full ? 8'hff : 8'h8f;
+    read_row(lane, row, mask, value);
     if (known) begin
       checks++;
       for (int k = 0; k < 8; k++)
@@ -1659,6 +1676,196 @@ module tical_tb;
     finish_test();
   endtask
 
+  // a read whose target clock stops 20 ns before byte 2 reaches the node and resumes resume_ns after it
+  task automatic read_across_stop(int hop, logic [7:0] address, real resume_ns, output logic [7:0] rdata,
+                                  output logic [7:0] status);
+    longint planned;
+    longint start;
+    real data_ns;
+    int id;
+    while (ring.requests.size() > 0 || ring.send_index >= 0)
+      @(negedge ring_clk);
+    planned = ring.cycle + 4;
+    data_ns = ring_edge_ns(planned + 2) + RING_PERIOD / 2.0 + RING_PERIOD * real'(hop);
+    id = ring.post(1'b0, hop, address, 8'd0, planned);
+    wait_ns(data_ns - 20.0 - $realtime);
+    if (hop == 0)
+      cal_clock_stop = 1'b1;
+    else
+      lane_clock_stop[hop - 1] = 1'b1;
+    wait_ns(data_ns + resume_ns - $realtime);
+    if (hop == 0)
+      cal_clock_stop = 1'b0;
+    else
+      lane_clock_stop[hop - 1] = 1'b0;
+    ring.result(id, rdata, status, start);
+    expect_equal(start, planned, "start of a placed ring packet");
+  endtask
+
+  // A target clock that resumes late moves the acknowledge across the edge that forwards byte 10, on lane 4's
+  // node and on the top's. Bytes 10 and 11 must report one outcome, done with the register's value or a
+  // timeout with 0.
+  task automatic test_ring_late_acknowledge();
+    int skew_shift = 4;
+    int hops [2] = '{5, 0};
+    logic [7:0] addresses [2] = '{LANE_DEC_LAG, TOP_DB_SKEW};
+    logic [7:0] values [2];
+    logic [7:0] rdata;
+    logic [7:0] status;
+    real resume;
+    int done_count;
+    int timeout_count;
+    watchdog_ns = 20000.0;
+    power_on(8'h00, 1, 0, 0, skew_shift);
+    values[0] = 8'(agents[4].dec_lag);
+    values[1] = 8'(skew_shift);
+    foreach (hops[n]) begin
+      done_count = 0;
+      timeout_count = 0;
+      for (int step = 0; step < 22; step++) begin
+        resume = 22.0 + 2.0 * real'(step);
+        read_across_stop(hops[n], addresses[n], resume, rdata, status);
+        checks++;
+        if (status == STATUS_OK && rdata == values[n])
+          done_count++;
+        else if (status == STATUS_TIMEOUT && rdata == 8'd0)
+          timeout_count++;
+        else
+          fail($sformatf("node %0d read of 0x%02h, clock resumed %0.1f ns after byte 2: byte 10 0x%02h, byte 11 0x%02h",
+                         hops[n], addresses[n], resume, rdata, status));
+        wait_ring_cycles(2);
+      end
+      $display("node %0d: %0d reads done, %0d timed out", hops[n], done_count, timeout_count);
+      if (done_count == 0 || timeout_count == 0)
+        fail($sformatf("node %0d: the resume times never crossed the edge that forwards byte 10", hops[n]));
+    end
+    check_passes(0);
+    finish_test();
+  endtask
+
+  // until each lane's accounts have all ready bits set
+  task automatic wait_ready(bit [7:0] lanes, real limit_ns);
+    real deadline = $realtime + limit_ns;
+    bit waiting;
+    forever begin
+      waiting = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (lanes[k] && !agents[k].all_ready())
+          waiting = 1'b1;
+      if (!waiting)
+        return;
+      if ($realtime > deadline) begin
+        fail("not every sub-ADC became ready");
+        return;
+      end
+      wait_ns(20.0);
+    end
+  endtask
+
+  // UPDATE_FRAMES raised once all ready bits are set, then the update enabled. The frames counted before the
+  // write fall short, and no pass may start until each sub-ADC holds the new count.
+  task automatic test_update_frames_raised();
+    int raised = 10;
+    watchdog_ns = 24000.0;
+    for (int k = 0; k < 8; k++)
+      impair_all(k, 2, 3, 8);
+    power_on(8'hff, 1, 0, 0, 4, 1'b0);
+    wait_ready(8'hff, 6000.0);
+    for (int k = 0; k < 8; k++)
+      agents[k].top_registers(1'b0, raised, 0, 0, 4);
+    top_write(TOP_UPDATE_FRAMES, 8'(raised));
+    for (int k = 0; k < 8; k++)
+      agents[k].top_registers(1'b1, raised, 0, 0, 4);
+    top_write(TOP_CTRL, 8'd1);
+
+    // a few frames later, far short of the new count
+    wait_ns(4.0 * 1024.0);
+    for (int k = 0; k < 8; k++)
+      if (agents[k].commits_seen != 0)
+        fail($sformatf("lane %0d committed before every sub-ADC had %0d frames", k, raised));
+    for (int k = 0; k < 8; k += 5) begin
+      check_passes(k);
+      check_commits(k);
+    end
+
+    wait_commits(8'hff, 1, 1024.0 * real'(raised) + 2000.0, "pass at the raised UPDATE_FRAMES");
+    for (int k = 0; k < 8; k += 5) begin
+      wait_idle_lane(k, 2000.0);
+      check_passes(k);
+      check_commits(k);
+    end
+    finish_test();
+  endtask
+
+  // lock loss on each lane a set number of cycles after a frame close, once the row holds two frames
+  task automatic drop_after_close(int kind, int rotation, int index, output logic [63:0] standing [8],
+                                  output int delay [8]);
+    int position;
+    for (int k = 0; k < 8; k++) begin
+      forever begin
+        position = agents[k].frame_position(agents[k].cycle);
+        if (agents[k].gathered(index, 2) && position >= 32 * index + 31 + 16 && position < 32 * index + 31 + 400)
+          break;
+        @(negedge rx_clk[k]);
+      end
+      if (!agents[k].expected_row(4 * index + 3, standing[k]))
+        fail($sformatf("lane %0d: the model has no single row for sub-ADC %0d", k, index));
+      delay[k] = (k + rotation) % 8 + 1;
+
+      // The pin changes at the second falling edge after the planned position, in cycle close + delay.
+      plan_delay[k] = 32 * index + 31 + delay[k] - 2;
+      plan_length[k] = RESET_CYCLES;
+      plan_state[k] = 0;
+      plan_kind[k] = kind;
+    end
+    wait_plans(8'hff, 3000.0);
+  endtask
+
+  // frame count and low vote bits of each lane's row against both outcomes
+  task automatic check_rows_after_drop(int index, logic [63:0] standing [8], int delay [8], string cause);
+    logic [63:0] added;
+    logic [63:0] value;
+    logic [63:0] bits = 64'h0000_ff00_0000_ffff;
+    for (int k = 0; k < 8; k++) begin
+      void'(agents[k].expected_row(4 * index + 3, added));
+      top_write(TOP_DBG_LANE, 8'(k));
+      read_row(k, 4 * index + 3, 8'h23, value);
+      checks++;
+      if ((value & bits) == (added & bits))
+        $display("lane %0d, %s %0d cycles after the close: entry added, F %0d", k, cause, delay[k], value[47:40]);
+      else if ((value & bits) == (standing[k] & bits))
+        $display("lane %0d, %s %0d cycles after the close: entry dropped, F %0d", k, cause, delay[k], value[47:40]);
+      else
+        fail($sformatf("lane %0d sub-ADC %0d, %s %0d cycles after the close: F %0d N %0d, expected F %0d N %0d%s",
+                       k, index, cause, delay[k], value[47:40], value[15:0], added[47:40], added[15:0],
+                       $sformatf(" or F %0d N %0d", standing[k][47:40], standing[k][15:0])));
+    end
+  endtask
+
+  // Lock loss one to eight cycles after the frame close of sub-ADC 17, so that on some lanes lock_cal falls
+  // while the entry's accumulation is in progress. The row must show the entry added to the frames that
+  // stood, or no change where the grant came after lock_cal fell.
+  task automatic test_lock_loss_granted();
+    int index = 17;
+    logic [63:0] standing [8];
+    int delay [8];
+    watchdog_ns = 30000.0;
+    for (int k = 0; k < 8; k++)
+      impair_all(k, 2, 3, 8);
+    power_on(8'hff, 255, 0, 0, 4);
+
+    // cdr_lock stays low until the rows are read, so that no later frame rewrites them
+    drop_after_close(4, 0, index, standing, delay);
+    check_rows_after_drop(index, standing, delay, "cdr_lock low");
+    for (int k = 0; k < 8; k++)
+      lock_request[k] = 1'b1;
+
+    // a lane reset clears CTRL.enable, which holds the rows as well
+    drop_after_close(3, 4, index, standing, delay);
+    check_rows_after_drop(index, standing, delay, "rx_rst_n low");
+    finish_test();
+  endtask
+
   initial begin
     #0.5;
     case (test_name)
@@ -1676,6 +1883,9 @@ module tical_tb;
       "scan_modes": test_scan_modes();
       "lane_registers": test_lane_registers();
       "bank_limits": test_bank_limits();
+      "ring_late_acknowledge": test_ring_late_acknowledge();
+      "update_frames_raised": test_update_frames_raised();
+      "lock_loss_granted": test_lock_loss_granted();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -177,6 +177,19 @@ class UpdateTest(unittest.TestCase):
             self.assertEqual((step.offset, step.gain, step.skew), expected)
             self.assertEqual(tm.StepEntry.unpack(step.pack()), step)
 
+    def test_raised_update_frames_clears_ready(self):
+        control = tm.LaneController()
+        control.enable = 1
+        control.set_lock(True)
+        for frame in range(1, 6):
+            if frame == 3:
+                control.update_frames = 5
+            for index in range(32):
+                self.assertTrue(control.accept(tm.SumEntry(0, 1, index, 4, 0, 0, 0)))
+                if frame > 1:
+                    self.assertEqual(control.can_start(), frame == 2 or frame == 5 and index == 31)
+        self.assertEqual(control.sram[3], 5 << 40 | 20)
+
     def test_update_fast_never_stalls_or_uses_old_frames(self):
         frames = tm.FrameControl()
         bank = tm.CoefBank()
