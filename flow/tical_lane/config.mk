@@ -67,9 +67,9 @@ export LANE_SDC = $(repo_dir)/constraints/tical_lane.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
-# the worst slew pins with the flow's own global routes, and the nets of sign-off's slew misses of lane
-# run 23 by their drivers (flow/slew_report.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/../slew_report.tcl
+# a second slew repair on the final global routes, then the worst slew pins with those routes and the
+# nets of sign-off's slew misses of lane run 23 by their drivers (flow/slew_report.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/post_global_route.tcl
 export SLEW_DRIVERS = u_coef_bank/place3415 u_coef_bank/_09417_ u_coef_bank/_09400_
 # Lane run 15's detailed routing went from 35,859 violations to 109 by the 22nd iteration and hovered
 # between 109 and 55 from there to the 33rd (M3 spacing to the supply via stacks and end-of-line
