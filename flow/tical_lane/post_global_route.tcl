@@ -1,5 +1,5 @@
 # The flow repairs slew on the first global routes and routes the new buffer nets only after that.
-# Through the crowded bands those routes can detour: on the placement of commit 5b72553 they left
+# Through the crowded bands those routes can detour: on the placement of commit 7f5be1b they left
 # skew_coefs[103] at 399.6 ps at SS, where the margin asks for 192 ps. The slew repair therefore runs
 # once more on the final global routes, with the same margins.
 set_propagated_clock [all_clocks]
