@@ -83,7 +83,8 @@
       "+test=scan_modes",
       "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=lane_registers",
-      "+test=bank_limits"
+      "+test=bank_limits",
+      "+test=ring_late_acknowledge"
     ],
     "timescale": "1ns/1ps"
   },

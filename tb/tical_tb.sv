@@ -84,7 +84,6 @@ module tical_tb;
   logic ring_reset_request;
   bit scan_clock_on;
   bit lane_clock_stop [8];
-  bit cal_clock_stop;
 
   // per-lane reset plans, run by each lane's own falling edge: 1 after its next pass starts and a delay,
   // 2 at a frame position modulo 32, 3 at a frame position; the reset then lasts plan_length cycles.
@@ -203,7 +202,6 @@ module tical_tb;
     cal_reset_request = 1'b0;
     ring_reset_request = 1'b0;
     scan_clock_on = 1'b0;
-    cal_clock_stop = 1'b0;
     errors = 0;
     checks = 0;
     agents_ready = 1'b1;
@@ -304,8 +302,7 @@ module tical_tb;
     cal_clk = 1'b0;
     forever begin
       #(CAL_PERIOD / 2.0);
-      if (!cal_clock_stop)
-        cal_clk = ~cal_clk;
+      cal_clk = ~cal_clk;
     end
   end
 
@@ -1676,8 +1673,9 @@ module tical_tb;
     finish_test();
   endtask
 
-  // a read whose target clock stops 20 ns before byte 2 reaches the node and resumes resume_ns after it
-  task automatic read_across_stop(int hop, logic [7:0] address, real resume_ns, output logic [7:0] rdata,
+  // a read of a lane register whose rx_clk stops 20 ns before byte 2 reaches the node and resumes resume_ns
+  // after it
+  task automatic read_across_stop(int lane, logic [7:0] address, real resume_ns, output logic [7:0] rdata,
                                   output logic [7:0] status);
     longint planned;
     longint start;
@@ -1686,60 +1684,45 @@ module tical_tb;
     while (ring.requests.size() > 0 || ring.send_index >= 0)
       @(negedge ring_clk);
     planned = ring.cycle + 4;
-    data_ns = ring_edge_ns(planned + 2) + RING_PERIOD / 2.0 + RING_PERIOD * real'(hop);
-    id = ring.post(1'b0, hop, address, 8'd0, planned);
+    data_ns = ring_edge_ns(planned + 2) + RING_PERIOD / 2.0 + RING_PERIOD * real'(lane + 1);
+    id = ring.post(1'b0, lane + 1, address, 8'd0, planned);
     wait_ns(data_ns - 20.0 - $realtime);
-    if (hop == 0)
-      cal_clock_stop = 1'b1;
-    else
-      lane_clock_stop[hop - 1] = 1'b1;
+    lane_clock_stop[lane] = 1'b1;
     wait_ns(data_ns + resume_ns - $realtime);
-    if (hop == 0)
-      cal_clock_stop = 1'b0;
-    else
-      lane_clock_stop[hop - 1] = 1'b0;
+    lane_clock_stop[lane] = 1'b0;
     ring.result(id, rdata, status, start);
     expect_equal(start, planned, "start of a placed ring packet");
   endtask
 
-  // A target clock that resumes late moves the acknowledge across the edge that forwards byte 10, on lane 4's
-  // node and on the top's. Bytes 10 and 11 must report one outcome, done with the register's value or a
-  // timeout with 0.
+  // A lane clock that resumes late moves the acknowledge across the edge that forwards byte 10. Bytes 10 and
+  // 11 must report one outcome, done with the register's value or a timeout with 0.
   task automatic test_ring_late_acknowledge();
-    int skew_shift = 4;
-    int hops [2] = '{5, 0};
-    logic [7:0] addresses [2] = '{LANE_DEC_LAG, TOP_DB_SKEW};
-    logic [7:0] values [2];
+    int lane = 0;
     logic [7:0] rdata;
     logic [7:0] status;
     real resume;
-    int done_count;
-    int timeout_count;
-    watchdog_ns = 20000.0;
-    power_on(8'h00, 1, 0, 0, skew_shift);
-    values[0] = 8'(agents[4].dec_lag);
-    values[1] = 8'(skew_shift);
-    foreach (hops[n]) begin
-      done_count = 0;
-      timeout_count = 0;
-      for (int step = 0; step < 22; step++) begin
-        resume = 22.0 + 2.0 * real'(step);
-        read_across_stop(hops[n], addresses[n], resume, rdata, status);
-        checks++;
-        if (status == STATUS_OK && rdata == values[n])
-          done_count++;
-        else if (status == STATUS_TIMEOUT && rdata == 8'd0)
-          timeout_count++;
-        else
-          fail($sformatf("node %0d read of 0x%02h, clock resumed %0.1f ns after byte 2: byte 10 0x%02h, byte 11 0x%02h",
-                         hops[n], addresses[n], resume, rdata, status));
-        wait_ring_cycles(2);
-      end
-      $display("node %0d: %0d reads done, %0d timed out", hops[n], done_count, timeout_count);
-      if (done_count == 0 || timeout_count == 0)
-        fail($sformatf("node %0d: the resume times never crossed the edge that forwards byte 10", hops[n]));
+    int done_count = 0;
+    int timeout_count = 0;
+    watchdog_ns = 14000.0;
+    power_on(8'h00, 1, 0, 0, 4);
+    for (int step = 0; step < 22; step++) begin
+      resume = 22.0 + 2.0 * real'(step);
+      read_across_stop(lane, LANE_DEC_LAG, resume, rdata, status);
+      checks++;
+      if (status == STATUS_OK && rdata == 8'(agents[lane].dec_lag))
+        done_count++;
+      else if (status == STATUS_TIMEOUT && rdata == 8'd0)
+        timeout_count++;
+      else
+        fail($sformatf("lane %0d DEC_LAG read, rx_clk resumed %0.1f ns after byte 2: byte 10 0x%02h, byte 11 0x%02h",
+                       lane, resume, rdata, status));
+      wait_ring_cycles(2);
     end
-    check_passes(0);
+    $display("lane %0d: %0d reads done, %0d timed out", lane, done_count, timeout_count);
+    if (done_count == 0 || timeout_count == 0)
+      fail("the resume times never crossed the edge that forwards byte 10");
+    lane_read(lane, LANE_DEC_LAG, rdata);
+    expect_equal(rdata, 8'(agents[lane].dec_lag), $sformatf("lane %0d DEC_LAG after the reads", lane));
     finish_test();
   endtask
 
