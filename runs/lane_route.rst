@@ -582,3 +582,59 @@ router's course after such a stop is not repeatable from run to run, and three t
 can rely on. ``route_eco.tcl`` now allows six tries; each must still name a pin that is not cleared yet. The
 fourth try was routing when the closing run was stopped, so lane run 27 has no routed database after the round,
 no views and no sign-off.
+
+Lane runs 28 to 30: the mended RTL at global routing
+-----------------------------------------------------
+
+Lane run 28 is the lane of the closing run on commit 7f5be1b (``closing_run_7f5be1b.rst``), the first build of
+the RTL that commit mended, from synthesis with the committed flow. Its netlist differs from lane run 24's in the
+ring node only, but the placement is a new one. Global routing stopped after its 30 extra iterations, with the
+overflow at two GCells of the coefficient bank's capture band (x = 65.0 to 66.7 um, y = 14.25 to 14.82 um)::
+
+    M3              605983        435083           71.80%             0 /  1 /  1
+    M4              392924        124005           31.56%             1 /  0 /  2
+    M5              429309        224288           52.24%             0 /  1 / 24
+    Total          2027494        973466           48.01%             1 /  2 / 27
+    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 8%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Lane run 29 is the same clock tree database, routed again with 8 % of the M3 and M5 tracks reserved instead of
+10 % (``flow/tical_lane/global_route.tcl``, commit 6361ae2). The overflow was gone after 15 extra iterations
+(72, 16 and 2 overflowed GCells at the 5th, 10th and 15th), with M3 at 68.39 % and M5 at 50.71 % of their
+derated tracks. The flow's repair then ran as before (374 slew violations at the margin, 529 buffers in 296
+nets, 18 cells resized for setup, 168 hold endpoints), but its own routes at the end of the step left one net
+far over the limit::
+
+    slew_report: pin fir[20].u_fir/place3647/A                 399.6 ps  net skew_coefs[103]
+    slew_report: net skew_coefs[103]              driver u_coef_bank/_07518_          INVx2_ASAP7_75t_R      9 loads, pins over   2.6 x  51.8 um, worst load  399.6 ps (limit 320.0)
+
+With the gap of up to 1.63 between these routes and sign-off (``slew_margin.rst``), nets at 300 ps here can miss
+320 ps there, and two more nets stood at 309.5 and 312.1 ps. As the platform flow's global routing script runs
+it, the step repairs slew on its first global routes and routes the nets that the repair and the legalisation
+changed only after that, so those routes are never repaired. Lane run 29 was stopped three minutes into detailed
+routing.
+
+Lane run 30 adds a second slew repair with the same margins on the step's final routes, followed by
+legalisation and incremental routing (``flow/tical_lane/post_global_route.tcl``, commit a92b154), from the same
+clock tree database. It found 18 nets over the margin, resized 8 cells and added 21 buffers on 14 nets.
+
+.. list-table:: The flow's global routes at SS after the step
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 29
+     - Lane run 30
+   * - worst input pin
+     - 399.6 ps (``fir[20].u_fir/place3647/A``)
+     - 313.8 ps (``u_coef_bank/_08299_/C2``)
+   * - nets over 300 ps
+     - 3
+     - 1 (``u_coef_bank/_00455_``, an SDFHx1 LVT scan flop, 5 loads over 46.9 x 9.4 um)
+   * - worst setup / hold slack (merged modes)
+     - not read
+     - +1.2 / +1.9 ps
+
+The incremental routing of the second repair moved another net above the margin, ``u_coef_bank/_00455_``, so a
+single extra repair does not bound the step's routes. It stays under the limit in the flow's view, and the
+threshold ECO after routing can swap its driver; whether sign-off reads it under 320 ps is open until the run's
+sign-off.

@@ -132,9 +132,15 @@ they repair with scan_en free and the merged timing puts many of them on paths t
 
 The RTL in `rtl/` was frozen at commit 0219aa2, as the specification's section RTL freeze states. Until the
 first sign-off it changes only where a failing test, a review finding or a timing report gives the reason, and each
-change is listed there. The `eco/` patch route is kept for changes asked for as ECOs on the released design. At the
-freeze the lane partition is 86.4 by 172.8 um (14,930 um2) for 62 % utilization of its core, and the top is
-763.344 by 230.04 um.
+change is listed there. The three changes of commit 7f5be1b (the ring node's outcome at byte 10, the lane
+controller's ready bits and an accumulation's choices taken at its grant) are the latest. The specification
+reserves an `eco/` folder for changes asked for as ECOs on the released design; none has been asked for, so the
+folder does not exist. At the freeze the lane partition is 86.4 by 172.8 um (14,930 um2) for 62 % utilization of
+its core, and the top is 763.344 by 230.04 um.
+
+The timing ECO (`flow/timing_eco.tcl`, `LANE_TIMING_ECO=1` or `TOP_TIMING_ECO=1`) and the cal_clk rehang that the
+top's timing ECO runs (`flow/tical_top/cal_clk_rehang.tcl`) are not part of the closing flow. They stay in the
+tree, off by default and outside CI, and ran last in the trials of `runs/timing_eco.rst` on commit 5e04ec5.
 
 ## Building and testing
 
