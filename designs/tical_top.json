@@ -194,10 +194,7 @@
       "+test=reset_min +quiet_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_access",
       "+test=dec_lag_change",
-      "+test=scan_modes",
-      "+test=ring_late_acknowledge",
-      "+test=update_frames_raised",
-      "+test=lock_loss_granted"
+      "+test=scan_modes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -893,15 +893,16 @@ applies to a copy, and a sign-off configuration of its own with the same limits 
        ``u_lane_ctl_3/sram_wdata``, about 0.2 ns of it in the buffers and wire from the register file.
    * - The ring node takes no pending-outcome update at the edge that forwards byte 10, so that bytes 10 and 11
        report the outcome as it stood at that edge.
-     - Bench test ``ring_late_acknowledge``: an acknowledge that reached the node at that edge gave byte 10 = 0
-       with status 0x80.
+     - The ``ring_late_acknowledge`` phase of bench run ``ring_access`` (and the lane's bench run of that
+       name): an acknowledge that reached the node at that edge gave byte 10 = 0 with status 0x80.
    * - The lane controller sets or clears ready[i] at every accepted entry, where it could only set it.
-     - Bench test ``update_frames_raised``: with UPDATE_FRAMES raised after every ready bit was set, a pass
-       started at once on the frames counted before.
+     - The ``update_frames_raised`` phase of bench run ``update_fast``: with UPDATE_FRAMES raised after every
+       ready bit was set, a pass started at once on the frames counted before.
    * - Each accumulation registers the restart-or-add choice and the frame count it compares with
        UPDATE_FRAMES at its grant (9 flops a controller).
-     - Bench test ``lock_loss_granted``: an accumulation granted just before ``lock_cal`` fell read the restart
-       mask that the lock loss had set, and wrote its later rows as a restart (F = 1).
+     - The ``lock_loss_granted`` phase of bench run ``lock_return``: an accumulation granted just before
+       ``lock_cal`` fell read the restart mask that the lock loss had set, and wrote its later rows as a restart
+       (F = 1).
 
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

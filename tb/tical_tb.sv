@@ -908,7 +908,7 @@ module tical_tb;
   task automatic test_lock_return();
     int lane = 3;
     logic [7:0] rdata;
-    watchdog_ns = 22000.0;
+    watchdog_ns = 56000.0;
     impair_all(lane, 2, 3, 8);
     power_on(8'h1 << lane | 8'h01, 1, 1, 1, 4);
     wait_commits(8'h1 << lane, 1, 9000.0, "first pass");
@@ -944,6 +944,8 @@ module tical_tb;
     for (int i = 1; i < 32; i += 10)
       check_coefficients(lane, i, 1'b0);
     check_coefficients(lane, 4, 1'b1);
+
+    lock_loss_granted();
     finish_test();
   endtask
 
@@ -1083,7 +1085,7 @@ module tical_tb;
   endtask
 
   task automatic test_update_fast();
-    watchdog_ns = 22000.0;
+    watchdog_ns = 41000.0;
     for (int k = 0; k < 8; k += 3)
       impair_all(k, 2, 3, 8);
     power_on(8'h49, 1, 0, 0, 3);
@@ -1098,6 +1100,8 @@ module tical_tb;
       check_passes(k);
       check_commits(k);
     end
+
+    update_frames_raised(8'h49, 3);
     finish_test();
   endtask
 
@@ -1328,7 +1332,7 @@ module tical_tb;
     logic [7:0] value;
     logic [7:0] state;
     int count;
-    watchdog_ns = 19000.0;
+    watchdog_ns = 27000.0;
     impair_all(0, 2, 3, 8);
     power_on(8'h00, 1, 0, 0, 4);
 
@@ -1460,6 +1464,8 @@ module tical_tb;
     end
     check_commits(0);
     check_passes(0);
+
+    ring_late_acknowledge();
     finish_test();
   endtask
 
@@ -1696,15 +1702,14 @@ module tical_tb;
 
   // A lane clock that resumes late moves the acknowledge across the edge that forwards byte 10. Bytes 10 and
   // 11 must report one outcome, done with the register's value or a timeout with 0.
-  task automatic test_ring_late_acknowledge();
+  task automatic ring_late_acknowledge();
     int lane = 0;
     logic [7:0] rdata;
     logic [7:0] status;
     real resume;
     int done_count = 0;
     int timeout_count = 0;
-    watchdog_ns = 14000.0;
-    power_on(8'h00, 1, 0, 0, 4);
+    $display("%0t: ring_late_acknowledge phase", $realtime);
     for (int step = 0; step < 22; step++) begin
       resume = 22.0 + 2.0 * real'(step);
       read_across_stop(lane, LANE_DEC_LAG, resume, rdata, status);
@@ -1723,6 +1728,13 @@ module tical_tb;
       fail("the resume times never crossed the edge that forwards byte 10");
     lane_read(lane, LANE_DEC_LAG, rdata);
     expect_equal(rdata, 8'(agents[lane].dec_lag), $sformatf("lane %0d DEC_LAG after the reads", lane));
+  endtask
+
+  // the sweep alone, on the partition's own ring node
+  task automatic test_ring_late_acknowledge();
+    watchdog_ns = 14000.0;
+    power_on(8'h00, 1, 0, 0, 4);
+    ring_late_acknowledge();
     finish_test();
   endtask
 
@@ -1746,38 +1758,44 @@ module tical_tb;
   endtask
 
   // UPDATE_FRAMES raised once all ready bits are set, then the update enabled. The frames counted before the
-  // write fall short, and no pass may start until each sub-ADC holds the new count.
-  task automatic test_update_frames_raised();
+  // write fall short, and no pass may start until each sub-ADC holds the new count. The top's reset opens the
+  // phase, so that the update is off and the rows start again.
+  task automatic update_frames_raised(bit [7:0] lanes, int skew_shift);
     int raised = 10;
-    watchdog_ns = 24000.0;
+    longint commits [8];
+    $display("%0t: update_frames_raised phase", $realtime);
+    cal_reset(RESET_MIN_NS);
+    top_setup(1'b0, 1, 0, 0, skew_shift);
+    wait_ready(lanes, 6000.0);
     for (int k = 0; k < 8; k++)
-      impair_all(k, 2, 3, 8);
-    power_on(8'hff, 1, 0, 0, 4, 1'b0);
-    wait_ready(8'hff, 6000.0);
-    for (int k = 0; k < 8; k++)
-      agents[k].top_registers(1'b0, raised, 0, 0, 4);
+      agents[k].top_registers(1'b0, raised, 0, 0, skew_shift);
     top_write(TOP_UPDATE_FRAMES, 8'(raised));
-    for (int k = 0; k < 8; k++)
-      agents[k].top_registers(1'b1, raised, 0, 0, 4);
+    for (int k = 0; k < 8; k++) begin
+      agents[k].top_registers(1'b1, raised, 0, 0, skew_shift);
+      commits[k] = agents[k].commits_seen;
+    end
     top_write(TOP_CTRL, 8'd1);
 
     // a few frames later, far short of the new count
     wait_ns(4.0 * 1024.0);
     for (int k = 0; k < 8; k++)
-      if (agents[k].commits_seen != 0)
+      if (lanes[k] && agents[k].commits_seen != commits[k])
         fail($sformatf("lane %0d committed before every sub-ADC had %0d frames", k, raised));
-    for (int k = 0; k < 8; k += 5) begin
+    for (int k = 0; k < 8; k++) begin
+      if (!lanes[k])
+        continue;
       check_passes(k);
       check_commits(k);
     end
 
-    wait_commits(8'hff, 1, 1024.0 * real'(raised) + 2000.0, "pass at the raised UPDATE_FRAMES");
-    for (int k = 0; k < 8; k += 5) begin
+    wait_commits(lanes, 1, 1024.0 * real'(raised) + 2000.0, "pass at the raised UPDATE_FRAMES");
+    for (int k = 0; k < 8; k++) begin
+      if (!lanes[k])
+        continue;
       wait_idle_lane(k, 2000.0);
       check_passes(k);
       check_commits(k);
     end
-    finish_test();
   endtask
 
   // lock loss on each lane a set number of cycles after a frame close, once the row holds two frames
@@ -1827,15 +1845,20 @@ module tical_tb;
 
   // Lock loss one to eight cycles after the frame close of sub-ADC 17, so that on some lanes lock_cal falls
   // while the entry's accumulation is in progress. The row must show the entry added to the frames that
-  // stood, or no change where the grant came after lock_cal fell.
-  task automatic test_lock_loss_granted();
+  // stood, or no change where the grant came after lock_cal fell. A top reset opens the phase and leaves the
+  // update off, so that no pass restarts a row.
+  task automatic lock_loss_granted();
     int index = 17;
+    bit [7:0] idle_lanes;
     logic [63:0] standing [8];
     int delay [8];
-    watchdog_ns = 30000.0;
+    $display("%0t: lock_loss_granted phase", $realtime);
+    cal_reset(RESET_MIN_NS);
+
+    // every lane gathers statistics
     for (int k = 0; k < 8; k++)
-      impair_all(k, 2, 3, 8);
-    power_on(8'hff, 255, 0, 0, 4);
+      idle_lanes[k] = !agents[k].statistics;
+    lane_setup(idle_lanes, idle_lanes);
 
     // cdr_lock stays low until the rows are read, so that no later frame rewrites them
     drop_after_close(4, 0, index, standing, delay);
@@ -1846,7 +1869,6 @@ module tical_tb;
     // a lane reset clears CTRL.enable, which holds the rows as well
     drop_after_close(3, 4, index, standing, delay);
     check_rows_after_drop(index, standing, delay, "rx_rst_n low");
-    finish_test();
   endtask
 
   initial begin
@@ -1867,8 +1889,6 @@ module tical_tb;
       "lane_registers": test_lane_registers();
       "bank_limits": test_bank_limits();
       "ring_late_acknowledge": test_ring_late_acknowledge();
-      "update_frames_raised": test_update_frames_raised();
-      "lock_loss_granted": test_lock_loss_granted();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
