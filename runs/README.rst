@@ -8,13 +8,13 @@ flow's own after its last repair, with placement or global-route parasitics as t
 and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
 ``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
-which was stopped in the lane's routing ECO; figures marked 'sign-off' are that command's,
+which was stopped in the lane's routing ECO; lane runs 28 to 30 and top run 22 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 23 and top run 16
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
 ``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst``, ``closing_run.rst``,
-``closing_run_f164035.rst``,
+``closing_run_f164035.rst``, ``closing_run_7f5be1b.rst``,
 ``slew_margin.rst`` and ``views_order.rst``.
 
 .. list-table::
@@ -264,6 +264,33 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 9 (router); the routing ECO did not end
+   * - lane 28
+     - global routing: the closing run of ``closing_run_7f5be1b.rst``, the mended RTL of commit 7f5be1b from synthesis; global routing stopped with overflow in the coefficient bank's capture band (``lane_route.rst``)
+     - 86.4 x 172.8
+     - +5.6 (worst of all clocks, flow, after the tree)
+     - 
+     - +10.0 (all corners, flow, after the tree)
+     - not read
+     - 27 (M3 1, M4 2, M5 24)
+     - not run
+   * - lane 29
+     - global routing: lane run 28's clock tree with 8 % of the M3 and M5 tracks reserved; one net at 399.6 ps at SS in the step's routes, stopped three minutes into detailed routing
+     - 86.4 x 172.8
+     - not read
+     - 
+     - not read
+     - not read
+     - 0 (15 extra iterations)
+     - not run
+   * - lane 30
+     - detailed routing: lane run 29 with a second slew repair on the step's final routes (worst pin 313.8 ps at SS); detailed routing from 23:55 UTC, 39,481 and 15,630 violations after its first two iterations
+     - 86.4 x 172.8
+     - +1.2 (worst of all clocks, flow, global routes)
+     - 
+     - +1.9 (all corners, flow, global routes)
+     - not read
+     - 0
+     - not ended
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -452,6 +479,15 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - not read
      - 0
      - 0 (router, 7 iterations, 57.1 min); no final stage and no sign-off, since the run was stopped
+   * - top 22
+     - routed: the top of ``closing_run_7f5be1b.rst``, the mended RTL from synthesis on lane run 24's views (flow to routing at nice 10); threshold ECO: hold -11.9 to -2.9 ps at FF with 6 swaps, two scan hops between lane controllers left; cal_clk 128.9 ps before the trim
+     - 763.3 x 230.0
+     - +26.1 (flow)
+     - 
+     - -2.9 after the threshold ECO (flow)
+     - not read
+     - 0
+     - 0 (router, 7 iterations, 1 h 31.8 min at nice 10)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

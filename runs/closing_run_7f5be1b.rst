@@ -1,0 +1,72 @@
+The closing run on commit 7f5be1b
+=================================
+
+``make signoff`` was started from a clean clone of commit 7f5be1b with an empty ``build/`` at 22:05:42 UTC (lane
+runs 28 to 30 and top run 22 in the run table). It is the first build of the RTL that commit mended (the ring
+node's outcome at byte 10, the lane controller's ready bits and an accumulation's choices taken at its grant;
+the specification's section RTL freeze). Thread counts are those that the makefiles fix, and the top's flow up to
+routing ran at a lower priority (``nice -n 10``) than the lane's. The top was built on the committed partition
+views, which are lane run 24's.
+
+The run has not ended. The lane's global routing stopped with overflow, and the lane was taken up again from its
+clock tree database twice, each time after a change to its global routing step (``lane_route.rst``):
+
+- lane run 28, commit 7f5be1b: 27 overflow after 30 extra iterations; ``make signoff``'s lane branch ended there
+  (22:54:18), and its checks branch was stopped by hand, since it could not run without the lane;
+- lane run 29, commit 6361ae2 (8 % of the M3 and M5 tracks reserved instead of 10 %): no overflow, but one net at
+  399.6 ps at SS in the step's own routes; stopped three minutes into detailed routing;
+- lane run 30, commit a92b154 (a second slew repair on the step's final routes): no overflow, worst pin 313.8 ps
+  at SS, setup +1.2 ps and hold +1.9 ps in the flow's merged timing; detailed routing from 23:55.
+
+The lane's later steps run from a script outside the repository that repeats ``scripts/make_signoff.sh``'s lane,
+top and checks branches with the same targets, thread counts and stage log, started in the clone with the tree
+of commit a92b154. Later commits change the bench, documents and run records, and one comment in
+``flow/tical_lane/post_global_route.tcl``.
+
+Run time by stage
+-----------------
+
+From ``build/signoff_stages.log`` and the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Time
+   * - lane synthesis to the clock tree
+     - 22:05:42
+     - 29.5 min
+   * - lane global routing, lane run 28
+     - 22:35
+     - 18.5 min, stopped with GRT-0116
+   * - lane global routing, lane run 30
+     - 23:27:38
+     - 27.4 min (15 extra iterations, the flow's repair and the second slew repair)
+   * - lane detailed routing (12 threads)
+     - 23:55
+     - 39,481 violations after the first iteration (lane run 24: 36,793)
+   * - top synthesis to global routing (nice 10)
+     - 22:05:42
+     - 43 min
+   * - top detailed routing (8 threads, nice 10)
+     - 22:48
+     - 1 h 31 min 47 s, 14.6 GB at its peak, 0 violations after 7 iterations (16,021, 2,421, 1,717, 37, 2, 2, 0)
+   * - top threshold ECO and cal_clk trim (4 threads)
+     - 00:20
+     - 
+
+Top run 22
+----------
+
+The threshold ECO found no pin over the slew limit in the flow's routed view, and setup at +26.1 ps, but hold at
+-11.9 ps at FF; six threshold swaps took it to -2.9 ps, and two scan hops between lane controllers in different
+columns were left::
+
+    vt_eco: before: worst setup 26.1 ps (slow), worst hold -11.9 ps (fast), 0 pins over the slew limit, 17.55 % SLVT
+    vt_eco: left min fast -2.9 ps u_lane_ctl_4/debug_data[10]$_DFFE_PP_/QN -> u_lane_ctl_3/debug_data[60]$_DFFE_PP_/SI
+    vt_eco: left min fast -1.9 ps u_lane_ctl_4/entry[19]$_DFFE_PP_/QN -> u_lane_ctl_6/passes[0]$_SDFFE_PN0P_/SI
+
+Before the cal_clk trim the flow read 128.9 ps of cal_clk skew over the top's sinks (485.4 to 614.3 ps), 88.3 ps
+without the SRAMs, with every SRAM 44.3 to 68.5 ps ahead of its own controller's earliest flop. Top run 21 had read
+108.5 ps there.
