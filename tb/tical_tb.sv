@@ -1085,7 +1085,7 @@ module tical_tb;
   endtask
 
   task automatic test_update_fast();
-    watchdog_ns = 41000.0;
+    watchdog_ns = 70000.0;
     for (int k = 0; k < 8; k += 3)
       impair_all(k, 2, 3, 8);
     power_on(8'h49, 1, 0, 0, 3);
@@ -1101,7 +1101,7 @@ module tical_tb;
       check_commits(k);
     end
 
-    update_frames_raised(8'h49, 3);
+    update_frames_raised(3);
     finish_test();
   endtask
 
@@ -1760,12 +1760,19 @@ module tical_tb;
   // UPDATE_FRAMES raised once all ready bits are set, then the update enabled. The frames counted before the
   // write fall short, and no pass may start until each sub-ADC holds the new count. The top's reset opens the
   // phase, so that the update is off and the rows start again.
-  task automatic update_frames_raised(bit [7:0] lanes, int skew_shift);
+  task automatic update_frames_raised(int skew_shift);
     int raised = 10;
+    bit [7:0] lanes = 8'hff;
+    bit [7:0] idle_lanes;
     longint commits [8];
     $display("%0t: update_frames_raised phase", $realtime);
     cal_reset(RESET_MIN_NS);
     top_setup(1'b0, 1, 0, 0, skew_shift);
+
+    // every lane gathers statistics
+    for (int k = 0; k < 8; k++)
+      idle_lanes[k] = !agents[k].statistics;
+    lane_setup(idle_lanes, idle_lanes);
     wait_ready(lanes, 6000.0);
     for (int k = 0; k < 8; k++)
       agents[k].top_registers(1'b0, raised, 0, 0, skew_shift);
