@@ -52,9 +52,9 @@ From ``build/signoff_stages.log`` and the flow's logs:
    * - top detailed routing (8 threads, nice 10)
      - 22:48
      - 1 h 31 min 47 s, 14.6 GB at its peak, 0 violations after 7 iterations (16,021, 2,421, 1,717, 37, 2, 2, 0)
-   * - top threshold ECO and cal_clk trim (4 threads)
+   * - top threshold ECO, cal_clk trim and fill (4 threads)
      - 00:20
-     - 
+     - 60 min, ending at 01:20:33; the top then waits for the lane's GDS and views
 
 Top run 22
 ----------
@@ -67,6 +67,28 @@ columns were left::
     vt_eco: left min fast -2.9 ps u_lane_ctl_4/debug_data[10]$_DFFE_PP_/QN -> u_lane_ctl_3/debug_data[60]$_DFFE_PP_/SI
     vt_eco: left min fast -1.9 ps u_lane_ctl_4/entry[19]$_DFFE_PP_/QN -> u_lane_ctl_6/passes[0]$_SDFFE_PN0P_/SI
 
-Before the cal_clk trim the flow read 128.9 ps of cal_clk skew over the top's sinks (485.4 to 614.3 ps), 88.3 ps
-without the SRAMs, with every SRAM 44.3 to 68.5 ps ahead of its own controller's earliest flop. Top run 21 had read
-108.5 ps there.
+The cal_clk trim then slowed the early columns and the SRAMs by 36 threshold swaps:
+
+.. list-table:: cal_clk in the flow's routed timing at SS
+   :header-rows: 1
+
+   * - Figure
+     - Before the trim
+     - After the trim
+   * - sinks of the top
+     - 485.4 to 614.3 ps, 128.9 ps of skew
+     - 498.3 to 614.3 ps, 116.0 ps of skew
+   * - without the SRAMs
+     - 88.3 ps
+     - 76.1 ps
+   * - SRAM lead on its own controller's earliest flop
+     - 44.3 to 68.5 ps
+     - 43.1 to 61.6 ps
+   * - setup / hold (merged modes)
+     - +26.1 / -2.9 ps
+     - +26.1 / +2.1 ps
+
+Top run 21 had read 108.5 ps before its trim and 93.7 ps after it. The latest sinks, at 614.3 ps, are not
+SRAMs, and the trim only slows clocks, so the skew is set by the spread of the top's own flops, 76.1 ps, and by
+the SRAMs' 40 ps window below their controllers. The flow's view reads about 6 ps more than the measurement over
+both levels (``cal_clk_skew.rst``), which has not run on this top, since it needs the lane's final views.
