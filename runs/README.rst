@@ -480,11 +480,11 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0
      - 0 (router, 7 iterations, 57.1 min); no final stage and no sign-off, since the run was stopped
    * - top 22
-     - routed: the top of ``closing_run_7f5be1b.rst``, the mended RTL from synthesis on lane run 24's views (flow to routing at nice 10); threshold ECO: hold -11.9 to -2.9 ps at FF with 6 swaps, two scan hops between lane controllers left; cal_clk 128.9 ps before the trim
+     - routed: the top of ``closing_run_7f5be1b.rst``, the mended RTL from synthesis on lane run 24's views (flow to routing at nice 10); threshold ECO: hold -11.9 to -2.9 ps at FF with 6 swaps, two scan hops between lane controllers left; cal_clk trim 128.9 to 116.0 ps in the flow's view (36 swaps); waits for the lane's GDS
      - 763.3 x 230.0
      - +26.1 (flow)
      - 
-     - -2.9 after the threshold ECO (flow)
+     - +2.1 after the cal_clk trim (flow; -2.9 after the threshold ECO)
      - not read
      - 0
      - 0 (router, 7 iterations, 1 h 31.8 min at nice 10)
