@@ -283,14 +283,14 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0 (15 extra iterations)
      - not run
    * - lane 30
-     - detailed routing: lane run 29 with a second slew repair on the step's final routes (worst pin 313.8 ps at SS); detailed routing from 23:55 UTC, 39,481 and 15,630 violations after its first two iterations
+     - detailed routing: lane run 29 with a second slew repair on the step's final routes (worst pin 313.8 ps at SS); detailed routing from 23:55 UTC, killed by the out-of-memory killer in its fifth iteration (39,481, 15,630, 14,448 and 6,346 violations after the first four)
      - 86.4 x 172.8
      - +1.2 (worst of all clocks, flow, global routes)
      - 
      - +1.9 (all corners, flow, global routes)
      - not read
      - 0
-     - not ended
+     - 6,346 (router, after four iterations); killed
    * - top 1
      - placement
      - 600.9 x 189.3

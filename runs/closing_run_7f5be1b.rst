@@ -8,7 +8,7 @@ the specification's section RTL freeze). Thread counts are those that the makefi
 routing ran at a lower priority (``nice -n 10``) than the lane's. The top was built on the committed partition
 views, which are lane run 24's.
 
-The run has not ended. The lane's global routing stopped with overflow, and the lane was taken up again from its
+The run did not end. The lane's global routing stopped with overflow, and the lane was taken up again from its
 clock tree database twice, each time after a change to its global routing step (``lane_route.rst``):
 
 - lane run 28, commit 7f5be1b: 27 overflow after 30 extra iterations; ``make signoff``'s lane branch ended there
@@ -16,7 +16,10 @@ clock tree database twice, each time after a change to its global routing step (
 - lane run 29, commit 6361ae2 (8 % of the M3 and M5 tracks reserved instead of 10 %): no overflow, but one net at
   399.6 ps at SS in the step's own routes; stopped three minutes into detailed routing;
 - lane run 30, commit a92b154 (a second slew repair on the step's final routes): no overflow, worst pin 313.8 ps
-  at SS, setup +1.2 ps and hold +1.9 ps in the flow's merged timing; detailed routing from 23:55.
+  at SS, setup +1.2 ps and hold +1.9 ps in the flow's merged timing. Its detailed routing ran from 23:55 and was
+  killed by the out-of-memory killer at 01:29, in its fifth iteration, while a CI run and a sign-off bench and
+  mutant run shared the machine with it (``openroad.bin``, 21.6 GB resident). It was not started again, since a
+  new start could not end before the run had to be stopped, and the router writes nothing before its end.
 
 The lane's later steps run from a script outside the repository that repeats ``scripts/make_signoff.sh``'s lane,
 top and checks branches with the same targets, thread counts and stage log, started in the clone with the tree
@@ -45,7 +48,8 @@ From ``build/signoff_stages.log`` and the flow's logs:
      - 27.4 min (15 extra iterations, the flow's repair and the second slew repair)
    * - lane detailed routing (12 threads)
      - 23:55
-     - 39,481 violations after the first iteration (lane run 24: 36,793)
+     - 1 h 34 min, killed by the out-of-memory killer in the fifth iteration at 23.9 GB; 39,481, 15,630, 14,448
+       and 6,346 violations after the first four (lane run 24: 36,793 and 12,884 after the first two)
    * - top synthesis to global routing (nice 10)
      - 22:05:42
      - 43 min
@@ -92,3 +96,16 @@ Top run 21 had read 108.5 ps before its trim and 93.7 ps after it. The latest si
 SRAMs, and the trim only slows clocks, so the skew is set by the spread of the top's own flops, 76.1 ps, and by
 the SRAMs' 40 ps window below their controllers. The flow's view reads about 6 ps more than the measurement over
 both levels (``cal_clk_skew.rst``), which has not run on this top, since it needs the lane's final views.
+
+State at the end
+----------------
+
+Neither level has a final database, views or sign-off from this run. The build folder holds the lane's clock
+tree and global routing databases of lane run 30 (``4_cts.odb``, ``5_1_grt.odb``) and top run 22's routed, trimmed
+and filled database, so a later build can start the lane's detailed routing from lane run 30's global routes and
+finish the top on them. From the stage times of this run and of the closing run on commit 0a8c250, the lane's
+detailed routing (2 h 33 min to 2 h 43 min alone), routing ECO (46 min to over an hour), chain, views and sign-off
+and then the top's final stage and sign-off (about an hour) take five to six hours on this machine with nothing
+beside them. Memory is the binding limit beside the lane's router (24 GB
+at its peak): a CI run or a mutant run beside it must wait, or run with an out-of-memory score that makes it the
+first to go.

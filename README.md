@@ -13,9 +13,24 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 The picture is top run 16, the closing run's top. The lane partition is shown routed in
 `runs/tical_lane_route.png` (lane run 22, whose final netlist the closing run's lane run 23 repeated byte for byte).
 
-The design is **not signed off**. The closing run (`runs/closing_run.rst`) is one `make signoff` from a clean
-clone of commit 0a8c250 with an empty `build/` (lane run 23 and top run 16). It took both levels from RTL to GDS,
-ran `signoff run --record` on each, the project's own checks and `make handoff`, in 5 h 20 min:
+The design is **not signed off**, and no layout of its current RTL has reached a final database. The RTL was
+changed at commit 7f5be1b, after the last closing run, for three faults that bench runs found against the
+specification (the ring node's outcome at byte 10, the lane controller's ready bits and an accumulation's choices
+taken at its grant; the specification's section RTL freeze). A `make signoff` of that RTL from a clean clone
+(`runs/closing_run_7f5be1b.rst`, lane runs 28 to 30 and top run 22) has not ended:
+
+- The lane's global routing stopped on overflow in the coefficient bank's capture band, and then left one net at
+  399.6 ps at SS in its own routes. The step now reserves 8 % of the M3 and M5 tracks, where it reserved 10 %,
+  and repairs slew a second time on its final routes (worst pin 313.8 ps, `runs/lane_route.rst`). The detailed
+  routing of lane run 30 was killed by the out-of-memory killer in its fifth iteration, with a CI run and a bench
+  run beside it, and was not started again.
+- Top run 22 is routed on the committed views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
+  flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim; it waits for the lane's GDS.
+
+Every layout and sign-off figure below is therefore that of the RTL before commit 7f5be1b, from the closing run on
+commit 0a8c250 (`runs/closing_run.rst`), one `make signoff` from a clean clone with an empty `build/` (lane run
+23 and top run 16). It took both levels from RTL to GDS, ran `signoff run --record` on each, the project's own
+checks and `make handoff`, in 5 h 20 min:
 
 - `tical_lane`: SIGNOFF OPEN, 27 checks pass; electrical is open on 60 pins over the slew limit at SS, on three
   nets whose drivers are SLVT already, so that the wire sets the slew.
@@ -27,12 +42,12 @@ ran `signoff run --record` on each, the project's own checks and `make handoff`,
 Slack passes at both levels and every corner (lane setup +19.9 ps and hold +2.0 ps at FF; top setup +10.0 ps and
 hold +5.6 ps at FF), and so do flat timing over both levels, routing, DRC, LVS and IR drop. The open items stood
 in `signoff/pending` with their figures, causes and attempts; after the fixes below, only the cal_clk skew row is
-left there, and the other rows wait for the next closing run to confirm their removal. The RTL changes after its freeze are listed in
-the specification's section RTL freeze.
+left there, and the other rows wait for a closing run to confirm their removal. The bench, coverage and mutant
+figures in the table are those of the current RTL and bench (`signoff run --only lock,design,bench,coverage,mutants`).
 
-Since the closing run the flow fixes each open row at the step that made it. None of this has been through a
-whole `make signoff` yet. A second closing run, from a clean clone of commit f164035 (lane run 27 and top run 21,
-`runs/closing_run_f164035.rst`), was stopped after 6 h in the lane's routing ECO, before either level had its
+Since that closing run the flow fixes each open row at the step that made it. None of this has been through a
+whole `make signoff`. A closing run from a clean clone of commit f164035 (lane run 27 and top run 21,
+`runs/closing_run_f164035.rst`) was stopped after 6 h in the lane's routing ECO, before either level had its
 final database or sign-off:
 
 - Slew: repair at placement and after global routing keeps 40 % below the slew limit and 20 % below the load
@@ -41,25 +56,37 @@ final database or sign-off:
   Lane run 24, built with the margins, has no pin over the slew limit at sign-off (worst 314.3 ps at SS), and
   passes routing, LVS, DRC, IR drop (0.49 %) and slack there (setup +47.9 ps, hold +3.3 ps at FF), in a
   `signoff run` that was not a `--record` run (`runs/lane_route.rst`). The lane's slew row is removed. Top runs
-  17 to 21 have no slew pin in the flow's own routed timing, so the top's slew row is removed too; no top
+  17 to 22 have no slew pin in the flow's own routed timing, so the top's slew row is removed too; no top
   sign-off has run since the margins.
 - Partition views: each model is put in a fixed order of its timing groups, since the tool writes a pin's groups
   in an order that changed between runs and failed the lane's `rebuilt` check (`runs/views_order.rst`), and every
   input pin gets the 320 ps slew limit of the partition's first cells, which the tool leaves out. The committed
-  views are lane run 24's. Against release 1.0's, no pin of the abstract moved (the integration notes list the
-  model figures that did).
+  views are lane run 24's, from the RTL before commit 7f5be1b. Against release 1.0's, no pin of the abstract
+  moved (the integration notes list the model figures that did).
 - cal_clk: every SRAM has a delay stage of its own beside its clock pin, so that the tree step sets each SRAM
   where it ends and the routed top's trim can move each SRAM alone. The trim first slows columns that arrive
   early and then reads each SRAM against its own controller's flops. On top run 20 the skew over both levels was
   85.6 ps, with column 6's SRAM 38.8 ps ahead of its controller, under the 40 ps asked; with the controller-based
-  trim, top run 21 reads 93.7 ps in the flow's view with every SRAM 44.5 to 56.4 ps ahead of its controller, not
-  yet measured over both levels (`runs/cal_clk_skew.rst`).
+  trim, top run 21 reads 93.7 ps in the flow's view with every SRAM 44.5 to 56.4 ps ahead of its controller, and
+  top run 22 116.0 ps, neither measured over both levels (`runs/cal_clk_skew.rst`).
 - The lane's routing ECO stops when the router finds a pin without access point (DRT-1231) and clears that pin's
   net before it routes again. Lane run 27 stopped three times, once more than lane run 24 on the same database,
   so the round now allows six tries (`runs/lane_route.rst`).
 - `make signoff` starts the top's sign-off only after the lane's, since the top's `levels` check reads the lane's
   own run. The top's levels row is removed, since lane run 24 fails its sign-off on nothing but rows that are
   gone now; it stands or falls with the next closing run's lane.
+
+Known weaknesses of the current RTL and bench, found by the bench and by reading, are not yet mended:
+
+- A raised UPDATE_FRAMES reaches a sub-ADC's ready bit only at its next accepted entry. Where no entry is accepted
+  between the write and a pass start (the lane's own CTRL.enable off, or its rx_clk stopped), the pass starts on
+  the frames counted before. This follows the specification's "reads UPDATE_FRAMES at each accepted entry" and
+  breaks its "a pass starts only when every sub-ADC has accumulated UPDATE_FRAMES valid frames".
+- A target reset seen at the edge that forwards byte 10 now gives status 0x84, not 0x82, since the outcome is
+  fixed at that edge. No bench run checks that case.
+- The bench's model takes every entry whose frame closed before a lane's reset pin fell, so it cannot show an
+  entry that the controller drops because its grant came after `lock_cal` fell; the `lock_loss_granted` phase
+  accepts both outcomes and saw only the added one on the mended RTL.
 
 Release 1.0 (commit f0743fd, `runs/release_1.0.rst`; the repository holds no tags) is an earlier state. It rests
 on the closing run of commit e453f90 (lane run 17 and top run 11), in which both levels ended in SIGNOFF FAIL. The runs between the two
