@@ -92,6 +92,20 @@ The cal_clk trim then slowed the early columns and the SRAMs by 36 threshold swa
      - +26.1 / -2.9 ps
      - +26.1 / +2.1 ps
 
+The worst hold path after the trim, read in a session of its own on the filled database with the trim's
+parasitics at FF, is the scan hop from lane controller 4 to lane controller 3, which crosses from one half of the
+cal_clk trunk to the other. The capturing column's clock comes 84 ps after the launching one's, of which 21.4 ps
+is common path, and the half that feeds column 3 has the longer wires (slews of 77.8, 89.6 and 72.7 ps at the
+inputs of ``cal_clk_half_0``, ``cal_clk_pair_1`` and ``cal_clk_tap_3``)::
+
+    358.0 ^ u_lane_ctl_4/debug_data[10]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    437.2 v u_lane_ctl_3/debug_data[60]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+    442.0 ^ u_lane_ctl_3/debug_data[60]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      2.1   slack (MET)
+
+The same spread between the trunk's halves sets most of the 76.1 ps that the top's own flops span, so it is the
+place where both the cal_clk skew and this hold margin can be won back.
+
 Top run 21 had read 108.5 ps before its trim and 93.7 ps after it. The latest sinks, at 614.3 ps, are not
 SRAMs, and the trim only slows clocks, so the skew is set by the spread of the top's own flops, 76.1 ps, and by
 the SRAMs' 40 ps window below their controllers. The flow's view reads about 6 ps more than the measurement over
