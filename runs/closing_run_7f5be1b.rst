@@ -103,8 +103,8 @@ inputs of ``cal_clk_half_0``, ``cal_clk_pair_1`` and ``cal_clk_tap_3``)::
     442.0 ^ u_lane_ctl_3/debug_data[60]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
       2.1   slack (MET)
 
-The same spread between the trunk's halves sets most of the 76.1 ps that the top's own flops span, so it is the
-place where both the cal_clk skew and this hold margin can be won back.
+Whether the same spread between the trunk's halves also sets most of the 76.1 ps that the top's own flops span
+at SS was not read.
 
 Top run 21 had read 108.5 ps before its trim and 93.7 ps after it. The latest sinks, at 614.3 ps, are not
 SRAMs, and the trim only slows clocks, so the skew is set by the spread of the top's own flops, 76.1 ps, and by
