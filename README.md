@@ -17,7 +17,7 @@ The design is **not signed off**, and no layout of its current RTL has reached a
 changed at commit 7f5be1b, after the last closing run, for three faults that bench runs found against the
 specification (the ring node's outcome at byte 10, the lane controller's ready bits and an accumulation's choices
 taken at its grant; the specification's section RTL freeze). A `make signoff` of that RTL from a clean clone
-(`runs/closing_run_7f5be1b.rst`, lane runs 28 to 30 and top run 22) has not ended:
+(`runs/closing_run_7f5be1b.rst`, lane runs 28 to 30 and top run 22) did not end:
 
 - The lane's global routing stopped on overflow in the coefficient bank's capture band, and then left one net at
   399.6 ps at SS in its own routes. The step now reserves 8 % of the M3 and M5 tracks, where it reserved 10 %,
@@ -25,7 +25,8 @@ taken at its grant; the specification's section RTL freeze). A `make signoff` of
   routing of lane run 30 was killed by the out-of-memory killer in its fifth iteration, with a CI run and a bench
   run beside it, and was not started again.
 - Top run 22 is routed on the committed views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
-  flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim; it waits for the lane's GDS.
+  flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim. It has no final stage, since the lane
+  has no GDS.
 
 Every layout and sign-off figure below is therefore that of the RTL before commit 7f5be1b, from the closing run on
 commit 0a8c250 (`runs/closing_run.rst`), one `make signoff` from a clean clone with an empty `build/` (lane run
