@@ -1757,14 +1757,101 @@ module tical_tb;
     end
   endtask
 
+  // a write sent at ring cycle planned lands after lane cycle after, between the closes of sub-ADCs index - 1 and index
+  function automatic bit lands_before_close(int lane, int index, longint planned, longint after);
+    longint low;
+    longint high;
+    int position_low;
+    int position_high;
+    landing(lane, planned, low, high);
+    position_low = agents[lane].frame_position(low);
+    position_high = agents[lane].frame_position(high);
+    return low > after && position_low >= 32 * index + 4 && position_high <= 32 * index + 26
+           && position_low <= position_high;
+  endfunction
+
+  // DEC_LAG writes of their own value, count per lane, each landing just before the lane's sub-ADC index[k]
+  // closes its frame, so that sub-ADC loses two frames and every other sub-ADC one. A lane's writes are two
+  // frames apart, so their void frames never join.
+  task automatic lag_writes(bit [7:0] lanes, int index [8], int count);
+    int remaining [8];
+    longint after [8];
+    longint planned;
+    longint best;
+    int chosen;
+    longint next_free;
+    longint low;
+    longint high;
+    int order_lane [$];
+    longint order_start [$];
+    int ids [$];
+    logic [7:0] rdata;
+    logic [7:0] status;
+    longint start;
+    for (int k = 0; k < 8; k++) begin
+      remaining[k] = lanes[k] ? count : 0;
+      after[k] = 0;
+    end
+    while (ring.requests.size() > 0 || ring.send_index >= 0)
+      @(negedge ring_clk);
+    next_free = ring.cycle + 2 > ring.next_start ? ring.cycle + 2 : ring.next_start;
+
+    // earliest fitting start first
+    forever begin
+      best = NEVER;
+      chosen = -1;
+      for (int k = 0; k < 8; k++) begin
+        if (remaining[k] == 0)
+          continue;
+        planned = next_free;
+        while (!lands_before_close(k, index[k], planned, after[k]) && planned < next_free + 1000)
+          planned++;
+        if (planned < best && planned < next_free + 1000) begin
+          best = planned;
+          chosen = k;
+        end
+      end
+      if (chosen < 0)
+        break;
+      landing(chosen, best, low, high);
+      agents[chosen].dec_lag_write(agents[chosen].dec_lag, low, high);
+      order_lane.push_back(chosen);
+      order_start.push_back(best);
+      ids.push_back(ring.post(1'b1, chosen + 1, LANE_DEC_LAG, 8'(agents[chosen].dec_lag), best));
+      remaining[chosen]--;
+      after[chosen] = high + FRAME_WORDS + 64;
+
+      // a packet holds the ring for 12 cycles
+      next_free = best + 12;
+    end
+    for (int k = 0; k < 8; k++)
+      if (remaining[k] > 0)
+        fail($sformatf("no DEC_LAG write lands before sub-ADC %0d closes on lane %0d", index[k], k));
+
+    foreach (ids[j]) begin
+      ring.result(ids[j], rdata, status, start);
+      expect_equal(status, STATUS_OK, $sformatf("status of lane %0d write 0x%02h", order_lane[j], LANE_DEC_LAG));
+      expect_equal(start, order_start[j], "start of a placed ring packet");
+    end
+  endtask
+
   // UPDATE_FRAMES raised once all ready bits are set, then the update enabled. The frames counted before the
   // write fall short, and no pass may start until each sub-ADC holds the new count. The top's reset opens the
-  // phase, so that the update is off and the rows start again.
+  // phase, so that the update is off and the rows start again. One sub-ADC of every lane is then held three
+  // frames behind the others, so that a pass started by the others' ready bits alone shows in PASSES.
   task automatic update_frames_raised(int skew_shift);
     int raised = 10;
     bit [7:0] lanes = 8'hff;
     bit [7:0] idle_lanes;
     longint commits [8];
+    int lagging [8];
+    real enabled_ns;
+    real deadline;
+    real short_from [8];
+    bit [7:0] checked = '0;
+    bit [7:0] uncommitted;
+    bit others;
+    int short_checks = 0;
     $display("%0t: update_frames_raised phase", $realtime);
     cal_reset(RESET_MIN_NS);
     top_setup(1'b0, 1, 0, 0, skew_shift);
@@ -1782,9 +1869,17 @@ module tical_tb;
       commits[k] = agents[k].commits_seen;
     end
     top_write(TOP_CTRL, 8'd1);
+    enabled_ns = $realtime;
 
-    // a few frames later, far short of the new count
-    wait_ns(4.0 * 1024.0);
+    // one sub-ADC of every lane falls three frames behind the others
+    // The lanes start together, so each lags its own sub-ADC to keep the writes' slots apart on the ring.
+    for (int k = 0; k < 8; k++)
+      lagging[k] = (18 + 4 * (k - 5) + 32) % 32;
+    lag_writes(lanes, lagging, 3);
+
+    // a few frames after the enable, far short of the new count
+    if ($realtime < enabled_ns + 4.0 * 1024.0)
+      wait_ns(enabled_ns + 4.0 * 1024.0 - $realtime);
     for (int k = 0; k < 8; k++)
       if (lanes[k] && agents[k].commits_seen != commits[k])
         fail($sformatf("lane %0d committed before every sub-ADC had %0d frames", k, raised));
@@ -1795,7 +1890,39 @@ module tical_tb;
       check_commits(k);
     end
 
-    wait_commits(lanes, 1, 1024.0 * real'(raised) + 2000.0, "pass at the raised UPDATE_FRAMES");
+    // every other sub-ADC holds the count, and no pass may start while the lagging one is short
+    deadline = $realtime + 1024.0 * real'(raised + 3) + 2000.0;
+    for (int k = 0; k < 8; k++)
+      short_from[k] = -1.0;
+    while (checked != lanes && $realtime < deadline) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!lanes[k] || checked[k])
+          continue;
+        others = 1'b1;
+        for (int i = 0; i < 32; i++)
+          if (i != lagging[k] && !agents[k].gathered(i, raised))
+            others = 1'b0;
+        if (agents[k].gathered(lagging[k], raised)) begin
+          if (short_from[k] < 0.0)
+            fail($sformatf("lane %0d sub-ADC %0d never fell behind the others", k, lagging[k]));
+          checked[k] = 1'b1;
+        end else if (others && short_from[k] < 0.0) begin
+          short_from[k] = $realtime;
+        end else if (others && $realtime > short_from[k] + real'(agents[k].pass_duration_high) + 100.0) begin
+          if (agents[k].commits_seen != commits[k])
+            fail($sformatf("lane %0d committed while sub-ADC %0d had fewer than %0d frames", k, lagging[k], raised));
+          check_passes(k);
+          short_checks++;
+          checked[k] = 1'b1;
+        end
+      end
+      wait_ns(20.0);
+    end
+    $display("%0t: PASSES read on %0d lanes while the lagging sub-ADC was short", $realtime, short_checks);
+
+    for (int k = 0; k < 8; k++)
+      uncommitted[k] = lanes[k] && agents[k].commits_seen == commits[k];
+    wait_commits(uncommitted, 1, 1024.0 * real'(raised) + 2000.0, "pass at the raised UPDATE_FRAMES");
     for (int k = 0; k < 8; k++) begin
       if (!lanes[k])
         continue;
