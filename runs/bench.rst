@@ -153,3 +153,42 @@ The top's mutants were not rerun, as none of its twelve runs changed.
 ``signoff run signoff/tical_top.toml --only lock,design,bench -j 3`` still passes all twelve (bench 33 of 33
 items), in 40 s under signoff's measure.
 
+
+Mutants after commit 7f5be1b
+----------------------------
+
+The three RTL changes of commit 7f5be1b changed the top's drawn mutants. ``signoff run signoff/tical_top.toml
+--only lock,design,bench,coverage,mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All
+     - Control
+     - Survivors
+   * - f64ef0e (the three new phases, update_frames_raised on lanes 0, 3 and 6)
+     - 28 of 30
+     - 17 of 20
+     - 6, 29, 95, 100, 105
+   * - f9d549e (update_frames_raised on all eight lanes)
+     - 28 of 30
+     - 17 of 20
+     - 6, 29, 95, 100, 105
+   * - 2045ac2 (one sub-ADC of each lane held three frames behind)
+     - 29 of 30 (96.7 %)
+     - 17 of 20 (85 %)
+     - 6, 95, 100, 105
+
+Mutant 29 inverts bit 18 of lane controller 5's ready mask wherever another sub-ADC's entry ends
+(``ready[entry_index] <= ready_new``), so that the bit toggles. While every sub-ADC gathers frames at the same rate
+that moves a pass start by a frame at most, which no run checked. The update_frames_raised phase now voids frames
+of one sub-ADC of each lane by DEC_LAG writes of the lane's own value, which the specification counts as void
+events, so that it lags three frames behind, and fails a lane that commits before that sub-ADC holds the raised
+count. The same change made by hand in a scratch copy of the RTL, in lane controller 5 alone, failed update_fast on
+the corrected words of lane 5. On the RTL of commit f8929c4 update_fast, ring_access and lock_return fail inside
+their new phases.
+
+Mutant 6 is the read-side clear of the sum FIFO stuck at 0, as in the first draw above. Mutants 95, 100 and 105
+invert or hold a bit of a lane's lock counter (``lock_count``, in ``rtl/tical_lane.sv`` and as the coefficient
+bank reads it). Why no run catches them was not looked into, and they stand as misses of the bench.

@@ -106,8 +106,8 @@ another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures th
 | release bars | SIGNOFF PASS with `--release` | not run on the closing run; on release 1.0's design, lane SIGNOFF FAIL (25 checks pass) and top SIGNOFF FAIL (26 checks pass) | `signoff run --release` on a rebuild of release 1.0's closing run (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
-| coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.1 % | `signoff run --only lock,design,bench,coverage[,mutants]` on commit f64ef0e (lane) and f9d549e (top) |
-| mutants | 85 % caught, 70 % in control logic | top 28 of 30 (93.3 %), control 17 of 20 (85 %) on commits f64ef0e and f9d549e, where mutant 29 (a ready bit of lane controller 5 inverted) survived; lane 100 %, control 85 % (lane run 23, the RTL before commit 7f5be1b) | top: `signoff run --only ...,mutants`; lane: lane run 23, `signoff run --record` |
+| coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.1 % | `signoff run --only lock,design,bench,coverage[,mutants]` on commit 2045ac2, both levels |
+| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 17 of 20 (85 %), survivors 6, 95, 100 and 105 (`runs/bench.rst`); lane 100 %, control 85 % (lane run 23, the RTL before commit 7f5be1b) | top: `signoff run --only lock,design,bench,coverage,mutants` on commit 2045ac2; lane: lane run 23, `signoff run --record` |
 | gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 (the RTL and bench before commit 7f5be1b) | lane run 23 and top run 16 (`gatesim`) |
 | lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 23, `signoff run --record` |
 | lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 23, `signoff run --record` |
