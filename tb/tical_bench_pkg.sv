@@ -762,8 +762,10 @@ package tical_bench_pkg;
       if (survivors.size() == 0) begin
         fail($sformatf("corrected word %0d differs from the model (%0d account(s)): first sample mismatch %s", word,
                        worlds.size(), describe_mismatch(word, first_expected, corrected)));
-        // keep checking against the closest account
+        // Checking goes on against the closest account, which is settled here, because an aborting account
+        // would be dropped later and leave none.
         worlds[0].running = 1'b0;
+        worlds[0].aborting = 1'b0;
         survivors.push_back(worlds[0]);
         check_outputs = errors < 12;
       end

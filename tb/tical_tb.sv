@@ -85,9 +85,13 @@ module tical_tb;
   bit scan_clock_on;
   bit lane_clock_stop [8];
 
+  // lock loss aimed at a commit: 1 while a lane waits for its pass, 2 once cdr_lock has fallen and returned
+  int aim_state [8] = '{default: 0};
+  longint aim_commits [8];
+
   // per-lane reset plans, run by each lane's own falling edge: 1 after its next pass starts and a delay,
   // 2 at a frame position modulo 32, 3 at a frame position; the reset then lasts plan_length cycles.
-  // Plan 4 drops cdr_lock at a frame position and leaves it low.
+  // Plan 4 drops cdr_lock at a frame position and leaves it low, and plan 5 raises it at a frame position.
   int plan_kind [8];
   longint plan_delay [8];
   longint plan_length [8];
@@ -196,6 +200,7 @@ module tical_tb;
       rx_reset_request[k] = 1'b0;
       lock_request[k] = 1'b0;
       lane_clock_stop[k] = 1'b0;
+      aim_state[k] = 0;
       plan_kind[k] = 0;
       plan_state[k] = 0;
     end
@@ -245,6 +250,51 @@ module tical_tb;
       cdr_lock[k] = 1'b0;
     end
 
+    // The lane's clock stops as its next pass starts, so that the top fills the step crossing while the lane
+    // stands still, and then runs in bursts that take one step entry each: two edges bring the write pointer
+    // across, and a step entry occupies the bank for three. The commit entry is then at the head, the bank
+    // pops it at the first edge of the last run and raises the apply stage at the 36th. cdr_lock falls after
+    // edge 33, so the lock state falls at edge 36 as well, and the commit must be dropped whole.
+    initial begin
+      int changed;
+      forever begin
+        wait (aim_state[k] == 1);
+        while (agents[k].commits_seen == aim_commits[k] || agents[k].idle())
+          @(negedge rx_clk[k]);
+        lane_clock_stop[k] = 1'b1;
+        if (agents[k].worlds.size() != 1 || agents[k].worlds[0].racing.size() != 0) begin
+          fail($sformatf("lane %0d: %0d accounts open as the pass starts, so its commit cannot be aimed at", k,
+                         agents[k].worlds.size()));
+        end else begin
+          changed = 0;
+          for (int i = 0; i < 32; i++)
+            if (agents[k].worlds[0].candidates[0].active[2][i] != agents[k].worlds[0].bank.active[2][i])
+              changed++;
+          $display("%0t: lane %0d pass started, its commit changes %0d of 32 skews", $realtime, k, changed);
+          if (changed < 32)
+            fail($sformatf("lane %0d: the commit of the pass leaves %0d skews as they are", k, 32 - changed));
+        end
+        #(200.0);
+
+        // step entries
+        for (int step = 0; step < 32; step++) begin
+          lane_clock_stop[k] = 1'b0;
+          repeat (step == 0 ? 2 + 3 : 3) @(posedge rx_clk[k]);
+          @(negedge rx_clk[k]);
+          lane_clock_stop[k] = 1'b1;
+          #(40.0);
+        end
+
+        // commit entry
+        lane_clock_stop[k] = 1'b0;
+        repeat (33) @(posedge rx_clk[k]);
+        lock_request[k] = 1'b0;
+        #(200.0);
+        lock_request[k] = 1'b1;
+        aim_state[k] = 2;
+      end
+    end
+
     always @(negedge rx_clk[k]) begin
       last_rise_ns[k] = $realtime - lane_period_ps[k] / 2000.0;
       if (agents_ready && plan_kind[k] != 0) begin
@@ -253,7 +303,7 @@ module tical_tb;
             if (plan_kind[k] == 1 && !agents[k].idle()
                 || plan_kind[k] == 2 && agents[k].frame_position(agents[k].cycle) % 32 == int'(plan_delay[k])
                 || plan_kind[k] >= 3 && agents[k].frame_position(agents[k].cycle) == int'(plan_delay[k])) begin
-              plan_state[k] = plan_kind[k] == 1 ? 1 : plan_kind[k] == 4 ? 3 : 2;
+              plan_state[k] = plan_kind[k] == 1 ? 1 : plan_kind[k] == 4 ? 3 : plan_kind[k] == 5 ? 4 : 2;
               plan_count[k] = 0;
             end
           end
@@ -275,6 +325,11 @@ module tical_tb;
           end
           3: begin
             lock_request[k] = 1'b0;
+            plan_kind[k] = 0;
+            plan_state[k] = 0;
+          end
+          4: begin
+            lock_request[k] = 1'b1;
             plan_kind[k] = 0;
             plan_state[k] = 0;
           end
@@ -1041,10 +1096,48 @@ module tical_tb;
     wait_ns(20.0);
   endtask
 
+  // Every skew is driven half one way and half the other, so that each pass steps all 32 by one LSB with a
+  // zero sum and its commit changes every skew. One pass runs on these skews, and each lane's process in
+  // g_lane then aims its lock loss at the commit of the next. A skew that the lane applied alone while
+  // unlocked shows in the corrected words.
+  task automatic commit_lock_loss();
+    real deadline = $realtime + 12000.0;
+    bit waiting;
+    $display("%0t: commit_lock_loss phase", $realtime);
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 32; i++)
+        agents[k].impair_skew[i] = i % 2 == 0 ? 8 : -8;
+      aim_commits[k] = agents[k].commits_seen;
+      aim_state[k] = 1;
+    end
+    forever begin
+      waiting = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (aim_state[k] == 1)
+          waiting = 1'b1;
+      if (!waiting)
+        break;
+      if ($realtime > deadline) begin
+        for (int k = 0; k < 8; k++)
+          if (aim_state[k] == 1)
+            fail($sformatf("lane %0d never reached the commit of its second pass", k));
+        break;
+      end
+      wait_ns(20.0);
+    end
+
+    // the lock state returns, and no account may hold the dropped commit
+    wait_ns(400.0);
+    for (int k = 0; k < 8; k++)
+      if (aim_state[k] == 2 && agents[k].commits_seen != aim_commits[k] + 1)
+        fail($sformatf("lane %0d: %0d commits seen, the one that met the lock loss must be dropped", k,
+                       agents[k].commits_seen - aim_commits[k]));
+  endtask
+
   // R4: a lane reset at each point of a step sequence never commits a partial set
   task automatic test_reset_steps();
     longint span;
-    watchdog_ns = 25000.0;
+    watchdog_ns = 40000.0;
     for (int k = 0; k < 8; k++)
       impair_all(k, 2, 3, 8);
     power_on(8'hff, 1, 0, 0, 4);
@@ -1066,6 +1159,7 @@ module tical_tb;
 
     // a partial commit would show as a change that no account explains
     wait_commits(8'hff, 1, 9000.0, "pass after the resets");
+    commit_lock_loss();
     for (int k = 0; k < 8; k++)
       check_commits(k);
     finish_test();
@@ -1983,9 +2077,11 @@ module tical_tb;
   // update off, so that no pass restarts a row.
   task automatic lock_loss_granted();
     int index = 17;
+    int returned = 9;
     bit [7:0] idle_lanes;
     logic [63:0] standing [8];
     int delay [8];
+    longint checked;
     $display("%0t: lock_loss_granted phase", $realtime);
     cal_reset(RESET_MIN_NS);
 
@@ -1997,12 +2093,30 @@ module tical_tb;
     // cdr_lock stays low until the rows are read, so that no later frame rewrites them
     drop_after_close(4, 0, index, standing, delay);
     check_rows_after_drop(index, standing, delay, "cdr_lock low");
-    for (int k = 0; k < 8; k++)
-      lock_request[k] = 1'b1;
+
+    // cdr_lock rises in the cycle in which sub-ADC 7 closes. The lock state stays low for the next 33
+    // cycles, whose last two open the guard of the frame that sub-ADC 9 starts 64 cycles later, so that
+    // frame is void by two cycles, and the next sub-ADC's frame is valid.
+    for (int k = 0; k < 8; k++) begin
+      plan_delay[k] = 32 * (returned - 2) + 31 - 2;
+      plan_state[k] = 0;
+      plan_kind[k] = 5;
+    end
+    wait_plans(8'hff, 3000.0);
 
     // a lane reset clears CTRL.enable, which holds the rows as well
     drop_after_close(3, 4, index, standing, delay);
     check_rows_after_drop(index, standing, delay, "rx_rst_n low");
+
+    // the frame count of sub-ADC 9 leaves out its void frame
+    for (int k = 0; k < 8; k++) begin
+      checked = agents[k].rows_checked;
+      top_write(TOP_DBG_LANE, 8'(k));
+      debug_row(k, 4 * returned + 3, 1'b0, 8'h20);
+      if (agents[k].rows_checked == checked)
+        fail($sformatf("lane %0d sram row %0d: the model's accounts disagree on it, so it went unchecked", k,
+                       4 * returned + 3));
+    end
   endtask
 
   initial begin
