@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.63
 export PRE_RESIZE_TCL = $(flow_dir)/scan.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+export PRE_DETAIL_PLACE_TCL = $(flow_dir)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
 # Repair at placement and after global routing keeps 40 % below the slew limit and 20 % below the

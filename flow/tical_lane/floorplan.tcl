@@ -48,8 +48,9 @@ if {[llength $plain]} {
 # its own x range in sub-ADC order across the middle band. The S5 flops and the inverters behind them,
 # also moved to the lowest threshold, go to a strip just under the corr_data pins. The placer puts the
 # rest of the coefficient bank and the input word south of the band, and the decision capture,
-# correlators and crossings north of it. Regions admit only their own cells, so a channel of ten
-# sites between columns and five rows above the strip take repair and port buffers.
+# correlators and crossings north of it. The column regions bind global placement only and are removed
+# before legalization. The S5 region admits only its own cells, so five rows above the strip take repair
+# and port buffers.
 proc guide_region {block name box members} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
