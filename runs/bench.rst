@@ -31,17 +31,19 @@ reset synchronizers.
      - per-sub-ADC offsets of 1 and 2 LSB settle within one code of the expected value and stay there
      - 14 us
    * - lock_return
-     - lock loss in mid-frame and its return, LOCK and STATUS, SRAM rows through the debug read, coefficients
-     - 16 us
+     - lock loss in mid-frame and its return, LOCK and STATUS, SRAM rows through the debug read, coefficients,
+       an accumulation granted as the lock falls, a lock return that voids one frame by two cycles
+     - 45 us
    * - skew_mean
      - zero skew sum at every commit, a skew driven to its limit with ``skew_sat`` set
      - 26 us
    * - reset_steps
-     - a lane reset at 16 points of the step sequence, no partial commit
-     - 16 us
+     - a lane reset at 16 points of the step sequence, no partial commit, a lock loss at a commit's apply cycle
+     - 23 us
    * - update_fast
-     - ``UPDATE_FRAMES`` 1 and 2, every step against the model, every sub-ADC stepped
-     - 16 us
+     - ``UPDATE_FRAMES`` 1 and 2, every step against the model, every sub-ADC stepped, ``UPDATE_FRAMES`` raised
+       with every ready bit set
+     - 46 us
    * - range_limits
      - hard update passes, samples at 48 LSB never saturate, full scale saturates bit-exact
      - 12 us
@@ -192,3 +194,67 @@ their new phases.
 Mutant 6 is the read-side clear of the sum FIFO stuck at 0, as in the first draw above. Mutants 95, 100 and 105
 invert or hold a bit of a lane's lock counter (``lock_count``, in ``rtl/tical_lane.sv`` and as the coefficient
 bank reads it). Why no run catches them was not looked into, and they stand as misses of the bench.
+
+Mutants after commit 87adb87
+----------------------------
+
+Mutant 100 inverts bit 1 of the lock counter's next value, so the lock state rises 30 cycles after ``cdr_lock``
+instead of 32 and a frame whose guard opens in the last two low cycles still counts. The lock_loss_granted phase
+of lock_return now raises ``cdr_lock`` on every lane in the cycle in which sub-ADC 7 closes, which voids sub-ADC
+9's next frame by two cycles, and reads row 39 of each lane after the lanes are reset. The change made by hand in
+lane 4 of a scratch copy of the RTL failed with::
+
+    BENCH FAIL 43360000: lane 4 sram row 39 (sub-ADC 9, frames and votes) byte 5 reads 0x03, model 0x02
+
+Mutant 105 lets the skew bank take a commit while the lock state is low. That shows only when the lock state falls
+at the edge that raises the bank's apply stage. The new commit_lock_loss phase of reset_steps drives half the skews
+of every lane each way, so that a pass changes all 32, stops each lane's rx_clk as its next pass starts, lets the
+bank take one step entry per burst of edges, and drops ``cdr_lock`` after the 33rd edge of the last burst. A skew
+applied alone then shows in the corrected words. The change made by hand, on every lane and on each lane alone,
+failed reset_steps on the corrected words. Both hand changes passed on the bench before these phases, and the
+real RTL passes the new bench.
+
+Mutants 6 and 95 stay, and no test can catch either at the top's ports:
+
+- Mutant 95 inverts bit 4 of the lock counter wherever it is read. Its only readers are the counter's own
+  increment and hold, so the counter runs 16, 1, 18, 3 and so on, still reaches 32 in the 32nd cycle, and only bit
+  4 moves while it holds. Every clear loads 0 in both versions. Enumerating both counters together from reset over
+  the clear input gave 34 reachable state pairs with the lock state equal in each (a scratch script, not kept).
+- Mutant 6 leaves the sum FIFO's read-side Gray pointer uncleared. After a reset whose read count was not a
+  multiple of 8 the lane shows up to eight empty entries on ``sum_valid``, which breaks the interface
+  specification's meaning of that pin. Both resets that clear the pointer also hold the lock state and
+  ``lock_cal`` low, so every entry read then has its valid bit clear and the top drops it, and no valid frame
+  closes for about 1,088 cycles after the reset. It shows only at the partition's pins, which the top's bench does
+  not watch.
+
+A bench fault was mended with these phases. After a mismatch the bench kept checking against the closest account,
+which could still be waiting on an aborted pass and was then dropped, so that the run ended in a null-pointer
+error instead of a bench failure.
+
+``signoff run signoff/tical_top.toml --only lock,design,bench,coverage,mutants -j 2`` on the bench of commit
+87adb87, and the same run of the lane without mutants, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage (lines / branches)
+     - Mutants, all
+     - Mutants, control
+     - Survivors
+   * - top
+     - 12 runs pass (bench 33 of 33), 89 s
+     - 99.43 / 99.10 %
+     - 29 of 30 (96.7 %), 1 shown equivalent by the check
+     - 19 of 20 (95 %), 2 shown equivalent by the check
+     - 6, 95
+   * - lane
+     - 6 runs pass (bench 13 of 13), 41 s
+     - 98.84 / 98.40 %
+     - not run
+     - not run
+     - not run
+
+The runs took 89 s in all, over the 40 s that the check asks for, with a detailed routing run beside them; the
+check notes it and passes. lock_return now simulates 45.3 us and reset_steps 22.8 us.

@@ -638,3 +638,83 @@ The incremental routing of the second repair moved another net above the margin,
 single extra repair does not bound the step's routes. It stays under the limit in the flow's view, and the
 threshold ECO after routing can swap its driver; whether sign-off reads it under 320 ps is open until the run's
 sign-off.
+
+Lane runs 30 to 32: detailed routing at the FIR columns' edges
+---------------------------------------------------------------
+
+Lane run 30's detailed routing was started again from its global routing database, alone on the machine, on 12
+threads. It repeated the killed start's counts exactly and then fell by only 5 to 8 % an iteration, at 11 to 22
+minutes each, where lane run 23 had 2,713 violations after its sixth iteration and 109 after its 22nd:
+
+.. list-table:: Lane run 30's detailed routing, from 04:26 UTC
+   :header-rows: 1
+
+   * - Iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 39,481
+     - 15,630
+     - 14,448
+     - 6,346
+     - 5,058
+     - 4,603
+     - 4,257
+     - 3,944
+     - 3,682
+     - 3,513
+   * - Minutes
+     - 15.1
+     - 18.5
+     - 17.6
+     - 20.5
+     - 10.8
+     - 11.6
+     - 12.3
+     - 13.0
+     - 15.2
+     - 21.7
+
+At that rate the 40 iterations would not have ended within the run, so it was stopped in its 11th iteration. The
+router's report after the sixth iteration puts 3,644 of the 4,603 violations in the rows at y = 10 to 16 um, x = 35
+to 80 um, and most of the rest at y = 110 to 118 um. These are the rows just outside the south (14.67 um) and north
+(110.3 um) edges of the FIR column regions. Cell area per 2 um band of rows in ``3_place.odb`` reads 82.5 and
+102.0 % at y = 10 and 12 um and 90 to 104 % from y = 110 to 121 um, against 50 to 65 % elsewhere. After global
+placement (``3_3_place_gp.odb``) the same rows read 50 to 60 %. The pile is made by legalization: the global
+placer keeps each column's cells in its region but lets other cells in, and legalization moves every such cell to
+the nearest site outside the regions. Of the 1,363 cells in the rows at y = 11.5 to 14.7 um, 380 had been placed 18
+to 51 um further north. Those rows hold 351 slope history cells, whose place is north of the columns, and 933
+coefficient bank cells.
+
+Lane run 31 moved the columns' south edge from 8 % to 10 % of the core height, from lane run 30's synthesis. The
+pile moved with the edge (100.1, 91.9 and 104.9 % at y = 12 to 16 um), into rows that the columns' wires already
+crowd, and global routing ended its 30 extra iterations with 2,004 overflow (1,060 on M3 and 907 on M5). It is not
+in the flow.
+
+Lane run 32 keeps the columns at 8 % and removes their regions before legalization
+(``flow/tical_lane/pre_detail_place.tcl``, commit 82439b2), so that legalization keeps global placement's
+spread. The S5 strip stays a region. Legalization alone on lane run 30's global placement gave:
+
+.. list-table:: Legalization of lane run 30's global placement
+   :header-rows: 1
+
+   * - Figure
+     - With the column regions
+     - Regions removed
+   * - mean / largest move
+     - 1.4 / 53.7 um
+     - 0.2 / 1.4 um
+   * - HPWL after legalization / after improvement
+     - 473,102 / 379,688 um
+     - 345,851 / 325,330 um
+   * - densest 2 um band of rows, south / north of the columns
+     - 102.0 / 104.0 %
+     - 74.8 / 72.8 %
