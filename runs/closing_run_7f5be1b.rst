@@ -111,6 +111,18 @@ SRAMs, and the trim only slows clocks, so the skew is set by the spread of the t
 the SRAMs' 40 ps window below their controllers. The flow's view reads about 6 ps more than the measurement over
 both levels (``cal_clk_skew.rst``), which has not run on this top, since it needs the lane's final views.
 
+Detailed routing taken up again
+-------------------------------
+
+The same clone, brought to commit cc255bb (later commits changed the bench, documents and run records only), took
+lane run 30's detailed routing up again at 04:26 UTC from its global routing database, with the top's branch
+waiting on the lane's views as before and nothing else on the machine. The router repeated the first start's
+counts and then fell by 5 to 8 % an iteration, to 3,513 violations after its tenth iteration at 07:19, at 11 to 22
+minutes an iteration (``lane_route.rst``). It was stopped there, since its 40 iterations would not have ended
+within the run. Its violations lie in the rows that legalization packs along the FIR column regions' edges, and
+the lane's placement now removes those regions before legalization (lane run 32, commit 82439b2). Neither level
+of this run has a final database, views or sign-off, and top run 22 still waits in the build folder for a lane.
+
 State at the end
 ----------------
 

@@ -23,7 +23,11 @@ taken at its grant; the specification's section RTL freeze). A `make signoff` of
   399.6 ps at SS in its own routes. The step now reserves 8 % of the M3 and M5 tracks, where it reserved 10 %,
   and repairs slew a second time on its final routes (worst pin 313.8 ps, `runs/lane_route.rst`). The detailed
   routing of lane run 30 was killed by the out-of-memory killer in its fifth iteration, with a CI run and a bench
-  run beside it, and was not started again.
+  run beside it. Started again alone, it fell by only 5 to 8 % an iteration (3,513 violations after the tenth, at
+  up to 22 minutes an iteration) and was stopped. Its violations lay in rows that legalization had packed to
+  100 % along the FIR column regions' edges, with cells that global placement had put inside the columns. The
+  lane's placement now removes those regions before legalization (lane run 32), which keeps every 2 um band of
+  rows under 75 % on the same global placement; lane run 32 has not yet been routed in detail.
 - Top run 22 is routed on the committed views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
   flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim. It has no final stage, since the lane
   has no GDS.
@@ -106,8 +110,8 @@ another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures th
 | release bars | SIGNOFF PASS with `--release` | not run on the closing run; on release 1.0's design, lane SIGNOFF FAIL (25 checks pass) and top SIGNOFF FAIL (26 checks pass) | `signoff run --release` on a rebuild of release 1.0's closing run (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
 | ADC pins to corrected word | at most 6 rx_clk cycles | 5 | bench workload, both levels |
-| coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.1 % | `signoff run --only lock,design,bench,coverage[,mutants]` on commit 2045ac2, both levels |
-| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 17 of 20 (85 %), survivors 6, 95, 100 and 105 (`runs/bench.rst`); lane 100 %, control 85 % (lane run 23, the RTL before commit 7f5be1b) | top: `signoff run --only lock,design,bench,coverage,mutants` on commit 2045ac2; lane: lane run 23, `signoff run --record` |
+| coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.1 % | `signoff run --only lock,design,bench,coverage[,mutants]` on commit 87adb87, both levels |
+| mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 19 of 20 (95 %), survivors 6 and 95, which no input at the top's ports can tell apart (`runs/bench.rst`); lane 100 %, control 85 % (lane run 23, the RTL before commit 7f5be1b) | top: `signoff run --only lock,design,bench,coverage,mutants` on commit 87adb87; lane: lane run 23, `signoff run --record` |
 | gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 (the RTL and bench before commit 7f5be1b) | lane run 23 and top run 16 (`gatesim`) |
 | lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 23, `signoff run --record` |
 | lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 23, `signoff run --record` |
