@@ -718,3 +718,36 @@ spread. The S5 strip stays a region. Legalization alone on lane run 30's global 
    * - densest 2 um band of rows, south / north of the columns
      - 102.0 / 104.0 %
      - 74.8 / 72.8 %
+
+Lane run 32 then ran legalization, the clock tree and global routing with the committed flow on 8 threads. Its
+placement is in ``tical_lane_place.png`` (FIR and correlator columns shaded by sub-ADC, the coefficient bank in
+orange along the south edge, the slope history in teal). Global routing needed one extra iteration where lane run
+30 needed 15, and the flow's second slew repair found nothing over its margin:
+
+.. list-table:: Lane runs 30 and 32 after global routing (the flow's own routes and timing)
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 30
+     - Lane run 32
+   * - M3 / M5 usage of derated tracks
+     - 68.39 / 50.71 %
+     - 54.84 / 20.80 %
+   * - wire length
+     - 670,390 um
+     - 514,984 um
+   * - worst setup / hold slack after the clock tree
+     - +5.6 / +10.0 ps
+     - +57.8 / +10.0 ps
+   * - worst setup / hold slack after global routing
+     - +1.2 / +1.9 ps
+     - +49.8 / +10.0 ps
+   * - worst input slew at SS
+     - 313.8 ps
+     - 191.9 ps (``net4747``, a scan enable buffer with 32 loads)
+   * - global routing step
+     - 27.4 min
+     - 14.4 min
+
+Its detailed routing started at 08:31 UTC on 12 threads, in the closing run's clone brought to commit 193b8ee
+(``closing_run_7f5be1b.rst``).
