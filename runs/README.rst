@@ -8,7 +8,7 @@ flow's own after its last repair, with placement or global-route parasitics as t
 and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
 ``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
-which was stopped in the lane's routing ECO; lane runs 28 to 30 and top run 22 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
+which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top run 22 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
 with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 23 and top run 16
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
@@ -283,14 +283,32 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0 (15 extra iterations)
      - not run
    * - lane 30
-     - detailed routing: lane run 29 with a second slew repair on the step's final routes (worst pin 313.8 ps at SS); detailed routing from 23:55 UTC, killed by the out-of-memory killer in its fifth iteration (39,481, 15,630, 14,448 and 6,346 violations after the first four)
+     - detailed routing: lane run 29 with a second slew repair on the step's final routes (worst pin 313.8 ps at SS); detailed routing from 23:55 UTC, killed by the out-of-memory killer in its fifth iteration (39,481, 15,630, 14,448 and 6,346 violations after the first four); started again alone at 04:26 UTC, 3,513 violations after the tenth iteration, stopped
      - 86.4 x 172.8
      - +1.2 (worst of all clocks, flow, global routes)
      - 
      - +1.9 (all corners, flow, global routes)
      - not read
      - 0
-     - 6,346 (router, after four iterations); killed
+     - 3,513 (router, after ten iterations); stopped
+   * - lane 31
+     - global routing: lane run 30's synthesis with the FIR columns from 10 % of the core height (was 8 %); not in the flow
+     - 86.4 x 172.8
+     - not read
+     - 
+     - not read
+     - not read
+     - 2,004 after 30 extra iterations
+     - not run
+   * - lane 32
+     - global routing: lane run 30's global placement with the FIR column regions removed before legalization (commit 82439b2); detailed routing from 08:31 UTC
+     - 86.4 x 172.8
+     - +49.8 (worst of all clocks, flow, global routes)
+     - 
+     - +10.0 (all corners, flow, global routes)
+     - not read
+     - 0 after 1 extra iteration
+     - not run
    * - top 1
      - placement
      - 600.9 x 189.3
