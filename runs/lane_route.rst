@@ -750,4 +750,19 @@ orange along the south edge, the slope history in teal). Global routing needed o
      - 14.4 min
 
 Its detailed routing started at 08:31 UTC on 12 threads, in the closing run's clone brought to commit 193b8ee
-(``closing_run_7f5be1b.rst``).
+(``closing_run_7f5be1b.rst``), and ended with no violation after eight iterations in 1 h 3.6 min (21.5 GB at its
+peak), so the routing ECO had nothing to repair::
+
+    [INFO DRT-0199]   Number of violations = 24253.
+    [INFO DRT-0199]   Number of violations = 4337.
+    [INFO DRT-0199]   Number of violations = 3726.
+    [INFO DRT-0199]   Number of violations = 135.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    route_eco: nothing to repair
+
+Lane run 23, on the RTL before commit 7f5be1b, had taken 2 h 33 min to its 40th iteration and left 28 violations
+for two ECO rounds.

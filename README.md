@@ -26,8 +26,11 @@ taken at its grant; the specification's section RTL freeze). A `make signoff` of
   run beside it. Started again alone, it fell by only 5 to 8 % an iteration (3,513 violations after the tenth, at
   up to 22 minutes an iteration) and was stopped. Its violations lay in rows that legalization had packed to
   100 % along the FIR column regions' edges, with cells that global placement had put inside the columns. The
-  lane's placement now removes those regions before legalization (lane run 32), which keeps every 2 um band of
-  rows under 75 % on the same global placement; lane run 32 has not yet been routed in detail.
+  lane's placement now removes those regions before legalization (lane run 32, `runs/lane_route.rst`). On the
+  same global placement every 2 um band of rows then stays under 75 %, and global routing needs one extra
+  iteration, with M3 and M5 at 54.84 and 20.80 % of their tracks (68.39 and 50.71 % before), setup +49.8 ps and
+  the worst slew 191.9 ps in the flow's view. Its detailed routing ended with no violation after eight
+  iterations in 1 h 4 min, where lane run 23 had left 28 after 40 iterations in 2 h 33 min.
 - Top run 22 is routed on the committed views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
   flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim. It has no final stage, since the lane
   has no GDS.
