@@ -14,7 +14,43 @@ databases and delivery, and each names the run that made it. The few that the cl
 kept from an earlier run, which is named beside them, and are listed at the end with what was not checked.
 Figures that rest on the typical-only SRAM model or on the partition's abstract views are marked as estimates.
 
-Since release 1.0 the partition views in ``views/tical_lane`` are lane run 24's, written by ``make handoff`` from
+The partition views in ``views/tical_lane`` are lane run 32's, the first layout of the RTL of commit 7f5be1b,
+written by ``make handoff`` from its final database. Against lane run 24's views the abstract did not change (the
+outline and the 797 pins with their layers and shapes are the same), and the models moved on most ports, since the
+placement is a new one. The moves that bear most on the top's hold at the partition's edges, from
+``scripts/view_compare.py`` at FF, are listed below. The table after it compares lane run 24 with release 1.0 and
+is kept for that step.
+
+.. list-table:: Partition model figures at FF, lane run 32 against lane run 24 (ps)
+   :header-rows: 1
+   :widths: 20 40 20
+
+   * - Port
+     - Figure
+     - Moves
+   * - ``rx_clk``
+     - clock tree insertion, latest / earliest
+     - -33.0 / -17.1
+   * - ``ring_out_data``
+     - clock to output (ring_clk)
+     - -38.3 to -11.9 on all 8 bits
+   * - ``ring_in_frame``
+     - hold (ring_clk)
+     - +12.9
+   * - ``scan_out``
+     - clock to output (rx_clk, falling)
+     - -41.3 to +10.6
+   * - ``sum_data``
+     - clock to output (cal_clk)
+     - -43.2 to +56.7, 57 of 61 bits
+   * - ``coef_ready``
+     - clock to output (cal_clk)
+     - -14.1
+   * - ``adc_data``
+     - hold (rx_clk)
+     - -29.3 to -13.6 on all 224 bits
+
+Until then the partition views in ``views/tical_lane`` were lane run 24's, written by ``make handoff`` from
 a lane built with the slew margins, one routing ECO round and the threshold ECO. ``scripts/view_compare.py``
 compares them with release 1.0's (lane run 17's) pin by pin. The abstract did not change: the outline, the 797
 pins with their layers and shapes, and the blocked layers are the same. In each model every input pin now carries a

@@ -123,15 +123,54 @@ within the run. Its violations lie in the rows that legalization packs along the
 the lane's placement now removes those regions before legalization (lane run 32, commit 82439b2). Neither level
 of this run has a final database, views or sign-off, and top run 22 still waits in the build folder for a lane.
 
+Lane run 32 and the lane's sign-off
+-----------------------------------
+
+A second clone, on commit 193b8ee, took over lane run 32's global routing database (``lane_route.rst``) and top run
+22's build folder, and ran the same branches from the lane's detailed routing onward at 08:31 UTC. The lane's
+detailed routing ended with no violation in 1 h 4 min, the routing ECO had nothing to repair, and the threshold
+recovery took the SLVT share from 29.79 to 23.61 % with setup +60.5 ps and hold +7.8 ps in the flow's routed view.
+The final stage ended at 09:49, views and delivery at 09:57.
+
+The branch's sign-off then failed ``rebuilt`` on the fast model alone: the script that copies the run's views
+into the clone's ``views/tical_lane`` wrote that file 1.4 s after the check had read the committed one. The
+branches were stopped, and ``signoff run signoff/tical_lane.toml --record -j 12`` ran again on the same build from
+10:15 to 10:48:
+
+    SIGNOFF PASS tical_lane: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+.. list-table:: Lane run 32 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 32
+     - Lane run 23
+   * - setup / hold slack, worst over the corners
+     - +58.6 / +7.8 ps
+     - +19.9 / +2.0 ps
+   * - pins over the slew limit
+     - 0
+     - 60
+   * - wire length
+     - 408,535 um
+     - 541,752 um
+   * - cell area, utilization
+     - 8,767.0 um2, 61.44 %
+     - 8,737.0 um2, 61.23 %
+   * - IR drop, power
+     - 0.41 %, 36.5 mW
+     - 0.61 %, 37.3 mW
+   * - mutants, all / control
+     - 100 / 85 %
+     - 100 / 85 %
+
+The top's branch had started the top's chain on the routed database again, since its stamp names the first
+clone's paths, and was stopped in the cal_clk trim. The project's checks did not run.
+
 State at the end
 ----------------
 
-Neither level has a final database, views or sign-off from this run. The build folder holds the lane's clock
-tree and global routing databases of lane run 30 (``4_cts.odb``, ``5_1_grt.odb``) and top run 22's routed, trimmed
-and filled database, so a later build can start the lane's detailed routing from lane run 30's global routes and
-finish the top on them. From the stage times of this run and of the closing run on commit 0a8c250, the lane's
-detailed routing (2 h 33 min to 2 h 43 min alone), routing ECO (46 min to over an hour), chain, views and sign-off
-and then the top's final stage and sign-off (about an hour) take five to six hours on this machine with nothing
-beside them. Memory is the binding limit beside the lane's router (24 GB
-at its peak): a CI run or a mutant run beside it must wait, or run with an out-of-memory score that makes it the
-first to go.
+The lane is signed off and its views are committed. The top has no final database or sign-off from this run. The
+second clone's build folder holds lane run 32 whole and top run 22 routed, with its chain to be run again. Lane
+run 32's models differ from lane run 24's, on which top run 22 was routed, by up to 43 ps at FF at the partition's
+edges (the integration notes), so the top's hold must be read again on the new views before its sign-off.

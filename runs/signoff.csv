@@ -1,20 +1,20 @@
 name,figure,value
 tical_lane,bench_gsps,256
 tical_lane,bench_latency_cycles,5
-tical_lane,cell_area_um2,8736.98
+tical_lane,cell_area_um2,8766.95
 tical_lane,core_area_um2,14374.7
 tical_lane,die_area_um2,14929.9
 tical_lane,die_aspect,0.5
 tical_lane,excepted_endpoints,2016
 tical_lane,exceptions,24
-tical_lane,hold_slack_ns,0.002003
+tical_lane,hold_slack_ns,0.007819
 tical_lane,max_delays_ns,11
 tical_lane,period_ns,1
-tical_lane,power_mw,37.2667
-tical_lane,setup_slack_ns,0.019882
-tical_lane,synth_cells,63768
+tical_lane,power_mw,36.4599
+tical_lane,setup_slack_ns,0.058551
+tical_lane,synth_cells,64051
 tical_lane,timed_endpoints,31340
-tical_lane,wire_length_um,541752
+tical_lane,wire_length_um,408535
 tical_top,bench_gsps,256
 tical_top,bench_latency_cycles,5
 tical_top,cell_area_um2,5068.84

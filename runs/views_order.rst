@@ -62,3 +62,38 @@ A third write of the slow model into a folder with a longer name was also the sa
 change between these sessions, so what changed it between the two whole runs above was not found; the order
 step makes the result independent of it. The routed database's models, written with their parasitics, were
 not written twice.
+
+Lane run 32: the views on a second database
+-------------------------------------------
+
+The committed views are lane run 32's, written by ``make handoff-lane`` in the closing run's clone on commit
+193b8ee from its final database. A second final database was then built in a clone of its own on the same
+commit: from lane run 32's router database (``5_2_route_router.odb``) through the chain on the routed database
+(the routing ECO, the threshold recovery and ECO) and the flow's final stage, each in sessions of their own, and
+``make handoff-lane`` wrote its views. The synthesis to detailed routing was not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - First database
+     - Second database
+   * - ``6_final.odb``
+     - c4a93ad4...
+     - the same, byte for byte
+   * - ``tical_lane_slow.lib``
+     - b31bc898...
+     - the same, byte for byte
+   * - ``tical_lane_typical.lib``
+     - 3853665b...
+     - the same, byte for byte
+   * - ``tical_lane_fast.lib``
+     - b4668bd4...
+     - the same, byte for byte
+   * - ``tical_lane.lef``
+     - f5a8d5b0...
+     - the same, byte for byte
+
+``signoff run signoff/tical_lane.toml --only rebuilt`` in the second clone, with the views delivered from the
+first database as the committed ones, passed 4 of 4 items. The committed models carry the header that ``make
+handoff LANE_RUN=32`` writes, which the check does not compare.

@@ -10,10 +10,13 @@ registers in the Hawkmoth-TICAL interface specification, both in `doc/`.
 
 ![the top routed, with its eight lane partitions and eight SRAMs](runs/tical_top_route.png)
 
-The picture is top run 16, the closing run's top. The lane partition is shown routed in
-`runs/tical_lane_route.png` (lane run 22, whose final netlist the closing run's lane run 23 repeated byte for byte).
+The picture is top run 16, the closing run's top on the RTL before commit 7f5be1b. The lane partition is shown
+routed in `runs/tical_lane_route.png` (lane run 32, the current RTL).
 
-The design is **not signed off**, and no layout of its current RTL has reached a final database. The RTL was
+The design is **not signed off** as a whole. The lane partition of the current RTL is: lane run 32 ends in
+**SIGNOFF PASS** (28 checks pass, `signoff run --record`, setup +58.6 ps and hold +7.8 ps, no router violation, IR
+drop 0.41 %, 36.5 mW), and `views/tical_lane` holds its views. The top has no layout on those views with a final
+database or sign-off yet. The RTL was
 changed at commit 7f5be1b, after the last closing run, for three faults that bench runs found against the
 specification (the ring node's outcome at byte 10, the lane controller's ready bits and an accumulation's choices
 taken at its grant; the specification's section RTL freeze). A `make signoff` of that RTL from a clean clone
@@ -30,10 +33,14 @@ taken at its grant; the specification's section RTL freeze). A `make signoff` of
   same global placement every 2 um band of rows then stays under 75 %, and global routing needs one extra
   iteration, with M3 and M5 at 54.84 and 20.80 % of their tracks (68.39 and 50.71 % before), setup +49.8 ps and
   the worst slew 191.9 ps in the flow's view. Its detailed routing ended with no violation after eight
-  iterations in 1 h 4 min, where lane run 23 had left 28 after 40 iterations in 2 h 33 min.
-- Top run 22 is routed on the committed views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
-  flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim. It has no final stage, since the lane
-  has no GDS.
+  iterations in 1 h 4 min, where lane run 23 had left 28 after 40 iterations in 2 h 33 min. Its sign-off passes
+  every check (`runs/closing_run_7f5be1b.rst`), and a second final database built from its router's output in
+  separate sessions was the same byte for byte, with the same views (`runs/views_order.rst`).
+- Top run 22 was routed on lane run 24's views and has no final stage. Lane run 32's models differ from lane run
+  24's at the partition's edges by up to 43 ps at FF (the integration notes), so the top's timing must be read
+  again on the new views before its sign-off.
+- Top run 22 is routed on lane run 24's views with 0 router violations, setup +26.1 ps and hold +2.1 ps in the
+  flow's view, and cal_clk skew 116.0 ps in the flow's view after its trim.
 
 Every layout and sign-off figure below is therefore that of the RTL before commit 7f5be1b, from the closing run on
 commit 0a8c250 (`runs/closing_run.rst`), one `make signoff` from a clean clone with an empty `build/` (lane run
@@ -69,7 +76,7 @@ final database or sign-off:
 - Partition views: each model is put in a fixed order of its timing groups, since the tool writes a pin's groups
   in an order that changed between runs and failed the lane's `rebuilt` check (`runs/views_order.rst`), and every
   input pin gets the 320 ps slew limit of the partition's first cells, which the tool leaves out. The committed
-  views are lane run 24's, from the RTL before commit 7f5be1b. Against release 1.0's, no pin of the abstract
+  views are lane run 32's, from the current RTL. Against release 1.0's, no pin of the abstract
   moved (the integration notes list the model figures that did).
 - cal_clk: every SRAM has a delay stage of its own beside its clock pin, so that the tree step sets each SRAM
   where it ends and the routed top's trim can move each SRAM alone. The trim first slows columns that arrive
@@ -108,7 +115,7 @@ another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures th
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| whole sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical open on 60 slew pins (lane run 17: SIGNOFF FAIL, 23 pass; routing, lvs, slack, electrical open) | lane run 23, `signoff run --record` |
+| whole sign-off, lane | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (lane run 23, the RTL before commit 7f5be1b: SIGNOFF OPEN, 27 pass; lane run 17: SIGNOFF FAIL) | lane run 32, `signoff run --record` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on 1 slew pin, levels open, since the lane has not passed (top run 15: SIGNOFF OPEN, 28 pass; top run 11: SIGNOFF FAIL, 25 pass) | top run 16, `signoff run --record` |
 | release bars | SIGNOFF PASS with `--release` | not run on the closing run; on release 1.0's design, lane SIGNOFF FAIL (25 checks pass) and top SIGNOFF FAIL (26 checks pass) | `signoff run --release` on a rebuild of release 1.0's closing run (`runs/release_1.0.rst`) |
 | throughput | 256 GS/s | 256.0 GS/s | bench workload, both levels |
@@ -116,8 +123,8 @@ another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures th
 | coverage | 90 % of lines and branches | lane 98.8 / 98.4 %, top 99.4 / 99.1 % | `signoff run --only lock,design,bench,coverage[,mutants]` on commit 87adb87, both levels |
 | mutants | 85 % caught, 70 % in control logic | top 29 of 30 (96.7 %), control 19 of 20 (95 %), survivors 6 and 95, which no input at the top's ports can tell apart (`runs/bench.rst`); lane 100 %, control 85 % (lane run 23, the RTL before commit 7f5be1b) | top: `signoff run --only lock,design,bench,coverage,mutants` on commit 87adb87; lane: lane run 23, `signoff run --record` |
 | gate-level simulation | every bench run passes on the netlists | lane 10 of 10, top 24 of 24 (the RTL and bench before commit 7f5be1b) | lane run 23 and top run 16 (`gatesim`) |
-| lane setup, SS | met | +19.9 ps (lane run 17: -20.0 ps on 5 endpoints) | lane run 23, `signoff run --record` |
-| lane hold, SS / TT / FF | met | +21.1 / +13.1 / +2.0 ps (lane run 17: -7.5 ps at FF) | lane run 23, `signoff run --record` |
+| lane setup, SS | met | +58.6 ps (lane run 23: +19.9 ps; lane run 17: -20.0 ps on 5 endpoints) | lane run 32, `signoff run --record` |
+| lane hold, worst over SS / TT / FF | met | +7.8 ps (lane run 23: +2.0 ps at FF; lane run 17: -7.5 ps at FF) | lane run 32, `signoff run --record` |
 | top setup, SS | met | +10.0 ps (top run 11: -17.5 ps on 7 broadcast paths into the SRAM write data) | top run 16, `signoff run --record` |
 | top hold, SS / TT / FF | met | +13.4 / +9.6 / +5.6 ps (top run 11: -0.5 ps at FF on a scan hop) | top run 16, `signoff run --record` |
 | slew | 320 ps | lane 60 pins over at SS (worst 374.9 ps at `u_coef_bank/place3411/A`, three wire-bound nets), unmet; top 1 pin over at SS and TT (353.6 ps at `u_ring_node/u_handshake/place8285/A`), unmet | lane run 23 and top run 16 (`electrical`) |
