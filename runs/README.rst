@@ -9,7 +9,7 @@ and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --reco
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
 ``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
 which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top run 22 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
-with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 23 and top run 16
+with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 32 and top run 16
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
@@ -301,14 +301,14 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 2,004 after 30 extra iterations
      - not run
    * - lane 32
-     - global routing: lane run 30's global placement with the FIR column regions removed before legalization (commit 82439b2); detailed routing from 08:31 UTC
+     - sign-off: lane run 30's global placement with the FIR column regions removed before legalization (commit 82439b2); detailed routing 0 violations after 8 iterations in 1 h 4 min; SIGNOFF PASS, 28 checks
      - 86.4 x 172.8
-     - +49.8 (worst of all clocks, flow, global routes)
+     - +58.6 (worst of all clocks, sign-off)
      - 
-     - +10.0 (all corners, flow, global routes)
-     - not read
+     - +7.8 (all corners, sign-off)
+     - 8,767.0
      - 0 after 1 extra iteration
-     - not run
+     - 0 (router); drc passes
    * - top 1
      - placement
      - 600.9 x 189.3
