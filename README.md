@@ -110,7 +110,7 @@ closing runs (lane runs 18 to 22, top runs 12 to 15) are in `runs/README.rst`.
 ## Targets and measured results
 
 Every figure comes from the closing run on commit 0a8c250 (lane run 23, top run 16) unless the run column names
-another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that the closing run recorded. Setup is timed at SS (0.63 V,
+another. Run records are in `runs/`, and `runs/signoff.csv` holds the figures that lane run 32 and top run 16 recorded. Setup is timed at SS (0.63 V,
 100 C) and hold at SS, TT and FF, with 5 % derate, 3 % setup uncertainty and 8 ps hold uncertainty.
 
 | target | specification | measured | run |
