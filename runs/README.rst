@@ -8,8 +8,8 @@ flow's own after its last repair, with placement or global-route parasitics as t
 and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
 ``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
-which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top run 22 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
-with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 32 and top run 16
+which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top runs 22 and 23 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
+with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 32 and top run 23
 recorded. Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
@@ -498,14 +498,23 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 0
      - 0 (router, 7 iterations, 57.1 min); no final stage and no sign-off, since the run was stopped
    * - top 22
-     - routed: the top of ``closing_run_7f5be1b.rst``, the mended RTL from synthesis on lane run 24's views (flow to routing at nice 10); threshold ECO: hold -11.9 to -2.9 ps at FF with 6 swaps, two scan hops between lane controllers left; cal_clk trim 128.9 to 116.0 ps in the flow's view (36 swaps); waits for the lane's GDS
+     - sign-off: the top of ``closing_run_7f5be1b.rst``, the mended RTL from synthesis on lane run 24's views (flow to routing at nice 10); threshold ECO: hold -11.9 to -2.9 ps at FF with 6 swaps, two scan hops between lane controllers left; cal_clk trim 128.9 to 116.0 ps in the flow's view (36 swaps); the chain and final stage run again on lane run 32's views gave the same figures; SIGNOFF PASS, 29 checks; not in ``signoff.csv``
      - 763.3 x 230.0
-     - +26.1 (flow)
+     - +49.6 (sign-off)
      - 
-     - +2.1 after the cal_clk trim (flow; -2.9 after the threshold ECO)
-     - not read
+     - +2.1 (sign-off)
+     - 5,062.0
      - 0
      - 0 (router, 7 iterations, 1 h 31.8 min at nice 10)
+   * - top 23
+     - sign-off: the committed top flow from synthesis on lane run 32's views (commit b1540b1); threshold ECO: hold -2.0 to +4.1 ps at FF with 2 swaps; cal_clk trim: nothing swapped, 82.8 ps in the flow's view; flat cal_clk skew 84.6 ps over both levels; SIGNOFF PASS, 29 checks
+     - 763.3 x 230.0
+     - +41.6 (sign-off)
+     - 
+     - +4.1 (sign-off)
+     - 5,070.5
+     - 0
+     - 0 (router, 8 iterations, 1 h 32.9 min)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

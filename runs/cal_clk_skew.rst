@@ -893,3 +893,36 @@ The skew in the flow's view is 93.7 ps, against 108.5 ps before the trim and 102
 20. The trim left setup at +16.0 ps and hold at +5.3 ps at FF (+5.4 ps before it) in the flow's view. This database was not measured
 over both levels, since the closing run was stopped before the lane of the same run was final; on top run 20 the
 measurement over both levels read 4.3 ps less skew than the flow's view.
+
+Top runs 22 and 23 on the mended RTL
+------------------------------------
+
+Top run 22 was built on lane run 24's views, and top run 23 on lane run 32's, with no other difference in the
+top's flow. In the flow's routed view top run 22 read 128.9 ps before its trim and 116.0 ps after it (36 swaps),
+since its latest sinks at 614.3 ps are the top's own flops, which the trim cannot make earlier. Top run 23's tree
+ended with its latest sink at 550.7 ps and the top's own flops within 58.8 ps, so the trim found nothing to swap:
+
+.. list-table:: cal_clk at SS
+   :header-rows: 1
+
+   * - Figure
+     - Top run 22, flow's view after the trim
+     - Top run 23, flow's view
+     - Top run 23 with lane run 32, both levels
+   * - sinks
+     - 498.3 to 614.3 ps
+     - 468.0 to 550.7 ps
+     - 441.4 to 525.9 ps over 4,111 sinks
+   * - skew
+     - 116.0 ps
+     - 82.8 ps
+     - 84.6 ps
+   * - SRAM lead over its controller
+     - 43.1 to 61.6 ps
+     - 37.0 to 63.0 ps
+     - not read
+
+The measurement over both levels (``make flat-timing``) meets the 100 ps limit, so the cal_clk skew row is gone
+from ``signoff/pending``. Column 7's SRAM leads its controller by 37.0 ps in the flow's view, under the 40 ps
+that the balance aims at; sign-off's hold at the SRAM's inputs at FF passes. Which of the partition views'
+figures moved the top's tree was not read.

@@ -167,10 +167,126 @@ branches were stopped, and ``signoff run signoff/tical_lane.toml --record -j 12`
 The top's branch had started the top's chain on the routed database again, since its stamp names the first
 clone's paths, and was stopped in the cal_clk trim. The project's checks did not run.
 
+The top on lane run 32's views
+------------------------------
+
+Two tops went forward from 14:30 UTC on commit b1540b1, each in a clone of its own with lane run 32's build
+folder, whose final database, views, delivery and sign-off stood as above. Neither clone ran the lane's steps
+again. The committed views are lane run 32's, so ``LANE_VIEWS=views/tical_lane`` gives both the same models.
+
+- Top run 22's router output, with its routed-database chain and final stage run again on lane run 32's views.
+  The threshold ECO and the cal_clk trim gave exactly the figures above (hold -11.9 to -2.9 ps, then +2.1 ps,
+  and 116.0 ps of cal_clk skew in the flow's view), since the worst paths are the top's own scan hops. Its
+  sign-off (``-j 6``, 15:57 to 18:25) ended in SIGNOFF PASS with 29 checks, setup +49.6 ps and hold +2.1 ps at
+  FF. Its project checks were stopped at 17:55, when top run 23 had reached its sign-off, and its figures
+  are not in ``signoff.csv``.
+- Top run 23, the top's committed flow from synthesis on the committed views, with ``make signoff``'s targets
+  and thread counts (``resume3.sh`` outside the repository, the same branches as ``scripts/make_signoff.sh``
+  without the lane's). It is the top that the README, ``signoff.csv`` and the delivery describe.
+
+.. list-table:: Top run 23 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Time
+   * - synthesis to the clock tree (4 threads)
+     - 14:48:49
+     - 38.1 min
+   * - global routing
+     - 15:27
+     - 15.1 min
+   * - detailed routing (8 threads)
+     - 15:43
+     - 1 h 32 min 52 s, 14.5 GB at its peak, 0 violations after 8 iterations (15,764, 2,408, 1,797, 41, 5, 2,
+       2, 0)
+   * - threshold ECO, cal_clk trim and fill (4 threads)
+     - 17:16
+     - 19 min
+   * - final stage
+     - 17:35
+     - 13.4 min
+   * - sign-off (``-j 10``)
+     - 17:48:52
+     - 1 h 41 min, ending at 19:30:01; DRC ended last, at 6,060 s, with the project's checks beside it
+
+The threshold ECO found hold at -2.0 ps at FF in the flow's routed view and took it to +4.1 ps with two swaps,
+with setup at +41.6 ps and no pin over the slew limit. The cal_clk trim found nothing to swap::
+
+    cal_clk_trim: columns: sinks 468.0 to 550.7 ps, skew 82.8 ps, 58.8 ps without the SRAMs
+    cal_clk_trim: after: sram_7 482.9 ps, 37.0 ps ahead of its controller's earliest flop
+    cal_clk_trim: nothing swapped
+
+Top run 23 differs from top run 22 in the partition's views alone, since no file of the top's flow changed
+between their commits. Its latest cal_clk sink comes 63.6 ps earlier (550.7 against 614.3 ps), and the top's
+own flops span 58.8 ps where top run 22's spanned 88.3 ps before its trim. Which of the views' figures moved the
+tree this much was not read.
+
+The sign-off::
+
+    SIGNOFF PASS tical_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top run 23 at sign-off, against top run 16 (the closing run on commit 0a8c250)
+   :header-rows: 1
+
+   * - Figure
+     - Top run 23
+     - Top run 16
+   * - setup at SS / hold at FF
+     - +41.6 / +4.1 ps
+     - +10.0 / +5.6 ps
+   * - pins over the slew limit
+     - 0
+     - 1
+   * - wire length
+     - 548,679 um
+     - 553,304 um
+   * - cell area, placed cells
+     - 5,070.5 um2, 41,950
+     - 5,068.8 um2, 42,379
+   * - IR drop, power
+     - 0.88 %, 353.7 mW
+     - 0.88 %, 352.5 mW
+   * - mutants, all / control
+     - 96.7 / 95 %
+     - not comparable (bench before commit 87adb87)
+
+The project's checks ran on lane run 32 and top run 23 in the same clone. The lane's, and the reset check, ran at
+14:48 beside the top's flow. The top's scan shift, measurements, flat timing and the delivery ran beside the
+top's sign-off. At 18:13 the branch was split so that flat timing and the delivery ran beside the top's
+measurements, whose end the stage log therefore does not hold. Each of them printed PASS:
+
+.. list-table:: The project's checks on lane run 32 and top run 23
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, lane and top
+     - pass; eight chains at each level
+   * - reset check
+     - pass at both levels
+   * - lane: utilization, SLVT share, clocks, hold account
+     - 61.44 %; 23.61 % SLVT; rx_clk and rx_hclk 182.3 to 218.3 ps, skew 35.9 ps; hold buffers 1.06 % of the
+       cell area, needed 0.04 / 0.12 / 0.27 % at SS / TT / FF
+   * - top: channels, SLVT share, hold account
+     - widest channel 8.016 um; 17.54 % SLVT; hold buffers 1.12 %, needed 0.11 / 0.17 / 0.24 %
+   * - cal_clk over both levels at SS
+     - 441.4 to 525.9 ps over 4,111 sinks, skew 84.6 ps (100 ps allowed)
+   * - lane clocks through the top at SS
+     - rx_clk and rx_hclk up to 218.9 ps, skew 35.4 ps in each lane
+   * - flat timing at SS
+     - func setup +41.6 ps (cal_clk) and +62.1 ps at the worst ``corr_data`` bit; func hold +39.4 ps; shift hold
+       +21.9 ps
+   * - flat timing at TT / FF
+     - func hold +22.4 / +10.7 ps; shift hold +11.4 / +4.1 ps
+   * - delivery
+     - ``make handoff`` and ``make handoff-check-gds`` pass; every partition instance is found at its place in
+       the top's GDS
+
 State at the end
 ----------------
 
-The lane is signed off and its views are committed. The top has no final database or sign-off from this run. The
-second clone's build folder holds lane run 32 whole and top run 22 routed, with its chain to be run again. Lane
-run 32's models differ from lane run 24's, on which top run 22 was routed, by up to 43 ps at FF at the partition's
-edges (the integration notes), so the top's hold must be read again on the new views before its sign-off.
+Both levels of the current RTL are signed off: lane run 32 and top run 23, each in SIGNOFF PASS, and the
+project's checks pass on them, the cal_clk skew over both levels (84.6 ps) included, so ``signoff/pending`` is
+empty. The two levels were not built in one ``make signoff``: lane run 32 starts from lane run 30's global
+placement of this run, and the top's clone took its lane over. No ``--release`` run was made.
