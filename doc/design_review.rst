@@ -115,11 +115,10 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - high
      - One rising-edge retiming flop per chain after the latch (D tied high, so ``scan_out`` stays 0 in
        ``func``), and the stitching check looks at the latch.
-     - Top run 16, routed (the closing run on commit 0a8c250, with lane run 23): ``scripts/scan_shift.py`` passes
-       the eight chains of 8,084 to 8,093 flops; sign-off's ``slack``, which times the shift mode at SS, TT and
-       FF with ``scan_out``'s 5 ns budget, passes (worst hold over both modes +5.6 ps at FF; the shift mode's own
-       figures were not read apart); flat shift hold over both levels +13.4 / +9.6 / +2.0 ps at SS / TT / FF
-       (``scripts/flat_timing.py``).
+     - Top run 23, routed, with lane run 32: ``scripts/scan_shift.py`` passes the eight chains of 8,093 to 8,102
+       flops; sign-off's ``slack``, which times the shift mode at SS, TT and FF with ``scan_out``'s 5 ns budget,
+       passes (shift hold +21.9 / +11.4 / +4.1 ps at SS / TT / FF); flat shift hold over both levels +21.9 / +11.4 /
+       +4.1 ps (``scripts/flat_timing.py``).
    * - C5
      - A partition's cal_clk pin led by the lane clocks' 250 ps insertion puts its sinks 165 to 200 ps early,
        since the partition's own cal_clk insertion is about 75 ps (83 sinks), and the strip's sinks then past
@@ -127,10 +126,8 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - high
      - Each partition pin hangs directly on its column's tap, and the strip's local trees are balanced to the
        tap plus the 75.9 ps read from the partition's slow Liberty view.
-     - ``scripts/clock_insertion.py`` flat over routed top run 16 with lane run 23: insertion 423.2 to 535.2 ps
-       at SS over 4,039 sinks, within 595 ps; skew 112.1 ps against 100 ps, unmet and open in
-       ``signoff/pending`` (the SRAM of column 7, with no delay stage of its own, is the earliest sink). At the
-       tree, top run 9 read 96.5 ps.
+     - ``scripts/clock_insertion.py`` flat over routed top run 23 with lane run 32: insertion 441.4 to 525.9 ps
+       at SS over 4,111 sinks, within 595 ps; skew 84.6 ps, within 100 ps.
    * - C6
      - If the balance moves the controllers' flops later, an SRAM clocked more than about 170 ps ahead of them
        loses the hold of its read data at SS (218 ps clock-to-output, typical view only), and one clocked less
@@ -138,10 +135,11 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - medium
      - Each SRAM is held about 45 ps ahead of its controller's earliest flop, within the 40 to 170 ps window,
        and a delay stage that takes it under 40 ps is dropped.
-     - Top run 16, routed: sign-off's ``slack`` meets hold at every SRAM input pin at FF (the top's worst hold
-       +5.6 ps at FF) and setup on the read data at SS (the top's worst setup +10.0 ps). The leads themselves
-       were not read over both levels for this run; top run 9 at the tree read 36.8 to 84.6 ps at SS. The
-       read-data hold rests on the typical-only SRAM view and is an estimate.
+     - Top run 23, routed: sign-off's ``slack`` meets hold at every SRAM input pin at FF (the top's worst hold
+       +4.1 ps at FF) and setup on the read data at SS (the top's worst setup +41.6 ps). In the flow's view the
+       SRAMs lead their controllers' earliest flops by 37.0 to 63.0 ps at SS (column 7's by 37.0 ps, under the
+       40 ps aimed at); the leads were not read over both levels. The read-data hold rests on the typical-only
+       SRAM view and is an estimate.
 
 The 595 ps cal_clk insertion across the die was first measured at the clock-tree run of the top and then through
 the hierarchy on top run 8 (389.1 to 579.4 ps) and top run 9 (475.1 to 571.6 ps at the tree).

@@ -864,25 +864,16 @@ items), so top run 11 rests on lane run 17's own views.
 What was not checked
 --------------------
 
-No whole sign-off run has passed at either level. In the closing run on commit 0a8c250, lane run 23 ended in
-SIGNOFF OPEN with electrical open, and top run 16 in SIGNOFF FAIL with electrical failed and levels open (run
-record The closing run on commit 0a8c250). The open items of that run are these. Since then the lane's slew row
-is gone from ``signoff/pending``, since lane run 24, built with the slew margins, has no slew pin at sign-off, and
-the top's slew and levels rows are gone as well, until a closing run confirms or restores them; a closing run on
-commit f164035 was stopped before sign-off (run record The closing run on commit f164035).
+Both levels of the current RTL pass sign-off: lane run 32 and top run 23, each in SIGNOFF PASS (run record The
+closing run on commit 7f5be1b). The project's checks pass on the same two databases, the cal_clk skew over both
+levels included (84.6 ps against 100 ps). The tables of these notes give the figures of the run that each of them
+names, and many are still those of earlier runs.
 
-- The lane has 60 pins over the slew limit at SS and 40 at TT and FF (worst 374.9 ps), on three nets whose
-  drivers are SLVT, so that the wire sets the slew (lane run 23). Seven attempts are recorded in the run record
-  Timing ECO on the routed levels.
-- The top has 1 pin over the slew limit at SS and TT (``u_ring_node/u_handshake/place8285/A``, 353.6 ps at SS),
-  new in top run 16; a buffer from the timing ECO mended it in a trial that needed a second routing round, which
-  the flow does not run. Its levels check waits for a passing lane run (top run 16).
-- The cal_clk skew over both levels is 112.1 ps against 100 ps (top run 16 with lane run 23). Every SRAM leads its
-  column's earliest flop by 50.0 to 90.0 ps in the flow's own timing (the cal_clk trim's report in top run 16);
-  the same leads flat over both levels were not read.
-- The release bars were not met. No ``--release`` run was made on the closing run of commit 0a8c250; the release
-  runs of release 1.0, on a rebuild of its closing run's design, failed on every open row of that time, and the
-  top's also on its record of the power figure (run record Release 1.0 and the closing run).
+- The release bars were not met. No ``--release`` run was made on lane run 32 or top run 23; the release runs of
+  release 1.0, on a rebuild of its closing run's design, failed on every open row of that time, and the top's also
+  on its record of the power figure (run record Release 1.0 and the closing run).
+- The two levels were not built in one ``make signoff`` from a clean clone. Lane run 32 starts from the global
+  placement of lane run 30, and top run 23 took lane run 32's build over in a clone of its own.
 - The timing ECO stage is off at both levels; its trials are in the run records Timing ECO on the routed levels
   and cal_clk skew through the hierarchy.
 
