@@ -167,16 +167,39 @@ module tical_lane_ctl
   logic [23:0] frames_new;
   logic [7:0] frames_needed;
   logic ready_new;
+  logic [7:0] frames_limit;
+  logic [7:0] frames_limit_q;
+  logic frames_raised;
 
-  // The restart-or-add choice and the frame count that sets the ready bit are taken once, at the grant,
-  // so that a lock loss or an UPDATE_FRAMES write during the job changes neither.
+  // The frame count a pass needs is max(UPDATE_FRAMES, 1). A write that raises it clears every ready
+  // bit at the next edge (below), so that each sub-ADC qualifies again at its next accepted entry, and a
+  // pass cannot start in the write's own cycle either.
+  assign frames_limit = update_frames == 8'd0 ? 8'd1 : update_frames;
+  assign frames_raised = frames_limit > frames_limit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_limit_q <= 8'd1;
+    end else begin
+      frames_limit_q <= frames_limit;
+    end
+  end
+
+  // The restart-or-add choice is taken once, at the grant, so that a lock loss during the job does not
+  // change it. The frame count that sets the ready bit is taken at the grant and again at a raise during
+  // the job, so that a job granted before the raise sets its bit on the raised count; a lowering during
+  // the job leaves the count taken at the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accumulate_fresh <= 1'b1;
       frames_needed <= 8'd1;
-    end else if (accumulate_go) begin
-      accumulate_fresh <= restart[entry_index];
-      frames_needed <= update_frames == 8'd0 ? 8'd1 : update_frames;
+    end else begin
+      if (accumulate_go) begin
+        accumulate_fresh <= restart[entry_index];
+      end
+      if (accumulate_go || frames_raised) begin
+        frames_needed <= frames_limit;
+      end
     end
   end
 
@@ -222,7 +245,7 @@ module tical_lane_ctl
 
   assign pass_request = pass_state == PASS_READ;
   assign pass_active = job_busy && job == JOB_PASS;
-  assign pass_start = update_enable && lock_cal && &ready;
+  assign pass_start = update_enable && lock_cal && &ready && !frames_raised;
 
   always_ff @(posedge clk) begin
     if (pass_active && job_step == 3'd1) begin
@@ -382,6 +405,9 @@ module tical_lane_ctl
       if (accumulate_end && job_keep) begin
         restart[entry_index] <= 1'b0;
         ready[entry_index] <= ready_new;
+      end
+      if (frames_raised) begin
+        ready <= '0;
       end
       if (pass_go) begin
         restart[pass_index] <= 1'b1;
