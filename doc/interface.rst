@@ -685,7 +685,8 @@ Concurrent requests
      - The granted operation completes and its rows are then covered by the restart mask.
    * - Writes of DB_OFFSET, DB_GAIN, DB_SKEW or UPDATE_FRAMES during a pass
      - Deadbands are read at each visit and UPDATE_FRAMES at each accepted entry, so a write applies from the next
-       one.
+       one. A write that raises max(UPDATE_FRAMES, 1) also clears every ready bit, so no pass starts until each
+       sub-ADC holds the raised count.
    * - Top CTRL.enable cleared during a pass
      - The pass finishes, commit included. No new pass starts.
    * - A read of STATUS in the cycle that sets commit_rejected

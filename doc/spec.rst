@@ -358,9 +358,11 @@ An arriving sum entry is accepted only when ``lock_cal`` is high, its valid bit 
 expected epoch and the passed bit of its index is clear. Any other entry is popped and dropped. An accepted entry
 for sub-ADC i is written into its four rows when restart[i] is set (F = 1, N from the entry), which clears
 restart[i]. Otherwise it is added by read, add and write (sums modulo 2^64, F plus one modulo 2^24, N plus the
-entry's count modulo 2^40). After either, ready[i] is set when F ≥ max(``UPDATE_FRAMES``, 1) and cleared otherwise. Every restart bit is
-set after ``cal_rst_n`` and whenever ``lock_cal`` is low, so no clearing pass exists and the SRAM's contents after
-power-up never matter.
+entry's count modulo 2^40). After either, ready[i] is set when F ≥ max(``UPDATE_FRAMES``, 1) and cleared otherwise. A write
+that raises max(``UPDATE_FRAMES``, 1) clears every ready bit one cal_clk cycle after it lands, and an accumulation
+granted before such a write compares F with the raised value, so each sub-ADC qualifies again at its next accepted
+entry. Every restart bit is set after ``cal_rst_n`` and whenever ``lock_cal`` is low, so no clearing pass exists
+and the SRAM's contents after power-up never matter.
 
 In func mode the controller pops every entry within 24 cal_clk cycles of its arrival at the head of the sum FIFO.
 Entries arrive at most once per 32 rx_clk cycles (32 ns). A slot is therefore held for at most 3.75 ns of pointer
@@ -405,8 +407,9 @@ A pass starts only when every sub-ADC has accumulated ``UPDATE_FRAMES`` valid fr
 step rests on frames taken under the coefficients of the previous commit. The passed mask drops frames of visited
 sub-ADCs, which were taken under the coefficients that the pass is replacing, and the epoch drops frames that were
 closed before the lane applied the commit. Each lane controller takes the deadband registers into a register of
-its own one cycle after their write and reads that copy at each visit, and it reads ``UPDATE_FRAMES`` at each
-accepted entry. Clearing the top's ``CTRL.enable`` stops new passes and lets a running pass finish.
+its own one cycle after their write and reads that copy at each visit. It reads ``UPDATE_FRAMES`` at each
+accepted entry, and a raise clears every ready bit (Accumulation), so a pass after a raise rests on the raised
+count even where no entry is accepted between the write and the pass. Clearing the top's ``CTRL.enable`` stops new passes and lets a running pass finish.
 
 SRAM port
 ~~~~~~~~~
@@ -903,6 +906,11 @@ applies to a copy, and a sign-off configuration of its own with the same limits 
      - The ``lock_loss_granted`` phase of bench run ``lock_return``: an accumulation granted just before
        ``lock_cal`` fell read the restart mask that the lock loss had set, and wrote its later rows as a restart
        (F = 1).
+   * - A write that raises max(UPDATE_FRAMES, 1) clears every ready bit at the next cal_clk edge, no pass starts
+       in the write's own cycle, and an accumulation in flight takes the raised count (8 flops a controller).
+     - The ``update_frames_raised_idle`` phase of bench run ``update_fast``: with every ready bit set, the
+       statistics of lanes 0 to 6 off and lane 7's rx_clk stopped, UPDATE_FRAMES raised and the update
+       enabled, a pass started at once on lanes 0 to 6, and on lane 7 once its clock ran again.
 
 At the freeze the partition outline is 86.4 by 172.8 um (14,930 um2), sized for 62 % utilization of its 84.24 by
 170.64 um core, and the top outline that follows from it is 763.344 by 230.04 um (175,600 um2).

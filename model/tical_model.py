@@ -429,6 +429,17 @@ class LaneController:
         self.lock = 0
         self.lose_lock()
 
+    @property
+    def update_frames(self):
+        return self._update_frames
+
+    @update_frames.setter
+    def update_frames(self, value):
+        # a write that raises max(UPDATE_FRAMES, 1) clears every ready bit
+        if max(value, 1) > max(getattr(self, "_update_frames", 1), 1):
+            self.ready = 0
+        self._update_frames = value
+
     def lose_lock(self):
         self.restart = ALL_SUB
         self.ready = 0

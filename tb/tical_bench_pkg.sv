@@ -1207,6 +1207,10 @@ package tical_bench_pkg;
     endfunction
 
     function void top_registers(bit enable, int frames, int offset_shift, int gain_shift, int skew_shift);
+      // a write that raises max(UPDATE_FRAMES, 1) clears every ready bit
+      if ((frames < 1 ? 1 : frames) > (update_frames < 1 ? 1 : update_frames))
+        foreach (worlds[w])
+          worlds[w].ready = '0;
       update_enable = enable;
       update_frames = frames;
       shifts[0] = offset_shift;

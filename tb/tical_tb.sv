@@ -1179,7 +1179,7 @@ module tical_tb;
   endtask
 
   task automatic test_update_fast();
-    watchdog_ns = 70000.0;
+    watchdog_ns = 90000.0;
     for (int k = 0; k < 8; k += 3)
       impair_all(k, 2, 3, 8);
     power_on(8'h49, 1, 0, 0, 3);
@@ -1196,6 +1196,7 @@ module tical_tb;
     end
 
     update_frames_raised(3);
+    update_frames_raised_idle(3);
     finish_test();
   endtask
 
@@ -2020,6 +2021,66 @@ module tical_tb;
     for (int k = 0; k < 8; k++) begin
       if (!lanes[k])
         continue;
+      wait_idle_lane(k, 2000.0);
+      check_passes(k);
+      check_commits(k);
+    end
+  endtask
+
+  // UPDATE_FRAMES raised while no entry reaches any controller: lanes 0 to 6 have their statistics off, so
+  // every frame is void, and lane 7's rx_clk is stopped. Every sub-ADC holds the old count, so only the raise
+  // itself can clear the ready bits, and no pass may start until the statistics run again and every sub-ADC
+  // holds the new count. A ready bit kept on the old count lets lanes 0 to 6 commit at once, and lane 7 as
+  // soon as its clock runs again, which shows in PASSES. The top's reset opens the phase, so that the update
+  // is off and the rows start again.
+  task automatic update_frames_raised_idle(int skew_shift);
+    int raised = 6;
+    bit [7:0] lanes = 8'hff;
+    bit [7:0] idle_lanes;
+    longint commits [8];
+    longint low;
+    longint high;
+    $display("%0t: update_frames_raised_idle phase", $realtime);
+    cal_reset(RESET_MIN_NS);
+    top_setup(1'b0, 1, 0, 0, skew_shift);
+    for (int k = 0; k < 8; k++)
+      idle_lanes[k] = !agents[k].statistics;
+    lane_setup(idle_lanes, idle_lanes);
+    wait_ready(lanes, 6000.0);
+
+    // no entry from here on; the entries already on their way arrive within a frame
+    for (int k = 0; k < 7; k++)
+      placed_lane_write(k, LANE_CTRL, 8'd0, low, high);
+    lane_clock_stop[7] = 1'b1;
+    wait_ns(1500.0);
+    for (int k = 0; k < 8; k++)
+      commits[k] = agents[k].commits_seen;
+    for (int k = 0; k < 8; k++)
+      agents[k].top_registers(1'b0, raised, 0, 0, skew_shift);
+    top_write(TOP_UPDATE_FRAMES, 8'(raised));
+    for (int k = 0; k < 8; k++)
+      agents[k].top_registers(1'b1, raised, 0, 0, skew_shift);
+    top_write(TOP_CTRL, 8'd1);
+
+    // a pass started on the old count commits well within this wait on lanes 0 to 6
+    wait_ns(3000.0);
+    for (int k = 0; k < 8; k++) begin
+      if (agents[k].commits_seen != commits[k])
+        fail($sformatf("lane %0d committed with no entry since UPDATE_FRAMES was raised to %0d", k, raised));
+      check_passes(k);
+    end
+
+    // lane 7's clock runs again, and its sub-ADCs need at least three more frames for the raised count
+    lane_clock_stop[7] = 1'b0;
+    wait_ns(1500.0);
+    if (agents[7].commits_seen != commits[7])
+      fail($sformatf("lane 7 committed within 1.5 us of its clock's return, short of %0d frames", raised));
+    check_passes(7);
+
+    // the statistics run again, and every lane passes once its sub-ADCs hold the raised count
+    lane_setup(8'h7f, 8'h7f);
+    wait_commits(lanes, 1, 1024.0 * real'(raised) + 3000.0, "pass at the UPDATE_FRAMES raised with no entry");
+    for (int k = 0; k < 8; k++) begin
       wait_idle_lane(k, 2000.0);
       check_passes(k);
       check_commits(k);

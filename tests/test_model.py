@@ -190,6 +190,25 @@ class UpdateTest(unittest.TestCase):
                     self.assertEqual(control.can_start(), frame == 2 or frame == 5 and index == 31)
         self.assertEqual(control.sram[3], 5 << 40 | 20)
 
+    def test_raise_with_no_entry_after_it_clears_ready(self):
+        control = tm.LaneController()
+        control.set_lock(True)
+        for index in range(32):
+            self.assertTrue(control.accept(tm.SumEntry(0, 1, index, 4, 0, 0, 0)))
+        control.enable = 1
+        self.assertTrue(control.can_start())
+        control.enable = 0
+        control.update_frames = 0
+        self.assertEqual(control.ready, tm.ALL_SUB)
+        control.update_frames = 3
+        control.enable = 1
+        self.assertFalse(control.can_start())
+        control.update_frames = 2
+        for index in range(32):
+            self.assertFalse(control.can_start())
+            self.assertTrue(control.accept(tm.SumEntry(0, 1, index, 4, 0, 0, 0)))
+        self.assertTrue(control.can_start())
+
     def test_update_fast_never_stalls_or_uses_old_frames(self):
         frames = tm.FrameControl()
         bank = tm.CoefBank()
