@@ -2028,13 +2028,15 @@ module tical_tb;
   endtask
 
   // UPDATE_FRAMES raised while no entry reaches any controller: lanes 0 to 6 have their statistics off, so
-  // every frame is void, and lane 7's rx_clk is stopped. Every sub-ADC holds the old count, so only the raise
+  // every frame is void, and lane 7's rx_clk is stopped. The raise from 1 to 8 sets bit 3 alone, so a raise
+  // that reads too few bits is seen too. Every sub-ADC holds the old count, so only the raise
   // itself can clear the ready bits, and no pass may start until the statistics run again and every sub-ADC
   // holds the new count. A ready bit kept on the old count lets lanes 0 to 6 commit at once, and lane 7 as
   // soon as its clock runs again, which shows in PASSES. The top's reset opens the phase, so that the update
   // is off and the rows start again.
   task automatic update_frames_raised_idle(int skew_shift);
-    int raised = 6;
+    int raised = 8;
+    bit short_by_two;
     bit [7:0] lanes = 8'hff;
     bit [7:0] idle_lanes;
     longint commits [8];
@@ -2070,7 +2072,13 @@ module tical_tb;
       check_passes(k);
     end
 
-    // lane 7's clock runs again, and its sub-ADCs need at least three more frames for the raised count
+    // lane 7's clock runs again, and one of its sub-ADCs needs at least two more frames (2 us) for the raised count
+    short_by_two = 1'b0;
+    for (int i = 0; i < 32; i++)
+      if (!agents[7].gathered(i, raised - 1))
+        short_by_two = 1'b1;
+    if (!short_by_two)
+      fail($sformatf("lane 7 holds %0d frames on every sub-ADC as its clock stops", raised - 1));
     lane_clock_stop[7] = 1'b0;
     wait_ns(1500.0);
     if (agents[7].commits_seen != commits[7])
