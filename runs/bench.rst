@@ -42,8 +42,8 @@ reset synchronizers.
      - 23 us
    * - update_fast
      - ``UPDATE_FRAMES`` 1 and 2, every step against the model, every sub-ADC stepped, ``UPDATE_FRAMES`` raised
-       with every ready bit set
-     - 46 us
+       with every ready bit set, and raised again with no entry reaching any controller
+     - 69 us
    * - range_limits
      - hard update passes, samples at 48 LSB never saturate, full scale saturates bit-exact
      - 12 us
@@ -258,3 +258,51 @@ error instead of a bench failure.
 
 The runs took 89 s in all, over the 40 s that the check asks for, with a detailed routing run beside them; the
 check notes it and passes. lock_return now simulates 45.3 us and reset_steps 22.8 us.
+
+The raise with no entry after it (commit 892b7bd)
+------------------------------------------------
+
+The lane controller of commit 892b7bd clears every ready bit when a write raises max(UPDATE_FRAMES, 1). The
+update_frames_raised_idle phase of update_fast tests it. It resets the top, waits until every ready bit is set at
+UPDATE_FRAMES 1, then writes CTRL.enable 0 to lanes 0 to 6, so that their frames are void, and stops lane 7's
+rx_clk. After 1.5 us it raises UPDATE_FRAMES to 8 and sets the top's CTRL.enable. It then checks that:
+
+- no lane commits and PASSES stays as the model has it for 3 us;
+- lane 7 does not commit in the 1.5 us after its clock runs again. The phase first checks that one of lane 7's
+  sub-ADCs is at least two frames short of the raised count.
+
+Once the lanes' statistics run again, every lane must pass. The raise from 1 to 8 sets bit 3 alone. The bench
+model and ``model/tical_model.py`` clear the ready bits at the raise too, and ``tests/test_model.py`` has a case
+for it. That case fails on the model before the change.
+
+Builds of the bench with the update_fast run alone (Verilator, seed 1; the same commands as signoff's bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Outcome
+   * - commit 892b7bd
+     - BENCH PASS, 68.8 us simulated
+   * - lane controller of the commit before 892b7bd
+     - BENCH FAIL at 46.3 us, inside the phase: the corrected words of lanes 0 to 6 show a commit that the model
+       does not expect
+   * - 892b7bd, with lane controller 7 alone of the commit before (a scratch copy; phase raising to 6)
+     - BENCH FAIL at 60.1 us: lane 7's corrected words show a commit once its clock runs again
+
+With the phase raising to 6, the top's mutants check left mutant 26 alive. Mutant 26 holds bit 3 of the raise
+comparison at 0 in lane controller 2. The phase now raises to 8.
+``signoff run signoff/tical_top.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 78df9c7 gave:
+
+- bench: 12 runs, 33 of 33 items passed. The runs took 95 s in all under signoff's measure, with both levels'
+  detailed routing running beside them.
+- coverage: lines 99.44 % and branches 99.41 %.
+- mutants: 29 of 30 (96.7 %) and control 19 of 20 (95 %). The survivors are 6 and 95, the same as above.
+
+The lane's runs do not include update_fast.
+
+The bench model takes a register write into its account when the bench sends it, not when it lands. An entry
+accepted in the few ring cycles between the two is compared with the new count by the model. The controller
+compares it with the old count and then clears the bit at the raise. The two disagree only when that entry brings
+F to the raised count. No run aims at that window.
+

@@ -37,10 +37,6 @@ been declared since release 1.0.
 
 Known weaknesses of the current RTL and bench, found by the bench and by reading, are not mended:
 
-- A raised UPDATE_FRAMES reaches a sub-ADC's ready bit only at its next accepted entry. Where no entry is accepted
-  between the write and a pass start (the lane's own CTRL.enable off, or its rx_clk stopped), the pass starts on
-  the frames counted before. This follows the specification's "reads UPDATE_FRAMES at each accepted entry" and
-  breaks its "a pass starts only when every sub-ADC has accumulated UPDATE_FRAMES valid frames".
 - A target reset seen at the edge that forwards byte 10 gives status 0x84, not 0x82, since the outcome is fixed
   at that edge. No bench run checks that case.
 - The bench's model takes every entry whose frame closed before a lane's reset pin fell, so it cannot show an
@@ -121,8 +117,8 @@ they repair with scan_en free and the merged timing puts many of them on paths t
 
 The RTL in `rtl/` was frozen at commit 0219aa2, as the specification's section RTL freeze states. Until the
 first sign-off it changes only where a failing test, a review finding or a timing report gives the reason, and each
-change is listed there. The three changes of commit 7f5be1b (the ring node's outcome at byte 10, the lane
-controller's ready bits and an accumulation's choices taken at its grant) are the latest. The specification
+change is listed there. The latest is commit 892b7bd: a write that raises max(UPDATE_FRAMES, 1) clears every
+ready bit of each lane controller, and an accumulation in flight takes the raised count. The specification
 reserves an `eco/` folder for changes asked for as ECOs on the released design; none has been asked for, so the
 folder does not exist. At the freeze the lane partition is 86.4 by 172.8 um (14,930 um2) for 62 % utilization of
 its core, and the top is 763.344 by 230.04 um.
