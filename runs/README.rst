@@ -8,13 +8,16 @@ flow's own after its last repair, with placement or global-route parasitics as t
 and 23 and top runs 8, 11, 15 and 16 were run whole through ``signoff run --record``; lane run 17 and top run 11 are the closing
 ``make signoff`` of ``release_1.0.rst``, and lane run 23 and top run 16 the closing ``make signoff`` of
 ``closing_run.rst``; lane run 27 and top run 21 are the closing ``make signoff`` of ``closing_run_f164035.rst``,
-which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top runs 22 and 23 are that of ``closing_run_7f5be1b.rst``; figures marked 'sign-off' are that command's,
-with its own extraction at each corner; ``runs/signoff.csv`` holds the figures that lane run 32 and top run 23
-recorded. Records of the
+which was stopped in the lane's routing ECO; lane runs 28 to 30 and 32 and top runs 22 and 23 are that of
+``closing_run_7f5be1b.rst``; lane run 34 and top run 25 are the closing ``make signoff`` of
+``closing_run_f0ed530.rst``, which ran whole, and lane run 33 and top run 24 the one before it, cut off by a
+machine shutdown; figures marked 'sign-off' are that command's, with its own extraction at each corner;
+``runs/signoff.csv`` holds the figures that lane run 34 and top run 25 recorded (lane run 34's are lane run
+32's). Records of the
 runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top_place.rst``, ``top_route.rst``,
 ``size.rst``, ``bench.rst``, ``gatesim.rst``, ``flat_timing.rst``, ``hold_account.rst``, ``cal_clk_skew.rst``,
 ``drc_v1.rst``, ``lane_congestion.rst``, ``timing_eco.rst``, ``release_1.0.rst``, ``closing_run.rst``,
-``closing_run_f164035.rst``, ``closing_run_7f5be1b.rst``,
+``closing_run_f164035.rst``, ``closing_run_7f5be1b.rst``, ``closing_run_f0ed530.rst``,
 ``slew_margin.rst`` and ``views_order.rst``.
 
 .. list-table::
@@ -309,6 +312,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 8,767.0
      - 0 after 1 extra iteration
      - 0 (router); drc passes
+   * - lane 33
+     - ``make signoff`` on commit 892b7bd (the raise of UPDATE_FRAMES that clears the ready bits, in the top only): cut off by the shutdown of the machine during the top's sign-off; its build and logs were lost, and no figure of it is kept
+     - 86.4 x 172.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lane 34
+     - sign-off: the closing ``make signoff`` on commit f0ed530 from a clean clone, the same lane RTL as lane run 32; detailed routing 0 violations after 8 iterations in 29.2 min; views the same as lane run 32's but for the first line; SIGNOFF PASS, 28 checks, the same 16 recorded figures as lane run 32
+     - 86.4 x 172.8
+     - +58.6 (worst of all clocks, sign-off)
+     - 
+     - +7.8 (all corners, sign-off)
+     - 8,767.0
+     - 0
+     - 0 (router); drc passes
    * - top 1
      - placement
      - 600.9 x 189.3
@@ -389,6 +410,7 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - +10.1
      - 
      - 0
+     - not run
    * - top 10
      - placement (chains through lanes 0 to 7 ahead of the top's segments)
      - 763.3 x 230.0
@@ -515,6 +537,24 @@ runs that decided something are in ``lane_place.rst``, ``lane_route.rst``, ``top
      - 5,070.5
      - 0
      - 0 (router, 8 iterations, 1 h 32.9 min)
+   * - top 24
+     - ``make signoff`` on commit 892b7bd: cut off by the shutdown of the machine during its sign-off and the flat timing check; its build and logs were lost, and no figure of it is kept
+     - 763.3 x 230.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top 25
+     - sign-off: the closing ``make signoff`` on commit f0ed530 from a clean clone, on lane run 32's views with lane run 34's GDS; threshold ECO: hold -4.9 to +4.8 ps at FF with 6 swaps; cal_clk trim: 3 swaps, 95.1 ps in the flow's view; flat cal_clk skew 98.2 ps over both levels; SIGNOFF PASS, 29 checks
+     - 763.3 x 230.0
+     - +62.7 (sign-off)
+     - 
+     - +4.8 (sign-off)
+     - 5,115.3
+     - 0
+     - 0 (router, 7 iterations, 57.3 min)
 
 The closing run's lane run 17 and top run 11 were built a second time from the same design for the release runs
 (``release_1.0.rst``), and every figure read there repeated.

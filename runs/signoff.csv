@@ -17,16 +17,16 @@ tical_lane,timed_endpoints,31340
 tical_lane,wire_length_um,408535
 tical_top,bench_gsps,256
 tical_top,bench_latency_cycles,5
-tical_top,cell_area_um2,5070.5
+tical_top,cell_area_um2,5115.26
 tical_top,core_area_um2,173459
 tical_top,die_area_um2,175600
 tical_top,excepted_endpoints,1342
 tical_top,exceptions,26
-tical_top,hold_slack_ns,0.004092
+tical_top,hold_slack_ns,0.004837
 tical_top,max_delays_ns,12.25
 tical_top,period_ns,1
-tical_top,power_mw,353.709
-tical_top,setup_slack_ns,0.041638
-tical_top,synth_cells,35662
-tical_top,timed_endpoints,21053
-tical_top,wire_length_um,548679
+tical_top,power_mw,353.874
+tical_top,setup_slack_ns,0.062742
+tical_top,synth_cells,35792
+tical_top,timed_endpoints,21309
+tical_top,wire_length_um,552647
