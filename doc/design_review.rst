@@ -115,10 +115,10 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - high
      - One rising-edge retiming flop per chain after the latch (D tied high, so ``scan_out`` stays 0 in
        ``func``), and the stitching check looks at the latch.
-     - Top run 23, routed, with lane run 32: ``scripts/scan_shift.py`` passes the eight chains of 8,093 to 8,102
+     - Top run 25, routed, with lane run 34: ``scripts/scan_shift.py`` passes the eight chains of 8,101 to 8,110
        flops; sign-off's ``slack``, which times the shift mode at SS, TT and FF with ``scan_out``'s 5 ns budget,
-       passes (shift hold +21.9 / +11.4 / +4.1 ps at SS / TT / FF); flat shift hold over both levels +21.9 / +11.4 /
-       +4.1 ps (``scripts/flat_timing.py``).
+       passes (shift hold +18.4 / +9.4 / +4.8 ps at SS / TT / FF); flat shift hold over both levels +18.4 / +9.4 /
+       +4.8 ps (``scripts/flat_timing.py``).
    * - C5
      - A partition's cal_clk pin led by the lane clocks' 250 ps insertion puts its sinks 165 to 200 ps early,
        since the partition's own cal_clk insertion is about 75 ps (83 sinks), and the strip's sinks then past
@@ -126,8 +126,8 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - high
      - Each partition pin hangs directly on its column's tap, and the strip's local trees are balanced to the
        tap plus the 75.9 ps read from the partition's slow Liberty view.
-     - ``scripts/clock_insertion.py`` flat over routed top run 23 with lane run 32: insertion 441.4 to 525.9 ps
-       at SS over 4,111 sinks, within 595 ps; skew 84.6 ps, within 100 ps.
+     - ``scripts/clock_insertion.py`` flat over routed top run 25 with lane run 34: insertion 461.3 to 559.5 ps
+       at SS over 4,175 sinks, within 595 ps; skew 98.2 ps, within 100 ps.
    * - C6
      - If the balance moves the controllers' flops later, an SRAM clocked more than about 170 ps ahead of them
        loses the hold of its read data at SS (218 ps clock-to-output, typical view only), and one clocked less
@@ -135,10 +135,10 @@ its severity, the change made and the run that covers it. Bench runs are named b
      - medium
      - Each SRAM is held about 45 ps ahead of its controller's earliest flop, within the 40 to 170 ps window,
        and a delay stage that takes it under 40 ps is dropped.
-     - Top run 23, routed: sign-off's ``slack`` meets hold at every SRAM input pin at FF (the top's worst hold
-       +4.1 ps at FF) and setup on the read data at SS (the top's worst setup +41.6 ps). In the flow's view the
-       SRAMs lead their controllers' earliest flops by 37.0 to 63.0 ps at SS (column 7's by 37.0 ps, under the
-       40 ps aimed at); the leads were not read over both levels. The read-data hold rests on the typical-only
+     - Top run 25, routed: sign-off's ``slack`` meets hold at every SRAM input pin at FF (the top's worst hold
+       +4.8 ps at FF) and setup on the read data at SS (the top's worst setup +62.7 ps). In the flow's view the
+       SRAMs lead their controllers' earliest flops by 48.1 to 62.9 ps at SS (the cal_clk trim's last report);
+       the leads were not read over both levels. The read-data hold rests on the typical-only
        SRAM view and is an estimate.
 
 The 595 ps cal_clk insertion across the die was first measured at the clock-tree run of the top and then through

@@ -15,7 +15,8 @@ kept from an earlier run, which is named beside them, and are listed at the end 
 Figures that rest on the typical-only SRAM model or on the partition's abstract views are marked as estimates.
 
 The partition views in ``views/tical_lane`` are lane run 32's, the first layout of the RTL of commit 7f5be1b,
-written by ``make handoff`` from its final database. Against lane run 24's views the abstract did not change (the
+written by ``make handoff`` from its final database. Lane run 34, on the same lane RTL, wrote them again the same
+byte for byte but for the first line. Against lane run 24's views the abstract did not change (the
 outline and the 797 pins with their layers and shapes are the same), and the models moved on most ports, since the
 placement is a new one. The moves that bear most on the top's hold at the partition's edges, from
 ``scripts/view_compare.py`` at FF, are listed below. The table after it compares lane run 24 with release 1.0 and
@@ -864,16 +865,14 @@ items), so top run 11 rests on lane run 17's own views.
 What was not checked
 --------------------
 
-Both levels of the current RTL pass sign-off: lane run 32 and top run 23, each in SIGNOFF PASS (run record The
-closing run on commit 7f5be1b). The project's checks pass on the same two databases, the cal_clk skew over both
-levels included (84.6 ps against 100 ps). The tables of these notes give the figures of the run that each of them
+Both levels of the current RTL pass sign-off: lane run 34 and top run 25, each in SIGNOFF PASS, built in one
+``make signoff`` from a clean clone (run record The closing run on commit f0ed530). The project's checks pass on
+the same two databases, the cal_clk skew over both levels included (98.2 ps against 100 ps). The tables of these notes give the figures of the run that each of them
 names, and many are still those of earlier runs.
 
-- The release bars were not met. No ``--release`` run was made on lane run 32 or top run 23; the release runs of
+- The release bars were not met. No ``--release`` run was made on lane run 34 or top run 25; the release runs of
   release 1.0, on a rebuild of its closing run's design, failed on every open row of that time, and the top's also
   on its record of the power figure (run record Release 1.0 and the closing run).
-- The two levels were not built in one ``make signoff`` from a clean clone. Lane run 32 starts from the global
-  placement of lane run 30, and top run 23 took lane run 32's build over in a clone of its own.
 - The timing ECO stage is off at both levels; its trials are in the run records Timing ECO on the routed levels
   and cal_clk skew through the hierarchy.
 
